@@ -1,0 +1,507 @@
+Meshwork-STE interface specification
+====================================
+
+Meshwork-STE takes pairs of RF frames, one before and one after compression,
+from the frame-buffer DMA and returns one displacement and strain result for
+every kernel of the frame. This document gives everything that can be seen at
+the ports and registers, and the arithmetic that turns samples into results,
+exactly enough to build a bit-exact model and a testbench from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Ports timed on it
+     - Reset
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - ``rf_in_*``, ``res_*``
+     - ``rst_core_n``
+   * - ``clk_axi``
+     - 16.667 ns (60 MHz), ``clk_core`` divided by two outside the block
+     - ``axi_*``
+     - ``axi_aresetn``
+   * - ``clk_rfbus``
+     - 12.5 ns (80 MHz), asynchronous to both
+     - ``rfbus_in``, ``rfbus_out``
+     - ``rst_rfbus_n``
+
+The rising edges of ``clk_axi`` coincide with every second rising edge of
+``clk_core``. At the ports the ``clk_axi`` edge must lie within 100 ps of the
+``clk_core`` edge, early or late, at every corner. This skew is part of the
+inter-clock uncertainty in the constraints, and chip integration must hold the
+divider and its wiring to it.
+
+All three resets are active low. Each is re-timed inside the block by two flops
+of its own clock without an asynchronous clear, and every register behind them
+is reset synchronously. A reset therefore takes effect two cycles after the
+port is sampled low and ends two cycles after it is sampled high. The clocks
+must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - What it clears
+     - What it leaves alone
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - Tile buffers' pointers, lanes, normalizers, dispatcher, volume store
+       state, fusion, peak search, strain, result stream, and the core copy of
+       the configuration. A frame in progress is dropped. ``STATUS`` and
+       ``RESULTS`` read zero.
+     - AXI registers (``CONTROL``, ``FRAME``, ``WEIGHTS``) and any AXI
+       transaction in flight, the pass-through bus
+   * - ``axi_aresetn``
+     - 4 ``clk_axi`` cycles
+     - AXI registers to their reset values, AXI handshakes (no response is
+       given for a request accepted before the reset)
+     - A frame in progress, which keeps the configuration it started with. The
+       next frame waits for ``CONTROL.ENABLE``.
+   * - ``rst_rfbus_n``
+     - 4 ``clk_rfbus`` cycles
+     - Both pass-through stages, so ``rfbus_out`` is zero
+     - Everything else
+
+The partitions re-time the core reset once more, so their registers follow the
+core reset of the top level by two further cycles. No port accepts a transfer
+while the logic behind it is in reset. ``rf_in_ready`` and ``res_valid`` are
+low from the second ``clk_core`` edge after ``rst_core_n`` is sampled low until
+the second edge after it is sampled high, and the dispatcher then waits for the
+partitions. ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+and ``axi_rvalid`` are low while the AXI logic is in reset. A beat accepted in
+the two cycles before the internal reset takes effect is discarded with the
+frame. In ``shift`` mode
+(``test_mode`` high) every reset synchronizer is bypassed and each reset tree
+follows its port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``rf_in_valid``, ``rf_in_ready``
+     - 1
+     - in, out
+     - core
+     - Valid/ready handshake of the RF input; a beat moves when both are high
+   * - ``rf_in_data``
+     - 64
+     - in
+     - core
+     - Four samples, sample n in bits [16n+11:16n]; bits [16n+15:16n+12] are
+       ignored
+   * - ``rf_in_line``
+     - 4
+     - in
+     - core
+     - Line tag of the beat (see below)
+   * - ``rf_in_first``
+     - 1
+     - in
+     - core
+     - High on the first beat of a frame
+   * - ``rf_in_last``
+     - 1
+     - in
+     - core
+     - High on the last beat of a frame
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     -
+     -
+     - axi
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``wstrb``, ``bresp`` and
+       ``rresp``; no ``prot``
+   * - ``res_valid``, ``res_ready``
+     - 1
+     - out, in
+     - core
+     - Valid/ready handshake of the result stream
+   * - ``res_data``
+     - 32
+     - out
+     - core
+     - Result word
+   * - ``res_last``
+     - 1
+     - out
+     - core
+     - High on the second word of each kernel result
+   * - ``rfbus_in``, ``rfbus_out``
+     - 130
+     - in, out
+     - rfbus
+     - Pass-through bus, ``rfbus_out`` is ``rfbus_in`` delayed by exactly two
+       ``clk_rfbus`` cycles
+   * - ``test_mode``, ``scan_en``
+     - 1
+     -
+     -
+     - Both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 80
+     -
+     - each chain's clock
+     - Scan chains: bits [16i+15:16i] belong to partition ``u_track<i>``,
+       bits [79:64] to the top level
+
+Frames, groups and lines
+------------------------
+
+A frame has ``G`` groups of four A-lines (``G`` from 1 to 32, 32 for a full
+frame) and ``K`` kernels on each line (``K`` from 8 to 128, 128 for a full
+frame), so it gives ``4 G K`` results. Tracked line ``t`` (0 to ``4G - 1``)
+belongs to group ``g = t / 4`` and is handled by partition ``i = t mod 4``.
+Its reference is pre-compression line ``t``, and its search lines are
+post-compression lines ``t - 1``, ``t`` and ``t + 1``.
+
+The frame carries one post-compression line on each side beyond the tracked
+lines (post lines -1 and ``4G``), and every line carries ``16 (K + 3)`` samples
+in ``K + 3`` steps of 16. These margins are real RF data from the transducer's
+neighbouring lines and from deeper samples, so every lag of every kernel is
+defined and no edge rule is needed in the correlation.
+
+DMA stream order
+~~~~~~~~~~~~~~~~
+
+For each group ``g`` from 0 to ``G - 1``, for each step ``s`` from 0 to
+``K + 2``, the DMA sends ten lines in tag order, four beats each, 40 beats a
+step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rf_in_line``
+     - Line
+   * - 0 to 3
+     - pre-compression line ``4g + tag``
+   * - 4 to 9
+     - post-compression line ``4g + tag - 5`` (that is ``4g - 1`` to
+       ``4g + 4``)
+
+Beat ``b`` (0 to 3) of a line in step ``s`` holds samples ``16 s + 4 b`` to
+``16 s + 4 b + 3`` of that line, sample ``16 s + 4 b + n`` in lane ``n`` of
+``rf_in_data``. Tags 10 to 15 are never sent. A frame therefore has
+``40 G (K + 3)`` beats, the first with ``rf_in_first`` and the last with
+``rf_in_last``. The DMA may insert idle cycles anywhere.
+
+The block routes each beat by its position in the frame, which it counts.
+``rf_in_line``, ``rf_in_first`` and ``rf_in_last`` are compared with that
+position, and a mismatch sets ``STATUS.FORMAT_ERROR`` without changing the
+routing. Between frames, ``rf_in_ready`` is high only while
+``CONTROL.ENABLE`` is 1, and the next beat accepted starts a frame. The input
+side of a frame ends with its last beat, so the next frame can stream in while
+the last kernels of the previous one are still being computed.
+
+The frame's ``G`` and ``K`` and the fusion weights are taken from the AXI
+registers in the cycle in which the frame's first beat is accepted, and hold
+for the whole frame even if the registers change.
+
+Correlation
+-----------
+
+Samples are 12-bit two's complement. For tracked line ``t`` and kernel ``k``
+(0 to ``K - 1``), with ``pre[t][n]`` and ``post[l][n]`` the samples of each
+line by sample index ``n``:
+
+* reference ``r[j] = pre[t][16 (k + 1) + j]`` for ``j`` = 0 to 31
+* the kernel's reference energy ``Er = sum r[j]^2``
+* for each lag index ``q`` from 0 to 63, a search line ``l`` and an axial
+  offset ``a``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``q``
+       - Search line ``l``
+       - Axial offset ``a``
+       - Lateral offset
+     * - 0 to 31
+       - ``t``
+       - ``q - 16`` (-16 to +15)
+       - 0
+     * - 32 to 47
+       - ``t - 1``
+       - ``q - 40`` (-8 to +7)
+       - -1
+     * - 48 to 63
+       - ``t + 1``
+       - ``q - 56`` (-8 to +7)
+       - +1
+
+* ``s[j] = post[l][16 (k + 1) + a + j]``, ``C[q] = sum r[j] s[j]`` and
+  ``Es[q] = sum s[j]^2``, sums over ``j`` = 0 to 31.
+
+``C`` fits in 29 bits signed and ``Er`` and ``Es`` in 28 bits unsigned. All
+sums are exact.
+
+Normalization and log-likelihood
+--------------------------------
+
+Each lag's sums become a squared normalized correlation ``p`` from 0 to 255
+and then an 8-bit log-likelihood ``llr``. All divisions below truncate, and
+``>>`` on a signed value rounds toward minus infinity.
+
+1. ``h = max(0, bitlength(Er) - 15)``, where ``bitlength(0) = 0``. ``h`` is the
+   same for all 64 lags of a kernel.
+2. ``er = Er >> h`` (at most 15 bits), ``es = min(Es >> h, 65535)``,
+   ``c = C >> h`` clamped to -32768 and 32767.
+3. If ``c <= 0`` or ``er * es = 0``, then ``p = 0``. Otherwise
+   ``p = min(255, (256 c^2) / (er es))``.
+4. ``u = 256 - p`` (1 to 256), ``e = floor(log2 u)`` (0 to 8),
+   ``f = ((u - 2^e) * 32) >> e`` (0 to 31) and
+   ``llr = min(255, 32 (8 - e) - f)``.
+
+Step 4 is Mitchell's approximation of ``-32 log2(1 - p/256)``. It is monotonic
+in ``p``, gives 0 for ``p = 0`` and 255 for ``p = 255``. Examples: ``p = 128``
+gives 32, ``p = 192`` gives 64 and ``p = 254`` gives 224.
+
+Fusion
+------
+
+Each kernel's vector of 64 log-likelihoods is fused with those of its four
+neighbours: the kernels before and after it on the same line (axial, ``k - 1``
+and ``k + 1``) and the same kernel on the lines beside it (lateral, ``t - 1``
+and ``t + 1``). With ``wa`` and ``wl`` from ``WEIGHTS``:
+
+``F[q] = 4 own[q] + wa (up[q] + down[q]) + wl (left[q] + right[q])``
+
+A neighbour that lies outside the frame contributes 0: line 0 has no left
+neighbour, line ``4G - 1`` no right one, and kernels 0 and ``K - 1`` have one
+axial neighbour each. Lines of one frame are never fused with another frame's.
+``F`` is at most 4080 and fits in 12 bits.
+
+Peak search and subsample fit
+-----------------------------
+
+``b`` is the lag index with the largest ``F``, the lowest index on a tie. Its
+search line gives the lateral offset and its axial offset ``a`` is taken from
+the lag table above. The lags of one search line form a row (0 to 31, 32 to 47
+or 48 to 63). If ``b`` is the first or the last lag of its row, the fit is
+skipped: ``frac = 0`` and the result's ``EDGE`` flag is set. Otherwise, with
+``Fm = F[b - 1]``, ``Fb = F[b]`` and ``Fp = F[b + 1]``,
+
+``frac = (64 (Fp - Fm)) / (2 Fb - Fm - Fp)``, truncated toward zero.
+
+The divisor is at least 1 because ``Fm < Fb`` and ``Fp <= Fb``, and ``frac``
+lies between -64 and 64. The axial displacement in 1/128 of a sample is
+``d = 128 a + frac`` (-2112 to 1984).
+
+Strain
+------
+
+Strain is the least-squares slope of ``d`` over the last eight kernels of the
+same line, scaled to a whole number. For ``k >= 7``,
+
+``S = sum (2 j - 7) d[k - 7 + j]`` over ``j`` = 0 to 7, and ``strain = S >> 2``.
+
+The slope of ``d`` against the kernel index is ``S / 84``, and the strain in
+samples per sample is ``S / 172032`` (``84 x 16 x 128``), because kernels are 16
+samples apart and ``d`` is in 1/128 of a sample. For ``k < 7`` the strain is 0 and
+``STRAIN_VALID`` is clear.
+
+Result stream
+-------------
+
+Every kernel gives two words, word 1 with ``res_last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [31:25]
+     - Tracked line ``t``
+   * - 0
+     - [24:18]
+     - Kernel ``k``
+   * - 0
+     - [17:16]
+     - Lateral offset of the peak, two's complement (-1, 0 or +1)
+   * - 0
+     - [15]
+     - ``STRAIN_VALID``
+   * - 0
+     - [14]
+     - ``EDGE``: the peak is at the end of its row and no fit was made
+   * - 0
+     - [13]
+     - ``FRAME_END``: the last result of the frame
+   * - 0
+     - [12]
+     - 0
+   * - 0
+     - [11:0]
+     - Peak score ``F[b]``
+   * - 1
+     - [31:16]
+     - Axial displacement ``d``, two's complement
+   * - 1
+     - [15:0]
+     - ``strain``, two's complement
+
+The order of results within a frame is free, because each result names its
+line and kernel, but the two words of a result are adjacent, every result of a
+frame leaves before any result of the next frame, and ``FRAME_END`` is set on
+exactly one result of each frame, the last one to leave. The block delivers one
+kernel result every ``8 ceil(64 / L)`` core cycles on average over back-to-back
+frames (64 cycles at the planned ``L = 8`` lanes), with ``res_ready`` held
+high and the DMA never idle.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits at word addresses. Bytes with ``wstrb`` low are left
+unchanged. Reserved bits read 0. An address not in the table reads 0, ignores
+writes and answers ``SLVERR``; every other access answers ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53544501
+     - Block identifier and version
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000000
+     - [0] ``ENABLE``: a new frame may start only while it is 1. Clearing it
+       does not stop a frame in progress.
+   * - 0x008
+     - ``FRAME``
+     - RW
+     - 0x00007F1F
+     - [4:0] ``GROUPS_M1`` (``G - 1``), [14:8] ``KERNELS_M1`` (``K - 1``). A
+       write of ``KERNELS_M1`` below 7 stores 7.
+   * - 0x00C
+     - ``WEIGHTS``
+     - RW
+     - 0x00000102
+     - [1:0] ``AXIAL`` (``wa``), [9:8] ``LATERAL`` (``wl``)
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``BUSY``: a frame's first beat has been accepted and its
+       ``FRAME_END`` result has not left. [1] ``FORMAT_ERROR``: a beat's tag,
+       ``rf_in_first`` or ``rf_in_last`` did not match its position, sticky
+       until the core reset. [31:16] ``FRAMES``: frames completed since the
+       core reset, wrapping.
+   * - 0x014
+     - ``RESULTS``
+     - RO
+     - 0x00000000
+     - Kernel results sent since the core reset, wrapping
+
+The AXI port takes one write and one read at a time. ``awready`` and
+``wready`` may be given in either order, and the write takes effect when both
+address and data have been accepted. If a read and a write of one register are
+accepted in the same ``clk_axi`` cycle, the read returns the value from before
+the write. ``STATUS`` and ``RESULTS`` are sampled from the core domain when the
+read address is accepted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI read and write of one register in the same cycle
+     - The read returns the old value
+   * - AXI write of ``FRAME`` or ``WEIGHTS`` during a frame
+     - Stored at once, used from the next frame on
+   * - AXI write of ``CONTROL.ENABLE`` = 0 during a frame
+     - The frame completes, the next one waits
+   * - DMA write and lane read of one tile-buffer word
+     - Cannot happen: a word is written only when no kernel in progress still
+       needs the word it replaces, and read only after it is written;
+       ``rf_in_ready`` falls instead
+   * - Fusion read and write of one volume-store word
+     - The old word is read first; a new vector is written to an address only
+       after every kernel that needs the old one has been fused, and
+       ``llr_ready`` of the partition falls instead
+   * - Results backpressure (``res_ready`` low)
+     - Nothing is lost; the partitions and then ``rf_in_ready`` stall
+
+Partition interface
+-------------------
+
+The partition ``ste_track`` is instantiated four times. Its ports are driven
+and loaded by registers in the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - 1
+     - in
+     - Core clock and the top's synchronized core reset
+   * - ``rf_wr_valid``, ``rf_wr_ready``
+     - 1
+     - in, out
+     - Handshake of tile-buffer writes, one beat a cycle
+   * - ``rf_wr_data``
+     - 64
+     - in
+     - Four samples as on ``rf_in_data``
+   * - ``rf_wr_slot``
+     - 2
+     - in
+     - 0 reference line, 1 left search line (``t - 1``), 2 centre (``t``),
+       3 right (``t + 1``)
+   * - ``rf_wr_first``
+     - 1
+     - in
+     - First beat of a new tracked line (the reference slot's beat of step 0)
+   * - ``cfg_kernels_m1``
+     - 7
+     - in
+     - ``K - 1`` of the line that starts with this ``rf_wr_first`` beat,
+       sampled with it
+   * - ``llr_valid``, ``llr_ready``
+     - 1
+     - out, in
+     - Handshake of log-likelihood words
+   * - ``llr_data``
+     - 64
+     - out
+     - Eight log-likelihoods, lag ``8 w + n`` in bits [8n+7:8n] of word ``w``
+   * - ``llr_last``
+     - 1
+     - out
+     - High on word 7 of a kernel
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 1, 16, 16
+     -
+     - Test ports; the chains are stitched after synthesis
+
+Per step, a partition receives its four reference beats, then four beats of
+each search line in the order left, centre, right, 16 beats in all. It sends
+kernels in order, eight words each, words in order, and the lines in the order
+in which they arrived.
