@@ -261,8 +261,9 @@ def frame_results(groups, kernels, axial, lateral, pre, post):
               for line in range(lines)]
     results = []
     for line in range(lines):
-        peaks = [peak(fuse(volume, line, kernel, axial, lateral))
+        fused = [fuse(volume, line, kernel, axial, lateral)
                  for kernel in range(kernels)]
+        peaks = [peak(scores) for scores in fused]
         displacements = [entry[4] for entry in peaks]
         for kernel, (best, score, edge, frac, displacement,
                      offset) in enumerate(peaks):
@@ -274,6 +275,7 @@ def frame_results(groups, kernels, axial, lateral, pre, post):
                 "edge": edge, "frac": frac, "displacement": displacement,
                 "lateral": offset, "strain": strain_value,
                 "strain_valid": strain_valid, "words": words,
+                "tie": fused[kernel].count(score) > 1,
             })
     return results
 
