@@ -1,0 +1,82 @@
+# Layout of ste_track and ste_top, from the synthesized netlist to detailed placement
+
+FLOW_THREADS  ?= $(or $(TOOL_THREADS),4)
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PICTURE_TOOL  ?= openroad -no_init -exit
+FLOW_LONGLIFE ?= build/constraints/longlife.sdc
+
+TRACK_NETLIST ?= build/ste_track/synth.v
+TOP_NETLIST   ?= build/ste_top/synth.v
+TRACK_SDC     ?= constraints/ste_track.sdc
+TOP_SDC       ?= constraints/ste_top.sdc
+
+# The top places each partition from its placed abstract and slow-corner timing view
+TRACK_LEF     := build/ste_track/ste_track.lef
+TRACK_LIB     := build/ste_track/ste_track_slow.lib
+
+# Netlist with stitched scan for equivalence, placed DEFs for the early sign-off
+EQCHECK_TRACK_NETLIST := build/ste_track/5_scan_stitch.v
+EARLY_TRACK           := build/ste_track/6_detail_place.def
+EARLY_TOP             := build/ste_top/6_detail_place.def
+
+# One stage: level, stage name, script, prerequisites
+define layout_stage
+build/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/$($(1)_FLOW)/settings.tcl
+	@mkdir -p build/$(1)/logs
+	$$($(1)_ENV) $$(PNR) -exit $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# level, flow folder, netlist, constraints, extra LEFs, extra Liberty
+define layout_level
+$(1)_FLOW := $(2)
+$(1)_ENV = FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
+  FLOW_EXTRA_LEFS="$(5)" FLOW_EXTRA_LIBS="$(6)" FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$$(eval $$(call layout_stage,$(1),1_floorplan,flow/$(2)/floorplan.tcl,$(3) $(5) $(6)))
+$$(eval $$(call layout_stage,$(1),2_power,flow/$(2)/power.tcl,build/$(1)/1_floorplan.odb))
+$$(eval $$(call layout_stage,$(1),3_scan_swap,flow/scan_swap.tcl,build/$(1)/2_power.odb))
+$$(eval $$(call layout_stage,$(1),4_global_place,flow/global_place.tcl,build/$(1)/3_scan_swap.odb))
+$$(eval $$(call layout_stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,build/$(1)/4_global_place.odb))
+$$(eval $$(call layout_stage,$(1),6_detail_place,flow/detail_place.tcl,build/$(1)/5_scan_stitch.odb $(4) $(FLOW_LONGLIFE)))
+
+build/$(1)/reports/placed_timing.txt: flow/report_placed.tcl build/$(1)/6_detail_place.odb $(4) $(FLOW_LONGLIFE)
+	$$($(1)_ENV) $$(PNR) -exit flow/report_placed.tcl > build/$(1)/logs/7_report.log 2>&1 || { tail -20 build/$(1)/logs/7_report.log; exit 1; }
+
+build/$(1)/5_scan_stitch.v: build/$(1)/5_scan_stitch.odb ;
+build/$(1)/6_detail_place.def: build/$(1)/6_detail_place.odb ;
+
+runs/$(1)_placed.png: flow/picture.tcl build/$(1)/6_detail_place.odb
+	$$($(1)_ENV) FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) flow/picture.tcl \
+	  > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
+
+$(1)-floorplan: build/$(1)/1_floorplan.odb
+$(1)-place: build/$(1)/reports/placed_timing.txt
+	@cat $$<
+$(1)-picture: runs/$(1)_placed.png
+$(1)-check: build/$(1)/6_detail_place.def
+	CHECK_LEVEL=$(2) CHECK_DEF=$$< CHECK_LEFS="$(5)" $$(PNR) -exit scripts/check_floorplan.tcl
+.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check
+endef
+
+$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,))
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB)))
+
+# Abstract and timing view of the placed partition
+$(TRACK_LEF) $(TRACK_LIB) &: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
+	$(ste_track_ENV) $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract.log 2>&1 || { tail -20 build/ste_track/logs/abstract.log; exit 1; }
+
+place: ste_track-place ste_top-place
+check-floorplan: ste_track-check ste_top-check
+
+# The check must reject a partition whose reference SRAM is mirrored and whose
+# pin sits on Metal2: this target passes only if it does
+check-floorplan-case:
+	@mkdir -p build/checks
+	@if CHECK_LEVEL=track CHECK_DEF=tests/cases/floorplan_wrong_orientation.def $(PNR) -exit scripts/check_floorplan.tcl \
+	    > build/checks/floorplan_wrong_orientation.log 2>&1; then \
+	  echo "check_floorplan passed a wrong orientation"; exit 1; fi
+	@grep -E "^(ok|FAIL)" build/checks/floorplan_wrong_orientation.log
+	@grep -q "^FAIL orientation .*u_ref" build/checks/floorplan_wrong_orientation.log
+	@grep -q "^FAIL pin_sides .*Metal2" build/checks/floorplan_wrong_orientation.log
+
+.PHONY: place check-floorplan check-floorplan-case

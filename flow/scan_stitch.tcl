@@ -1,0 +1,193 @@
+# Scan chains stitched by location, one clock per chain
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
+      sg13g2_buf_*   -
+      sg13g2_inv_*   { set net [[$inst findITerm A] getNet] }
+      default        { break }
+    }
+  }
+  error "no clock port behind [[$iterm getInst] getName]"
+}
+
+proc is_first_stage {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $::first_stage_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan flops by clock
+array set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    lappend flops([clock_root [$inst findITerm CLK]]) $inst
+  }
+}
+set clocks [lsort [array names flops]]
+
+# Chains per clock: enough for the length limit, the rest where chains are longest
+array set chains {}
+set used 0
+foreach clock $clocks {
+  set chains($clock) [expr {int(ceil([llength $flops($clock)] / double($scan_chain_limit)))}]
+  incr used $chains($clock)
+}
+if {$used > $scan_chains} {
+  error "$used chains needed for chains of $scan_chain_limit flops, $scan_chains ports"
+}
+for {} {$used < $scan_chains} {incr used} {
+  set longest [lindex $clocks 0]
+  foreach clock $clocks {
+    if {[llength $flops($clock)] / double($chains($clock)) > [llength $flops($longest)] / double($chains($longest))} {
+      set longest $clock
+    }
+  }
+  incr chains($longest)
+}
+
+# Order by location: a serpentine through horizontal strips
+proc serpentine {insts strip} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / $strip)}]
+    set key  [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc output_net {inst} {
+  set q   [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]__scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# The scan outputs are tied low in the RTL: the chain's last flop takes over
+# the port, through the port buffer where synthesis left one
+proc drive_port {name net} {
+  set port     [[ord::get_db_block] findBTerm $name]
+  set port_net [$port getNet]
+  if {$port_net ne "NULL"} {
+    set driver [driver_of $port_net]
+    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $net
+      return
+    }
+    $port disconnect
+  }
+  $port connect $net
+}
+
+set strip [expr {30.0 * $dbu}]
+set index $scan_chain_offset
+set report {}
+foreach clock $clocks {
+  set ordered [serpentine $flops($clock) $strip]
+  set count   [llength $ordered]
+  set start   0
+  for {set chain 0} {$chain < $chains($clock)} {incr chain} {
+    set end  [expr {int(round(($chain + 1) * $count / double($chains($clock))))}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # No chain may end on a synchronizer's first stage
+    set last [expr {[llength $members] - 1}]
+    for {set k $last} {$k >= 0 && [is_first_stage [lindex $members $k]]} {incr k -1} {}
+    if {$k < 0} {
+      error "chain $index holds only synchronizer first stages"
+    }
+    if {$k != $last} {
+      set moved   [lindex $members $k]
+      set members [concat [lreplace $members $k $k] [list $moved]]
+    }
+
+    set previous [port_net scan_in\[$index\]]
+    foreach flop $members {
+      set scan_data [$flop findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [output_net $flop]
+    }
+    drive_port scan_out\[$index\] $previous
+
+    lappend report [format "chain %2d clock %-10s flops %4d first %s last %s" $index $clock \
+      [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+    incr index
+  }
+}
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+stage_report scan_chains [join $report \n]
+save_stage 5_scan_stitch
+write_verilog $build_dir/5_scan_stitch.v

@@ -1,0 +1,63 @@
+# Partition ste_track: layout settings by stage
+
+set top_module    ste_track
+set sram_masters  {RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# Floorplan
+set utilization_target  0.52
+set placement_growth    1.06
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set sram_halo           10.08
+set logic_strip_width   200.16
+set reference_sram      {*ref*}
+set search_sram         {*search*}
+set signal_layers       {Metal2 Metal5}
+set pin_layers          {Metal3 Metal5}
+set clock_pin_layer     Metal5
+set clock_port          clk_core
+
+# Pin bands on the east edge, as fractions of the height from the south.
+# Every copy has its south-east corner nearest the die centre, so the
+# busy streams sit low on the edge.
+set pin_bands {
+  llr_*     0.02 0.20
+  rf_wr_*   0.20 0.45
+  cfg_*     0.45 0.50
+  rst_*     0.50 0.52
+  test_mode 0.52 0.53
+  scan_*    0.53 0.70
+}
+
+# Power grid
+set rail_width          0.44
+set metal5_strap_width  2.20
+set metal5_strap_pitch  45.36
+set sram_strap_width    2.20
+set sram_strap_pitch    22.68
+set top_strap_layer     TopMetal1
+set top_strap_width     4.00
+set top_strap_pitch     60.48
+
+# Scan
+set scan_chains         16
+set scan_chain_offset   0
+set scan_chain_limit    250
+set scan_enable_port    scan_en
+set test_mode_port      test_mode
+set first_stage_patterns {*first_stage* *stages\[0\]*}
+
+# Placement
+set place_density       0.62
+
+# Reports: a macro's keep-out counts on its two inner sides
+set macro_halo_x $sram_halo
+set macro_halo_y $sram_halo
+
+# Pin sides by prefix, and the layers allowed on each side
+set pin_sides {
+  *  east
+}
+set pin_layers_by_side {
+  east {Metal3 Metal5}
+}
