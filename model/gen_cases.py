@@ -351,8 +351,9 @@ def summary(name, configs, beats, results, lines):
         "edge": sum(entry["edge"] for entry in results),
         "fits": fits,
         "ties": ties,
-        "strain": (min(strain_values), max(strain_values))
-        if strain_values else (0, 0),
+        "strain": (min(strain_values), sorted(strain_values)[
+            len(strain_values) // 2], max(strain_values))
+        if strain_values else (0, 0, 0),
     }
     record.update(arithmetic_counts(lines))
     return record
@@ -360,9 +361,10 @@ def summary(name, configs, beats, results, lines):
 
 def print_table(records):
     print("Case      Frames  Beats  Results  Centre  Left  Right  EDGE  "
-          "Row ends (0,31,32,47,48,63)  Fits +/0/-  Ties  Strain range")
+          "Row ends (0,31,32,47,48,63)  Fits +/0/-  Ties  "
+          "Strain min/median/max")
     for record in records:
-        print("%-9s %-7d %-6d %-8d %-7d %-5d %-6d %-5d %-28s %-11s %-5d %d to %d"
+        print("%-9s %-7d %-6d %-8d %-7d %-5d %-6d %-5d %-28s %-11s %-5d %d/%d/%d"
               % (record["name"], record["frames"], record["beats"],
                  record["results"], record["rows"][0], record["rows"][1],
                  record["rows"][2], record["edge"],
@@ -370,7 +372,7 @@ def print_table(records):
                  "%d/%d/%d" % (record["fits"]["positive"],
                                record["fits"]["zero"],
                                record["fits"]["negative"]),
-                 record["ties"], record["strain"][0], record["strain"][1]))
+                 record["ties"], *record["strain"]))
     print()
     print("Case      Lags: Er=0  Es=0  c<=0   p=255  c clamped  es clamped  "
           "max |C|")
