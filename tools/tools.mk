@@ -1,0 +1,18 @@
+# Tool command lines, each pinned to four threads
+
+TOOL_THREADS := 4
+
+# Synthesis: $(SYNTH) LEVEL OUT_DIR RTL_FILE...
+SYNTH := SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
+
+# Place and route, with OpenROAD's command line: $(PNR) -exit SCRIPT.tcl
+PNR := laypnr -threads $(TOOL_THREADS) -no_splash
+
+# Simulation: $(SIM) -f FILES.f --top BENCH
+SIM := poppy sim --threads $(TOOL_THREADS)
+
+# Equivalence: $(EQUIV) LEVEL NETLIST HINTS_DIR WORK_DIR RTL_FILE...
+EQUIV := EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh
+
+# Versions, for tools/README.rst
+TOOL_VERSIONS := gatesyn --version; laypnr --version; poppy --version; eqcheck --version
