@@ -1,0 +1,150 @@
+# Top level ste_top, modes func and shift
+
+# Mode: signoff sets SIGNOFF_MODE, and the flow times func unless it sets the same
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "ste_top.sdc: unknown mode $mode"
+}
+
+# Periods
+if {$mode eq "shift"} {
+    set clock_period(clk_core) 40.0
+    set clock_period(clk_axi) 40.0
+    set clock_period(clk_rfbus) 40.0
+} else {
+    set clock_period(clk_core) 8.333
+    set clock_period(clk_axi) [expr {2 * $clock_period(clk_core)}]
+    set clock_period(clk_rfbus) 12.5
+}
+
+# Clocks
+create_clock -name clk_core -period $clock_period(clk_core) [get_ports clk_core]
+if {$mode eq "shift"} {
+    # The tester drives clk_axi itself during shift
+    create_clock -name clk_axi -period $clock_period(clk_axi) [get_ports clk_axi]
+} else {
+    # clk_core divided by two outside the block, rising edges aligned at the ports
+    create_generated_clock -name clk_axi -source [get_ports clk_core] -divide_by 2 [get_ports clk_axi]
+}
+create_clock -name clk_rfbus -period $clock_period(clk_rfbus) [get_ports clk_rfbus]
+
+# Long-life set-up: derates, uncertainty and design rules from the installed kit
+set longlife build/constraints/longlife.sdc
+if {![file exists $longlife]} {
+    set longlife [file join [file dirname [info script]] .. $longlife]
+}
+source $longlife
+
+# The interface specification lets the clk_axi port edge lie up to 100 ps
+# before or after the clk_core edge at every corner. Paths between the two
+# clocks carry that on top of their own uncertainty, in both directions.
+set axi_port_skew 0.100
+set_clock_uncertainty -setup [expr {$setup_uncertainty(clk_axi) + $axi_port_skew}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup [expr {$setup_uncertainty(clk_core) + $axi_port_skew}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [expr {$hold_uncertainty(clk_axi) + $axi_port_skew}] -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold [expr {$hold_uncertainty(clk_core) + $axi_port_skew}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
+# clk_rfbus comes from the beamformer and has no phase relation to the other
+# two, and no data crosses between it and them. The only paths that the groups
+# remove start at test ports, which are timed against every clock.
+set_clock_groups -asynchronous -group [get_clocks {clk_core clk_axi}] -group [get_clocks clk_rfbus]
+
+# Test controls. The chip holds test_mode low in functional operation, which
+# takes the reset synchronizers' bypass out of the functional paths. scan_en
+# stays free in func, so that shift paths are timed there too and get hold repair.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# The tester holds test_mode and scan_en high for the whole shift.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads: a neighbouring block's buffer and input on a short wire
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set axi [at_mean_arrival clk_axi]
+set bus [at_mean_arrival clk_rfbus]
+
+# Functional budgets (ns); during shift every port gets a quarter of the 40 ns period
+if {$mode eq "func"} {
+    array set budget {rf_in 4.5 res 3.3 axi 7.5 rfbus_in 6.25 rfbus_out 5.6}
+} else {
+    array set budget {rf_in 10.0 res 10.0 axi 10.0 rfbus_in 10.0 rfbus_out 10.0}
+}
+
+# RF input, north. The core reset enters beside it and is timed like it.
+set rf_inputs [get_ports -filter {direction == input} {rf_in_* rst_core_n}]
+set rf_outputs [get_ports -filter {direction == output} rf_in_*]
+set_input_delay {*}$core -max $budget(rf_in) $rf_inputs
+set_input_delay {*}$core -min 0.0 $rf_inputs
+set_output_delay {*}$core -max $budget(rf_in) $rf_outputs
+set_output_delay {*}$core -min 0.0 $rf_outputs
+
+# Results, south
+set result_inputs [get_ports -filter {direction == input} res_*]
+set result_outputs [get_ports -filter {direction == output} res_*]
+set_input_delay {*}$core -max $budget(res) $result_inputs
+set_input_delay {*}$core -min 0.0 $result_inputs
+set_output_delay {*}$core -max $budget(res) $result_outputs
+set_output_delay {*}$core -min 0.0 $result_outputs
+
+# AXI4-Lite configuration, north, axi_aresetn included
+set axi_inputs [get_ports -filter {direction == input} axi_*]
+set axi_outputs [get_ports -filter {direction == output} axi_*]
+set_input_delay {*}$axi -max $budget(axi) $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max $budget(axi) $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# Pass-through bus, west in and east out. Its reset enters beside rfbus_in and
+# is timed like it.
+set bus_inputs [get_ports {rfbus_in* rst_rfbus_n}]
+set bus_outputs [get_ports rfbus_out*]
+set_input_delay {*}$bus -max $budget(rfbus_in) $bus_inputs
+set_input_delay {*}$bus -min 0.0 $bus_inputs
+set_output_delay {*}$bus -max $budget(rfbus_out) $bus_outputs
+set_output_delay {*}$bus -min 0.0 $bus_outputs
+
+# Test ports: a quarter of the period each way. The partitions' chains
+# (scan bits 63 to 0) run on clk_core.
+set partition_scan_in {}
+set partition_scan_out {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend partition_scan_in [get_ports "scan_in\[$bit\]"]
+    lappend partition_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $partition_scan_in
+set_input_delay {*}$core -min 0.0 $partition_scan_in
+set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $partition_scan_out
+set_output_delay {*}$core -min 0.0 $partition_scan_out
+
+# The top's own chains (scan bits 79 to 64), test_mode and scan_en reach
+# registers of every clock, so they are timed against each clock.
+set top_scan_in {}
+set top_scan_out {}
+for {set bit 64} {$bit < 80} {incr bit} {
+    lappend top_scan_in [get_ports "scan_in\[$bit\]"]
+    lappend top_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set test_inputs [concat [get_ports {test_mode scan_en}] $top_scan_in]
+set_input_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $test_inputs
+set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $top_scan_out
+foreach {clock reference} [list clk_axi $axi clk_rfbus $bus] {
+    set_input_delay {*}$reference -add_delay -max [expr {0.25 * $clock_period($clock)}] $test_inputs
+    set_output_delay {*}$reference -add_delay -max [expr {0.25 * $clock_period($clock)}] $top_scan_out
+}
+foreach reference [list $core $axi $bus] {
+    set_input_delay {*}$reference -add_delay -min 0.0 $test_inputs
+    set_output_delay {*}$reference -add_delay -min 0.0 $top_scan_out
+}
