@@ -1,0 +1,111 @@
+# Meshwork-STE build
+#   make longlife        long-life timing set-up from the installed kit
+#   make synth           synthesis of ste_track and ste_top
+#   make eqcheck-track   equivalence of ste_track's last CI netlist with its RTL
+#   make early           early sign-off of each level's constraints
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL := $(KIT)/sg13g2_stdcell
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+
+STDCELL_LIBS := $(foreach corner,$(CORNERS),$(STDCELL)/lib/sg13g2_stdcell_$(corner).lib)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(foreach corner,$(SRAM_CORNERS),$(KIT)/sg13g2_sram/lib/$(sram)_$(corner).lib))
+SLOW_LIBS := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+LEFS := $(STDCELL)/lef/sg13g2_tech.lef $(STDCELL)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+# RTL: each level's design.json once it exists, else the rtl folder
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+TRACK_RTL ?= $(or $(call design_files,designs/ste_track.json),$(filter-out rtl/ste_top.sv,$(RTL_FILES)))
+TOP_RTL ?= $(or $(call design_files,designs/ste_top.json),$(RTL_FILES))
+
+# Physical stages
+-include flow/flow.mk
+
+# The last netlist of the CI flow (ste_track placed, with scan swapped and
+# stitched), or the synthesized netlist while there is no layout flow
+EQCHECK_TRACK_NETLIST ?= build/ste_track/synth.v
+
+# Early sign-off on the synthesized netlist, unless the flow names a placed DEF
+EARLY_TRACK ?= build/ste_track/synth.v
+EARLY_TOP ?= build/ste_top/synth.v
+
+.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top FORCE
+.PHONY: clean versions
+all: synth
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs and
+# command changes, so a stage reruns on a change of content, not of time
+STAMPS := build/stamps
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Long-life set-up
+LONGLIFE := build/constraints/longlife.sdc
+longlife: $(LONGLIFE)
+
+$(STAMPS)/longlife.sha256: STAMP_TEXT = $(STDCELL_LIBS) $(SRAM_LIBS)
+$(STAMPS)/longlife.sha256: constraints/make_longlife.tcl $(STDCELL_LIBS) $(SRAM_LIBS)
+
+$(LONGLIFE): $(STAMPS)/longlife.sha256
+	tclsh constraints/make_longlife.tcl $@ $(STDCELL_LIBS) $(SRAM_LIBS)
+
+# Synthesis
+synth: synth-track synth-top
+synth-track: build/ste_track/synth.v
+	@cat build/ste_track/synth_counts.txt
+synth-top: build/ste_top/synth.v
+	@cat build/ste_top/synth_counts.txt
+
+SYNTH_INPUTS := tools/synth.tcl $(LONGLIFE) $(SLOW_LIBS) $(LEFS)
+
+$(STAMPS)/synth-ste_track.sha256: STAMP_TEXT = $(SYNTH) $(TRACK_RTL)
+$(STAMPS)/synth-ste_track.sha256: $(SYNTH_INPUTS) constraints/ste_track.sdc $(TRACK_RTL)
+
+build/ste_track/synth.v: $(STAMPS)/synth-ste_track.sha256
+	@mkdir -p build/ste_track
+	$(SYNTH) ste_track build/ste_track $(TRACK_RTL) 2> build/ste_track.synth.log || { tail -20 build/ste_track.synth.log; exit 1; }
+	@grep -E "FLOW-040|Warning" build/ste_track.synth.log || true
+
+$(STAMPS)/synth-ste_top.sha256: STAMP_TEXT = $(SYNTH) $(TOP_RTL)
+$(STAMPS)/synth-ste_top.sha256: $(SYNTH_INPUTS) constraints/ste_top.sdc $(TOP_RTL)
+
+build/ste_top/synth.v: $(STAMPS)/synth-ste_top.sha256
+	@mkdir -p build/ste_top
+	$(SYNTH) ste_top build/ste_top $(TOP_RTL) 2> build/ste_top.synth.log || { tail -20 build/ste_top.synth.log; exit 1; }
+	@grep -E "FLOW-040|Warning" build/ste_top.synth.log || true
+
+# Equivalence with the RTL; scan is held off and its outputs left out
+eqcheck-track: build/ste_track/synth.v $(EQCHECK_TRACK_NETLIST)
+	$(EQUIV) ste_track $(EQCHECK_TRACK_NETLIST) build/ste_track/hints build/ste_track/eqcheck $(TRACK_RTL)
+
+eqcheck-top: build/ste_top/synth.v
+	$(EQUIV) ste_top build/ste_top/synth.v build/ste_top/hints build/ste_top/eqcheck $(TOP_RTL)
+
+# Early sign-off: constraints of every mode and corner, before routing
+early: early-track early-top
+early-track: $(EARLY_TRACK)
+	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --early $(EARLY_TRACK) --out build/signoff-early-ste_track
+early-top: $(EARLY_TOP)
+	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --early $(EARLY_TOP) --out build/signoff-early-ste_top
+
+clean::
+	rm -rf build/stamps build/constraints build/ste_track.synth.log build/ste_top.synth.log
+	rm -rf build/ste_track/synth* build/ste_track/stages build/ste_track/hints build/ste_track/eqcheck
+	rm -rf build/ste_top/synth* build/ste_top/stages build/ste_top/hints build/ste_top/eqcheck
+	rm -rf build/signoff-early-ste_track build/signoff-early-ste_top
+
+versions:
+	@$(TOOL_VERSIONS)
