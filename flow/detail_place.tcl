@@ -7,9 +7,14 @@ read_constraints
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
-# The fanout limit gives scan_en, the resets and test_mode their buffer trees
+# A partition's outputs drive wires of about 1 mm at the top
+if {$output_port_buffer ne ""} {
+  buffer_ports -outputs -buffer_cell $output_port_buffer
+}
+
+# The fanout limit gives scan_en and the reset trees their buffers
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring

@@ -39,8 +39,8 @@ proc clock_root {iterm} {
 
 proc is_first_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $::first_stage_patterns {
-    if {[string match $pattern $name]} {
+  foreach stage $::first_stages {
+    if {[string first $stage $name] >= 0} {
       return 1
     }
   }

@@ -38,7 +38,11 @@ foreach inst [$block getInsts] {
       [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped
 }

@@ -22,7 +22,7 @@ set target(track_top_layer)   Metal5
 set target(top_top_layer)     TopMetal1
 set target(gate_master)       sg13g2_slgcp_1
 set target(test_ports)        {scan_en test_mode}
-set target(first_stages)      {*first_stage* *stages\[0\]*}
+set target(first_stages)      {first_stage stages[0]}
 
 set failures 0
 proc verdict {item ok detail} {
@@ -165,8 +165,15 @@ if {$level eq "track"} {
     foreach {name orient} {u_track0 R0 u_track1 MY u_track2 MX u_track3 R180} {
       expect_orientation $name $orient
     }
-    foreach {pattern orient} $column_macro_orientations {
-      expect_orientation $pattern $orient
+    # Column banks face the corridor: R0 north of the die centre, MX south of it
+    set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach inst $macros {
+      if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set wanted [expr {([$box yMin] + [$box yMax]) / 2 > $centre ? "R0" : "MX"}]
+      verdict orientation [expr {[$inst getOrient] eq $wanted}] "[$inst getName] [$inst getOrient], wanted $wanted"
     }
   }
   guarded partition_origins {
@@ -182,9 +189,9 @@ if {$level eq "track"} {
     }
   }
   guarded channels {
-    set box(0) [[$block findInst u_track0] getBBox]
-    set box(2) [[$block findInst u_track2] getBBox]
-    set gap [um [expr {[$box(0) yMin] - [$box(2) yMax]}]]
+    set north [[$block findInst u_track0] getBBox]
+    set south [[$block findInst u_track2] getBBox]
+    set gap [um [expr {[$north yMin] - [$south yMax]}]]
     verdict row_gap [expr {abs($gap - $target(row_gap)) < 0.001}] [format "%.3f um between the partition rows" $gap]
     verdict column_channel [expr {$column_gap <= $target(max_channel)}] "$column_gap um between partitions and column"
   }
@@ -308,8 +315,8 @@ proc forward_loads {net} {
 
 proc is_first_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $::target(first_stages) {
-    if {[string match $pattern $name]} {
+  foreach stage $::target(first_stages) {
+    if {[string first $stage $name] >= 0} {
       return 1
     }
   }

@@ -45,9 +45,10 @@ set scan_chain_offset   0
 set scan_chain_limit    250
 set scan_enable_port    scan_en
 set test_mode_port      test_mode
-set first_stage_patterns {*first_stage* *stages\[0\]*}
+set first_stages      {first_stage stages[0]}
 
 # Placement
+set output_port_buffer  sg13g2_buf_8
 set place_density       0.62
 
 # Reports: a macro's keep-out counts on its two inner sides

@@ -1,0 +1,83 @@
+# Top level ste_top: layout settings by stage
+
+set top_module    ste_top
+set sram_masters  {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set partition     ste_track
+
+# Floorplan
+set die_aspect          1.5
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set row_gap             59.64
+set column_gap          30.24
+set edge_margin_x       10.08
+set edge_margin_y       10.08
+set logic_strip_width   200.16
+set sram_halo           10.08
+set bank_spacing        40.32
+set corridor_height     75.60
+set bus_region_width    252.00
+set skew_banks          {*skew*}
+set boundary_banks      {*boundary*}
+set bus_stage_west      {u_bus_west.*}
+set bus_stage_east      {u_bus_east.*}
+set signal_layers       {Metal2 TopMetal1}
+set clock_port          clk_core
+set clock_pin_layer     Metal4
+
+# Partitions: name, corner of the die, orientation (pins toward the column)
+set partitions {
+  u_track0 north_west R0
+  u_track1 north_east MY
+  u_track2 south_west MX
+  u_track3 south_east R180
+}
+
+# Pin sides by prefix, and the layers allowed on each side
+set pin_sides {
+  clk_core     north
+  clk_axi      north
+  rst_core_n   north
+  axi_aresetn  north
+  rf_in_*      north
+  axi_*        north
+  res_*        south
+  scan_*       south
+  test_mode    south
+  clk_rfbus    west
+  rst_rfbus_n  west
+  rfbus_in*    west
+  rfbus_out*   east
+}
+set pin_layers_by_side {
+  north {Metal2 Metal4}
+  south {Metal2 Metal4}
+  west  {Metal3 Metal5}
+  east  {Metal3 Metal5}
+}
+
+# Power grid
+set rail_width          0.44
+set sram_strap_width    2.20
+set sram_strap_pitch    22.68
+set metal_top1_width    4.00
+set metal_top1_pitch    60.48
+# TopMetal2 stays at 5 um or less, so its wide-line spacing rule never applies
+set metal_top2_width    4.00
+set metal_top2_pitch    40.00
+
+# Scan: the top's own chains on scan_in and scan_out 79 to 64
+set scan_chains         16
+set scan_chain_offset   64
+set scan_chain_limit    250
+set scan_enable_port    scan_en
+set test_mode_port      test_mode
+set first_stages      {first_stage stages[0]}
+
+# Placement
+set output_port_buffer  ""
+set place_density       0.55
+
+# Reports: keep-out around every macro and partition
+set macro_halo_x        $sram_halo
+set macro_halo_y        $sram_halo
