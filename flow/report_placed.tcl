@@ -110,6 +110,19 @@ sta::with_output_to_variable rules {
 }
 lappend lines $rules
 
+# Congestion of a first global route, judged before any detailed routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/congestion.rpt
+set congested 0
+if {[file exists $build_dir/reports/congestion.rpt]} {
+  set report [open $build_dir/reports/congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+lappend lines "" "global route: $congested congested places, see congestion.rpt"
+
 stage_report placed_timing [join $lines \n]
 
 set summary [open $build_dir/reports/placed_summary.txt w]
@@ -118,6 +131,7 @@ foreach group [lsort [array names worst]] {
   puts $summary [format "tns_ns.%s %.3f" $group $total($group)]
 }
 puts $summary [format "utilization %.4f" $utilization]
+puts $summary "congested_places $congested"
 foreach key {cells flops scan_flops clock_gates buffers} {
   puts $summary "$key $counts($key)"
 }

@@ -78,6 +78,14 @@ set first_stages      {first_stage stages[0]}
 set output_port_buffer  ""
 set place_density       0.55
 
+# Global route of the placed design: Metal2 keeps room for pin access
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
 # Reports: keep-out around every macro and partition
 set macro_halo_x        $sram_halo
 set macro_halo_y        $sram_halo
