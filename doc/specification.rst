@@ -1,0 +1,543 @@
+Meshwork-STE specification
+==========================
+
+Meshwork-STE measures tissue displacement and strain from a pair of RF frames,
+one taken before and one after the probe compresses the tissue. Every kernel of
+32 samples on an A-line of the pre-compression frame is correlated with the
+post-compression frame at 64 lags, on its own line and on the lines to its left
+and right. Each lag's correlation becomes an 8-bit log-likelihood, the
+likelihoods of a kernel are added to weighted ones of its four neighbours, and
+the best lag with a parabolic subsample fit gives the axial displacement. A
+least-squares slope of the displacement along the line gives the strain. The
+block runs at 120 MHz on IHP SG13G2 and is closed under the long-life set-up.
+
+Everything seen at the ports and registers, and the arithmetic from samples to
+result words, is fixed in the interface specification. This document explains
+how the block is built to meet it: units, data flow, memories and their access
+slots, clocks and resets, floorplan, power, clock tree, scan and budgets.
+
+Levels and units
+----------------
+
+The block is built at two levels. The partition ``ste_track`` tracks one A-line.
+It is hardened once and placed four times, as ``u_track0`` to ``u_track3``. The
+top level ``ste_top`` holds the four copies and every unit that needs more than
+one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - ``ste_track``
+     - Tile buffer
+     - Two 512x64 SRAMs used as circular buffers, one for the reference line
+       and one for the three search lines
+   * - ``ste_track``
+     - Lag lanes (``LANES``, L of them)
+     - One cross product and one search energy a cycle each, accumulated over
+       the 32 samples of a kernel
+   * - ``ste_track``
+     - Normalizer
+     - Normalized correlation and 8-bit log-likelihood of one lag a cycle
+   * - ``ste_top``
+     - RF input and dispatcher
+     - Counts the DMA beats and writes each into the tile buffers that use it
+   * - ``ste_top``
+     - Volume store
+     - Four 512x64 boundary banks and four 64x64 skew banks
+   * - ``ste_top``
+     - Fusion
+     - Weighted sum of a kernel's log-likelihoods and its neighbours'
+   * - ``ste_top``
+     - Peak search
+     - Best lag and parabolic subsample fit, with one small divider
+   * - ``ste_top``
+     - Strain
+     - Least-squares slope over the last eight kernels of a line
+   * - ``ste_top``
+     - Results, AXI4-Lite registers, pass-through bus
+     - Result stream, configuration and status, and the two register stages of
+       the 130-bit RF bus
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers: ``ste_sram_512x64`` and ``ste_sram_64x64`` (the kit's
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
+sixteen in all, BIST inputs tied inactive and ``A_DLY`` tied high),
+``ste_clock_gate``, ``ste_sync`` and ``ste_reset_sync``.
+
+Lines, groups and throughput
+----------------------------
+
+The four partitions work on four adjacent lines at a time, which we call a
+group. Partition i of group g tracks line 4g + i. Its reference is
+pre-compression line 4g + i and its search lines are post-compression lines
+4g + i - 1, 4g + i and 4g + i + 1, so a group uses six post lines and most post
+lines are written into three tile buffers. The lag table is in the interface
+specification, section Correlation: 32 axial lags on the centre line and 16 on
+each side line.
+
+A lane works on one lag at a time and takes one sample of the kernel a cycle, so
+one lag takes 32 cycles. A pass is the set of L consecutive lags that the lanes
+handle together, and a kernel takes ceil(64/L) passes, or 4T = 32 ceil(64/L)
+cycles in a partition. The partitions run a quarter of that apart, so the block
+finishes one kernel every T = 8 ceil(64/L) cycles, the rate that the interface
+specification states.
+
+.. list-table:: Lane count and throughput at 120 MHz
+   :header-rows: 1
+
+   * - Lanes L
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Passes a kernel
+     - 11
+     - 10
+     - 8
+     - 8
+     - 7
+   * - Partition kernel time 4T (cycles)
+     - 352
+     - 320
+     - 256
+     - 256
+     - 224
+   * - Block kernel period T (cycles)
+     - 88
+     - 80
+     - 64
+     - 64
+     - 56
+   * - Frames/s of 128 x 128 kernels
+     - 83
+     - 92
+     - 114
+     - 114
+     - 131
+
+When L does not divide 16 (L = 6, 7, 9 and 10), some passes hold lags of two
+search lines. At L = 10, for example, pass 3 holds centre lags +14 and +15 and
+left lags -8 to -1. Fixed lane taps on one sample window cannot serve both, and
+running such a pass twice would make 7 passes into 8 and miss T. The lane feed
+therefore has two search windows. Each lane selects one of them for the whole
+pass, and a straddling pass loads both. The pass schedule for every L is printed
+by the reference model (``--schedule``).
+
+The DMA sends the frame in steps of 16 samples, 40 beats a step, in the order of
+the interface specification, section DMA stream order. A partition takes 16 of
+them a step: four reference words and four words of each search line. Every
+line carries K + 3 steps for its K kernels, because kernel k reads steps k to
+k + 3 of its search lines. The input runs at 40 beats a partition kernel time in
+steady state, 16% of its capacity at L = 8, and ``rf_in_ready`` falls when the
+tile buffers are full.
+
+A group or frame change must not stall the lanes. Kernel 0 of the next group
+needs four steps of its lines before it starts, and these stream into the
+circular buffers while the last kernels of the current group run. The lanes
+move from kernel K - 1 of one line straight to kernel 0 of the next.
+
+The testbench prints ``FIGURE kernel_cycles N``, the mean number of core cycles
+per kernel result of the whole block over whole frames, group and frame changes
+included. It must be at most 8 ceil(64/L), which is 64 at the planned L = 8.
+
+Memory slots
+------------
+
+Every SRAM is single-port and takes one access a cycle. The tables below are
+written by a script kept with this document, from its own tables of accesses,
+which the back end will replace with its measured slot plan. The generator stops
+with an error if a bank would take more than T accesses in a period.
+
+Tile buffer
+~~~~~~~~~~~
+
+In each partition kernel time the reference SRAM takes one step of the reference
+line (4 writes) and the next kernel's 32 reference samples (8 reads, in the last
+pass, each word after the lanes have used the word it replaces). The search
+SRAM takes one step of each search line (12 writes) and, for every pass, the
+words that cover its 32 + L - 1 samples. At the worst alignment that is
+ceil((32 + L - 1 + 3) / 4) words a window, and twice that for a straddling
+pass. The window of pass p + 1 is loaded during pass p, and the first pass of
+the next kernel during the last pass of this one.
+
+Across a group, K + 3 steps are written in K kernel times, at most 11 steps in 8
+(K = 8). The figures in brackets count two steps in one kernel time, which is
+more than any K needs. Writes take whatever slots the reads leave, and the
+dispatcher waits on ``rf_wr_ready`` for the rest.
+
+Our figures are lower than the first estimate of the architecture plan (254 of
+352 slots at L = 6, 166 of 224 at L = 10). That estimate loaded both windows
+with 11 words in every pass. Here a pass loads only its own window, both only
+when it straddles, and at L = 6 the 37 samples of a window fit in 10 words at
+any alignment. The search SRAM's busiest pass loads 22 words in 32 cycles,
+which leaves at least 10 slots a pass for writes.
+
+Volume store
+~~~~~~~~~~~~
+
+Each partition sends a kernel's 64 log-likelihoods as eight 64-bit words. The
+volume store keeps them for the fusion in eight banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Contents
+   * - ``S0`` to ``S3``
+     - 64x64
+     - Skew bank of line i, the last eight vectors that partition i sent,
+       slot = arrival count mod 8
+   * - ``B0``, ``B1``
+     - 512x64
+     - Line 2 of the group, kernel k in ``B0`` when k is even and ``B1`` when
+       it is odd
+   * - ``B2``, ``B3``
+     - 512x64
+     - Line 3 of the group, kernels alternating as above
+
+The skew banks absorb the stagger between the partitions. A fused kernel needs
+its own vector and the ones before and after it, so a bank of eight vectors
+allows an offset of at most five kernels between lines. ``llr_ready`` of a
+partition is taken from the oldest vector in its skew bank that is still
+needed, never from a count.
+
+Line 3 of a group is the left neighbour of the next group's line 0, and it is
+fused only when that line arrives. By then its skew bank has been overwritten,
+so lines 2 and 3 are also written into the boundary banks, which hold 128
+kernels of each. The first group of a frame reads no boundary bank and gives
+line 0 no left neighbour. The last group of a frame writes no boundary bank and
+fuses its line 3 at once from the skew banks, with no right neighbour, so every
+frame flushes itself. Lines of two frames are never fused together.
+
+Fusing kernel k of a line reads five vectors of eight words: its own, kernels
+k - 1 and k + 1 of the same line, and kernel k of the lines to either side. A
+missing neighbour is not read and has weight 0. The fusion reads one word a
+cycle and adds the five words of one lag group before it moves to the next, so
+a kernel takes 40 cycles. Peak search and strain take a kernel's 64 fused
+scores in the same 40 cycles.
+
+Two ordering rules keep the old data alive:
+
+* a word is read before a new vector is written to its address, and
+* a vector is written only when every kernel that reads the one it replaces has
+  been fused. ``llr_ready`` falls until then.
+
+The second rule matters for line 3. Kernel k of the new line 3 replaces kernel k
+of the previous group's line 3 in ``B2``/``B3``, but that old vector is still the
+axial neighbour of the previous line's kernel k + 1, which can be fused only
+when the new group's line 0 reaches kernel k + 1. Partition 3 therefore hands
+over each vector about a period later than its stagger would allow. The model
+lets a finished vector wait in the partition's output buffer for the 32 cycles
+of the next kernel's first pass, and a longer wait stalls the lanes. The wait
+stalls partition 3 once, at the first group change after reset, and line 3 then
+runs that much later for good. The rate table below shows the stall.
+
+Fusion rate
+~~~~~~~~~~~
+
+In steady state one kernel is fused every period: lines 0 to 2 of the current
+group and line 3 of the previous group. In the last group of a frame line 3 is
+also fused at once, so five kernels are fused in every four periods, one every
+0.8T. That is 44.8 cycles at L = 10, the tightest case. The rule is therefore
+that fusion, peak search and strain must sustain one kernel every 40 cycles or
+better, whatever L is. A unit built for one kernel a period keeps up in steady
+state, but it falls behind by one kernel every four periods in the last group,
+and the skew banks fill and stop the lanes (last two columns of the rate
+table). The frame ends then add up, so ``kernel_cycles`` exceeds T.
+
+Slot tables
+~~~~~~~~~~~
+
+The tile-buffer table counts the slots of one partition kernel time. The
+volume-store tables come from a cycle model of the four partitions, the eight
+banks and the fusion, run over three back-to-back frames (G = 2 and K = 128,
+then G = 1 and K = 8, then G = 3 and K = 32), so that first, middle, last and
+single groups and both kinds of change appear. Fusion reads take their bank
+first and vector writes take the cycles left free, so no bank is accessed
+twice in a cycle. A period counts as a group change or a frame change when it
+holds accesses of two groups or two frames, with line 3 of a group counted in
+the next group's time. Each row gives the most accesses that any period of its
+class makes to each bank, against T. The rate table gives the mean interval
+between fused kernels, the lanes' stall cycles and the longest wait of a ready
+kernel (mostly at frame changes, where the next frame waits for the last
+kernels of the previous one), first with 40-cycle fusion and then with fusion
+at one kernel a period. These figures come from the model, not from the RTL.
+
+.. include:: slot_tables.inc.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - Three times the 40 MHz RF sample rate
+   * - ``clk_axi``
+     - 16.667 ns (60 MHz)
+     - ``clk_core`` divided by two outside the block, rising edges aligned at
+       the ports, described as a generated clock on the ``clk_axi`` port
+   * - ``clk_rfbus``
+     - 12.5 ns (80 MHz)
+     - Asynchronous to both
+
+Transfers between ``clk_core`` and ``clk_axi`` are synchronous and timed. The
+``clk_axi`` edge may lie up to 100 ps before or after the ``clk_core`` edge at
+the ports, at every corner. We add this skew to the inter-clock uncertainty in
+both directions, so a core-to-AXI path carries the capturing clock's own
+uncertainty plus 0.1 ns, for setup and for hold. No data crosses to or from
+``clk_rfbus``.
+
+Every domain has its own active-low reset (``rst_core_n``, ``axi_aresetn``,
+``rst_rfbus_n``), sampled by an ``ste_reset_sync`` of two flops in its own
+clock. No register in the block has an asynchronous clear or set. Every
+register resets through its D input, so a reset is asserted and released only
+at an edge of its own clock. The effect of one domain's reset on registers of
+the other synchronous domain is then an ordinary timed path, seen by static
+timing and by the crossing check. With an asynchronous clear, ``axi_aresetn``
+falling just before a ``clk_core`` edge would change AXI registers inside the
+setup window of the core flops that sample them, and no check would see it.
+
+The clocks must run while a reset is asserted. Each partition re-times the core
+reset once more through its own ``ste_reset_sync``. The configuration that a
+running frame uses is copied into the core domain when the frame starts, so an
+AXI reset alone leaves the frame undisturbed. What each reset clears, its
+minimum length and the behaviour of the ports during reset are given in the
+interface specification, section Clocks and resets.
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1, every clock port runs at 40 ns (``clk_axi`` comes from the
+tester and is not divided), and every reset synchronizer, in the partitions
+too, is bypassed after its flops by ``test_mode`` so that each reset tree
+follows its port.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 wide to 1 tall. The top's own logic and SRAMs take a
+column down the middle, and the partitions stand in two rows, two on each side,
+with their pins on the edge that faces the column. The pass-through bus runs
+west to east in the channel between the two rows.
+
+.. code-block:: text
+
+   north: clk_core clk_axi rst_core_n axi_aresetn rf_in_* axi_*
+   +-----------+--+------------------------+--+-----------+
+   | u_track0  |  | AXI registers          |  | u_track1  |
+   | R0        |  | boundary banks B0, B1  |  | MY        |
+   |           |  | skew banks S0, S1      |  |           |
+   |      pins>|  | dispatcher, fusion     |  |<pins      |
+   +-----------+  | bus stages             |  +-----------+
+   rfbus_in ==== channel ==================== channel ==== rfbus_out
+   +-----------+  | peak search, strain    |  +-----------+
+   |      pins>|  | skew banks S2, S3      |  |<pins      |
+   |           |  | boundary banks B2, B3  |  |           |
+   | u_track2  |  | results                |  | u_track3  |
+   | MX        |  |                        |  | R180      |
+   +-----------+--+------------------------+--+-----------+
+   south: res_* scan_* test_mode
+
+The orientations bring every partition's pins near the die centre, where the
+dispatcher, the skew banks and the fusion sit. The bus crosses the column there
+too, in a horizontal corridor of its own at mid-height that holds both stages.
+The partitions' log-likelihood streams enter above and below the corridor. The
+skew banks lie next to the corridor (R0 above, MX below) with their pins toward
+the fusion, and the boundary banks lie further out because only the fusion
+uses them. The RF input runs down the column once and fans out to the four
+partitions near the centre. Below TopMetal1 the column's vertical tracks are
+in the strip of about 200 um beside its SRAMs, which carries the RF input,
+configuration, results and the ``clk_core`` trunk. The top is globally routed
+with the corridor in place before detailed routing starts.
+
+Inside a partition the reference SRAM lies along the north edge (R0, pins
+facing south) and the search SRAM along the south edge (MX, pins facing north),
+both flush with the outer side. The lanes and normalizer fill the middle, and a
+strip about 200 um wide beside the SRAMs carries the control logic and the
+pins on the inner edge. Pins on that edge use Metal3 and Metal5, and
+``clk_core`` is on Metal5. The SRAMs block Metal1 to Metal4, so wires over them
+use Metal5 and, at the top, TopMetal1.
+
+Sizes
+~~~~~
+
+The sizes below are first sizes, derived from the planned cell counts and the
+kit's mean cell area. They will be recomputed from the measured cell area at
+RTL freeze, and the partition floorplan script computes the outline from the
+synthesized netlist in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Mean cell area
+     - Mean of the 84 cells in the kit's slow Liberty
+     - 20.78 um2
+   * - Partition cell area
+     - 16,000 cells x 20.78 um2
+     - 332,500 um2
+   * - Partition placement area
+     - 332,500 um2 at 52% utilization
+     - 639,400 um2
+   * - SRAMs with halo
+     - 2 x (784.48 + 10.08) x (191.34 + 10.08) um
+     - 320,100 um2
+   * - Partition width
+     - 784.48 um SRAM + 10.08 um halo + 200.16 um strip, on the 0.48 um grid
+     - 995.04 um
+   * - Partition height
+     - (639,400 + 320,100) / 995.04 = 964.3 um, rounded up to 256 rows of
+       3.78 um, plus one row north and south
+     - 975.24 um
+   * - Channel between the rows
+     - 142 horizontal tracks of 0.42 um, room for the 130 bus bits on one layer
+     - 59.64 um
+   * - Gap between partition and column
+     - Within the 60 um limit for plain channels
+     - about 30 um
+   * - Die height
+     - 2 x 1.0 mm + 59.64 um
+     - about 2.06 mm
+   * - Die width
+     - 1.5 x die height
+     - about 3.09 mm (6.4 mm2)
+   * - Column width
+     - 3.09 - 2 x 1.0 - 2 x 0.03 mm; the column needs 784.48 + 2 x 10.08 +
+       200 um = 1,005 um for an SRAM, its halo and the routing strip
+     - about 1.03 mm
+
+The die allows 1.0 mm for each partition, about 25 um more than the outline
+above, as margin for the cell area of the first synthesis. The column holds
+four 512x64 and four 64x64 SRAMs, 1,023 um of macro height or 1,184 um with
+halos, out of 2.06 mm. The rest, about 0.8 mm2 with the corridor taken out,
+holds the top's 13,000 cells (about 270,000 um2).
+
+A partition's outline is a whole number of rows (3.78 um) and of Metal2 tracks
+(0.48 um), and every partition origin lies on the 0.48 x 0.42 um track grid, so
+that mirrored copies keep their pins on the top's tracks. Channels wider than
+60 um must not be left plain.
+
+Power
+-----
+
+A partition has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps, which are its supply pins. An SRAM's
+``VDDARRAY!`` pin covers only a band of the macro (18.9 um tall on the 64x64, at
+the far side from the pin edge and moved by mirroring), so a Metal5 strap is
+placed inside that band for every instance in its own orientation. Partition
+signals stay on Metal1 to Metal5.
+
+The top has Metal1 rails in the column, Metal5 straps over its SRAMs, TopMetal1
+straps outside the partitions, and TopMetal2 straps across the whole die that
+join the partitions' TopMetal1 pins. TopMetal2 carries power only. Where a
+TopMetal2 line is wider than 5 um and runs beside another for more than 50 um,
+the two are kept at least 5 um apart, in straps and rings alike. The top is fed
+at both ends of every TopMetal2 strap, on the east and west die edges, as the
+chip's ring will feed it.
+
+The static drop limit of 3% (36 mV at 1.2 V) per rail is shared between the
+levels, because their drops add: 1.0% (12 mV) inside a partition and 2.0%
+(24 mV) at the top. Decap cells are placed before detailed routing or not at
+all, because the kit's decap cells can break Metal1 spacing.
+
+Clocks in the layout
+--------------------
+
+Clock trunks run on Metal4 and Metal5 only, at twice the minimum width and
+spacing. Any clock net that drives a clock buffer, a clock inverter or a
+partition's clock pin is a trunk net, whatever else it drives. Clock tree
+synthesis puts clock gates, flops and SRAM clock pins behind leaf buffers of
+their own, so no trunk net drives a sink, and leaf nets use the default rule.
+The trunk report counts a net that drives both a trunk load and a sink as a
+fault, as it does any trunk wire on another layer or below double width.
+Stacked vias down to a cell pin are not segments.
+
+The ``clk_core`` trunk runs from its port down the column to the die centre on
+Metal4 and branches on Metal5 to the four partition clock pins and the column's
+bands. The top's tree allows for the partition's own insertion delay from its
+Liberty view, so that partition and top registers meet in flat timing.
+``clk_axi`` has a small tree in the north band, balanced to ``clk_core`` at the
+registers that exchange data. ``clk_rfbus`` runs on Metal5 along the west
+channel to the bus stages. Clock nets are held to 0.5 ns of slew and signal nets
+to 1.0 ns, and the tree is built to meet the clock limit at the slow corner.
+
+Every register group with an enable is behind ``ste_clock_gate``
+(``sg13g2_slgcp_1``, test enable from ``scan_en`` or ``test_mode``). Synthesis
+may infer more gates, but only ``sg13g2_slgcp_1``, never ``sg13g2_lgcp_1``, and
+the scan step connects the test enable of every inferred gate. A gate whose test
+enable is tied off would stop its flops' shift clock whenever its scan-loaded
+enable reads 0.
+
+Scan
+----
+
+The design is full scan. A chain holds at most 250 flops, all on one clock, and
+no chain ends on the first stage of a synchronizer. Reset synchronizer flops may
+sit on chains only because their outputs are bypassed in ``shift``. Each
+partition has 16 chains on its own ``scan_in`` and ``scan_out`` ports, declared
+in its RTL, and the top has 16 more, 80 port pairs in all (interface
+specification, section Ports). Sixteen chains of 250 flops hold 4,000 flops, the
+most a partition or the top level can have. Flops are swapped for scan flops
+after the floorplan and chains are stitched by location after a first global
+placement.
+
+Timing budgets
+--------------
+
+The long-life set-up is generated by a script from the installed kit at build
+time and applied at both levels. Setup is timed at 1.08 V and 125 C with 5% OCV
+and a further 5% late aging derate on cell delays, 10% on late cell delays in
+all. Hold is timed at both corners with a further 3% late derate on capture
+clock paths. Setup uncertainty is 3% of each period and hold uncertainty
+50 ps. Where the kit's own limits are tighter, the script takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - How it is met
+   * - Lane accumulate
+     - 8.333 ns less 3% = 8.08 ns, cells derated by 10%
+     - Multiply (and square) and accumulate in separate stages, the loop is a
+       30-bit adder and its clear
+   * - SRAM read
+     - Slow-corner access plus derate
+     - Outputs registered next to the macro
+   * - Dispatcher to partition, partition to skew bank
+     - One cycle over about 1 mm
+     - A register at each end of every top-level hop
+   * - Pass-through in
+     - 12.5 - 0.375 - 6.25 = 5.875 ns over about 1.1 mm
+     - Stage 1 at the corridor's west end
+   * - Pass-through out
+     - 12.5 - 0.375 - 5.6 = 6.525 ns over about 1.1 mm
+     - Stage 2 at the corridor's east end
+   * - Core to AXI
+     - 8.333 ns between aligned edges, less uncertainty and port skew
+     - Trees balanced at the exchanging registers
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty in, must be no worse than -0.42 ns (5% of the core period) before
+routing starts.
+
+Size
+----
+
+The lane count L (6 to 10, planned 8) sets the partition's size. A lane is a
+12 x 12 multiplier, a squarer and two accumulators, about 1,000 cells, because
+the kit has no full-adder cell. The first synthesis counts the cells, and L is
+then set to the value that brings a partition nearest 16,000 cells. The top is
+estimated at 13,000 cells: about 260 flops of the bus, the AXI registers, the
+dispatcher, the fusion (eight weighted additions a cycle), peak
+search with its divider, strain and the bank controllers.
