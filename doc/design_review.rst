@@ -1,0 +1,229 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before design
+work started, and reviewed again after it was fixed. The reviewers worked
+concrete cases through the plan and reported only faults they could show. Every
+finding below was fixed in the plan, and the specification describes the
+design as fixed. The last column names the test or run that covers the
+finding, and the table of runs at the end says which of them exist now.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - Lanes taking four samples a cycle made each partition finish a kernel
+       every T, four times the block rate. At L = 8 that needs 32 multipliers
+       and 32 squarers, about 26,000 cells before adders, so no L from 6 to 10
+       comes near 16,000 cells.
+     - A lane takes one sample a cycle. A partition finishes a kernel every 4T
+       and the four partitions, staggered by T, give one every T.
+     - Cell count of the first synthesis, bench workload (``kernel_cycles``)
+   * - D2
+     - serious
+     - Whenever L does not divide 16 (L = 6, 7, 9 and 10) some passes hold lags
+       of two search lines. At L = 10, pass 3 holds centre lags +14 and +15 and
+       left lags -8 to -1, which one window's fixed taps cannot serve, so 7
+       passes become 8 and T is missed.
+     - Two search windows, each lane selecting one for the pass
+     - Model's pass schedule for L = 6 to 10, bench builds at L = 6 and L = 10
+   * - D3
+     - serious
+     - Line 127, line 3 of the last group, waited for a next group's line 0. It
+       was fused with the next frame's line 0, or never left when the stream
+       stopped. The first group after reset read boundary banks that had never
+       been written.
+     - The first group of a frame reads no boundary bank. The last group fuses
+       its line 3 at once with no right neighbour. A missing neighbour has
+       weight 0, at kernels 0 and K - 1 too.
+     - Bench frames and a stream that stops after a frame, checked against the
+       model, four-state simulation
+   * - D4
+     - serious
+     - At a group change, span registers needed 40 new words before the next
+       kernel, at least 18 stall cycles a group, so ``kernel_cycles`` went over
+       64.
+     - Windows are loaded from the SRAM for every pass, double-buffered. The
+       next group's samples stream in ahead, and the slot table includes the
+       group change.
+     - Bench workload (``kernel_cycles`` over whole frames)
+   * - D5
+     - serious
+     - The partition's own reset register became a scan flop. In shift, the
+       first 0 shifted through it reset the partition, and its chains read
+       zeros.
+     - Each partition re-times the reset through its own ``ste_reset_sync``,
+       bypassed by ``test_mode`` after its flops.
+     - Scan shift simulation of every chain, all four partitions
+   * - D6
+     - serious
+     - Gates inferred by synthesis (``sg13g2_lgcp_1``, or ``sg13g2_slgcp_1``
+       with its test enable tied low) stop their flops' shift clock when the
+       scan-loaded enable reads 0, and the chain drops bits.
+     - Only ``sg13g2_slgcp_1`` is inferred, and the scan step connects every
+       gate's test enable.
+     - Scan shift simulation, the clock-gate item of the CI floorplan check
+   * - D7
+     - serious
+     - ``axi_aresetn`` falling alone 0.1 ns before a ``clk_core`` edge cleared
+       AXI flops inside the setup window of the core flops that sample them, a
+       metastable or half-reset configuration under a running frame that no
+       timing or crossing check sees.
+     - Resets pass through ``ste_reset_sync`` at their own clock's edge, clocks
+       run during reset, the minimum length counts the synchronizer, and a
+       running frame's configuration is held in the core domain.
+     - Bench reset runs
+   * - D8
+     - serious
+     - The normalizer had to take 1.14 lags a cycle at L = 10.
+     - With one sample a cycle per lane, a pass's L lags finish every 32
+       cycles, and one lag a cycle is enough.
+     - Bench build at L = 10
+   * - D9
+     - serious
+     - A leaf buffer driving 3 gates and 20 flops counted as a trunk, so every
+       flop stub off Metal4 and Metal5 failed the trunk report. A partition
+       clock pin on Metal3 failed it at both levels.
+     - Trunk nets defined by their loads (made stricter in R5), the partition's
+       ``clk_core`` pin on Metal5
+     - Trunk report of both levels
+   * - D10
+     - minor
+     - A skew bank of eight vectors absorbs an offset of at most five kernels.
+       A line six ahead overwrote a vector before the fusion read it.
+     - The limit is stated, and ``llr_ready`` is taken from the oldest vector
+       still needed.
+     - Assertion that no needed vector is overwritten, in bench stalls
+   * - D11
+     - minor
+     - Skew banks outboard of the boundary banks put about 650 wires into the
+       215 um strip beside the column's banks, near its track capacity.
+     - Skew banks beside the bus corridor, boundary banks outboard, the RF
+       input down the column once with its fan-out near the centre
+     - Top global route with no overflow, congestion map in the run record
+   * - D12
+     - minor
+     - With 60 um between the partition rows (142.86 tracks of 0.42 um) the
+       north row's pins lay 0.36 um off the top's tracks.
+     - 59.64 um (142 tracks), every partition origin on the 0.48 x 0.42 um
+       grid
+     - CI floorplan check
+   * - D13
+     - minor
+     - The pass-through input budget was given as 6.25 ns inside the block. It
+       is 5.875 ns after uncertainty.
+     - Budget corrected
+     - Top sign-off timing of ``rfbus_in``
+   * - D14
+     - minor
+     - An SRAM's ``VDDARRAY!`` pin covers only a band of the macro (18.9 um
+       tall on the 64x64, moved by mirroring), so Metal5 straps at a uniform
+       pitch can miss it.
+     - A Metal5 strap inside each instance's band, in its own orientation
+     - Sign-off grid and macros checks at both levels, the flow's
+       unconnected-supply check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - In the last group of a frame, line 3 is fused at once as well as the
+       previous group's line 3, so five kernels must be fused in four periods.
+       A fusion built for one kernel a period falls behind, and at L = 10 the
+       slot tables show the lanes stalling and the kernel interval rising from
+       56 to 61 cycles.
+     - Fusion, peak search and strain sustain one kernel every 40 cycles or
+       better, inside 0.8T at every L (44.8 cycles at L = 10).
+     - Bench workload (``kernel_cycles`` over whole frames)
+   * - R2
+     - serious
+     - Lags that reached past the first or last line, or past the ends of a
+       line, had no defined data.
+     - The frame carries post lines -1 and 4G and three extra steps on every
+       line, so every lag is defined (interface specification, section Frames,
+       groups and lines).
+     - Model cases, bench runs
+   * - R3
+     - serious
+     - Nothing bounded the skew between the ``clk_core`` and ``clk_axi`` ports,
+       so the timed core/AXI paths rested on an unstated edge relation.
+     - At most 100 ps either way at every corner, added to the inter-clock
+       uncertainty, held by chip integration
+     - Sign-off timing of the core/AXI paths
+   * - R4
+     - serious
+     - A reset synchronized in its own domain still reached the other domain
+       through asynchronous clear pins, which are not timed against that
+       domain's clock.
+     - No asynchronous clear anywhere. Every register resets through its D
+       input, so the reset's effect is an ordinary timed path.
+     - Sign-off structure and timing checks, bench reset runs
+   * - R5
+     - serious
+     - A single clock gate or flop on a net that also drove clock buffers made
+       the whole net a leaf net, exempt from the trunk rule.
+     - Any clock net driving a clock buffer, a clock inverter or a partition
+       clock pin is a trunk net. Sinks get leaf buffers of their own, and the
+       trunk report counts a mixed net as a fault.
+     - Trunk report
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - State
+   * - Model cases and pass schedule
+     - D2, R2
+     - Exists
+   * - Bench workload, frames, stalls, axi, reset runs, format
+     - D1, D3, D4, D7, D10, R1, R2, R4
+     - Cases for workload, frames and stalls exist; the testbench and the
+       axi, reset and format runs are still to be built
+   * - Bench builds at L = 6 and L = 10 (``make bench-lanes``)
+     - D2, D8
+     - To be built
+   * - Scan shift simulation
+     - D5, D6
+     - To be built
+   * - Four-state simulation
+     - D3
+     - To be built
+   * - Trunk report
+     - D9, R5
+     - To be built, after clock tree synthesis
+   * - CI floorplan check
+     - D6, D12
+     - Exists (origins, chains and clock-gate test enables of the placed
+       design)
+   * - Top global route and congestion map
+     - D11
+     - Congestion of a first global route exists in the placed report; the
+       routed top is still to be built
+   * - Sign-off timing, structure, grid and macros checks
+     - D13, D14, R3, R4
+     - Early sign-off on placed databases exists; full sign-off needs routed
+       databases
