@@ -1,0 +1,10 @@
+Meshwork-STE
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
