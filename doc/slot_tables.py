@@ -380,7 +380,7 @@ def render():
         ))
     out.append(indent(grid(
         ("L", "Passes", "4T", "Straddling passes", "Words a window",
-         "Busiest pass", "Reference SRAM", "Search reads", "Search SRAM", "Plan"),
+         "Busiest pass", "Reference SRAM", "Search reads", "Search SRAM", "First estimate"),
         rows)))
     out.append("")
 

@@ -229,8 +229,8 @@ Two ordering rules keep the old data alive:
 
 The second rule matters for line 3. Kernel k of the new line 3 replaces kernel k
 of the previous group's line 3 in ``B2``/``B3``, but that old vector is still the
-axial neighbour of the previous line's kernel k + 1, which can be fused only
-when the new group's line 0 reaches kernel k + 1. Partition 3 therefore hands
+axial neighbour of kernel k + 1 of that old line, which can be fused only when
+the new group's line 0 reaches kernel k + 1. Partition 3 therefore hands
 over each vector about a period later than its stagger would allow. The model
 lets a finished vector wait in the partition's output buffer for the 32 cycles
 of the next kernel's first pass, and a longer wait stalls the lanes. The wait
