@@ -14,8 +14,8 @@ set edge_margin_x       10.08
 set edge_margin_y       10.08
 set logic_strip_width   200.16
 set sram_halo           10.08
-set bank_spacing        40.32
-set corridor_height     75.60
+set bank_spacing        59.64
+set corridor_height     151.20
 set bus_region_width    252.00
 set skew_banks          {*skew*}
 set boundary_banks      {*boundary*}
