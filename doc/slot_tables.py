@@ -161,7 +161,6 @@ class Partition:
         self.output = None
         self.arrivals = 0
         self.stall = 0
-        self.stall_events = 0
 
 
 def simulate(lanes, fusion_cycles=FUSION_CYCLES, frames=FRAMES):
@@ -190,7 +189,6 @@ def simulate(lanes, fusion_cycles=FUSION_CYCLES, frames=FRAMES):
     skew_slots = [[None] * SKEW_DEPTH for _ in range(4)]
     boundary = {}
     pending = sorted(fusions, key=lambda key: fusion_order(frames, key))
-    done = set()
     engine = None
     log = {bank: {} for bank in BANKS}
     started = []
@@ -260,7 +258,6 @@ def simulate(lanes, fusion_cycles=FUSION_CYCLES, frames=FRAMES):
                 if late > 0:
                     partition.finish += late
                     partition.stall += late
-                    partition.stall_events += 1
                 output["left"] = {copy: WORDS for copy in copies}
             for copy, words in output["left"].items():
                 bank = copy_bank(copy)
@@ -278,7 +275,6 @@ def simulate(lanes, fusion_cycles=FUSION_CYCLES, frames=FRAMES):
         if engine is not None and cycle - engine["start"] == fusion_cycles - 1:
             for copy in fusion_sources(frames, engine["key"]):
                 readers[copy] -= 1
-            done.add(engine["key"])
             finished.append((cycle, engine["key"]))
             engine = None
         cycle += 1
@@ -312,13 +308,6 @@ def summarize(lanes, period, frames, partitions, log, started, finished, cycles)
         for bank in BANKS:
             table[name][bank] = max(table[name][bank], counts[bank])
 
-    starts = [cycle for cycle, key in started]
-    window = 4 * period
-    busiest = 0
-    for index, cycle in enumerate(starts):
-        count = sum(1 for other in starts[index:] if other < cycle + window)
-        busiest = max(busiest, count)
-
     line_order = {}
     for cycle, key in finished:
         line = key[:3]
@@ -342,10 +331,8 @@ def summarize(lanes, period, frames, partitions, log, started, finished, cycles)
         "table": table,
         "reads": reads,
         "seen": seen,
-        "busiest": busiest,
         "interval": interval,
         "stall": [partition.stall for partition in partitions],
-        "stall_events": [partition.stall_events for partition in partitions],
     }
 
 
