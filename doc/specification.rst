@@ -13,8 +13,7 @@ block runs at 120 MHz on IHP SG13G2 and is closed under the long-life set-up.
 
 Everything seen at the ports and registers, and the arithmetic from samples to
 result words, is fixed in the interface specification. This document explains
-how the block is built to meet it: units, data flow, memories and their access
-slots, clocks and resets, floorplan, power, clock tree, scan and budgets.
+how the block is built to meet it.
 
 Levels and units
 ----------------
