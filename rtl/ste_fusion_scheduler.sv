@@ -1,0 +1,433 @@
+// Fusion job scheduler
+//
+// Kernels are fused one at a time as jobs of 40 cycles, each job of one of five
+// kinds: line 3 of the previous group (from the boundary banks), lines 0 to 2 of
+// the group, and line 3 in the last group of a frame. A job walks the eight
+// words of a kernel in five-cycle slots (up, own, right, down, left) and starts
+// only when every vector it reads is in its bank and the result stream has room.
+// The counts of written vectors and of finished jobs also tell each skew bank
+// when the oldest vector of its line may be overwritten.
+module ste_fusion_scheduler (
+  input  logic       clk_core,
+  input  logic       reset_n,
+
+  // current frame
+  input  logic       frame_present,
+  input  logic [4:0] frame_groups_m1,
+  input  logic [6:0] frame_kernels_m1,
+  input  logic [1:0] frame_axial,
+  input  logic [1:0] frame_lateral,
+  output logic       frame_pop,
+
+  // skew banks
+  input  logic [3:0] vector_written,
+  output logic [3:0] vector_accept,
+
+  // volume store access
+  output logic       read_enable,
+  output logic [2:0] read_bank,
+  output logic [8:0] read_address,
+  output logic       copy_line2,
+  output logic       copy_line3,
+  output logic       copy_parity,
+  output logic [8:0] copy_address,
+
+  // fusion terms
+  output logic       term_active,
+  output logic [2:0] term_weight,
+  output logic       term_first,
+  output logic       term_final,
+  output logic [2:0] term_word,
+
+  // job in progress
+  output logic [6:0] job_line,
+  output logic [6:0] job_kernel,
+  output logic [2:0] job_kind,
+  output logic       job_frame_end,
+
+  // result credits
+  input  logic       result_taken
+);
+
+  localparam logic [2:0] BOUNDARY = 3'd0;
+  localparam logic [2:0] LINE0    = 3'd1;
+  localparam logic [2:0] LINE1    = 3'd2;
+  localparam logic [2:0] LINE2    = 3'd3;
+  localparam logic [2:0] LINE3    = 3'd4;
+
+  localparam logic [2:0] SLOT_UP    = 3'd0;
+  localparam logic [2:0] SLOT_OWN   = 3'd1;
+  localparam logic [2:0] SLOT_RIGHT = 3'd2;
+  localparam logic [2:0] SLOT_DOWN  = 3'd3;
+  localparam logic [2:0] SLOT_LEFT  = 3'd4;
+
+  localparam int CREDITS = 2;
+
+  // Frame shape
+  logic [7:0] kernels;
+  logic       first_group;
+  logic       last_group;
+  logic [4:0] group;
+
+  assign kernels = {1'b0, frame_kernels_m1} + 8'd1;
+  assign first_group = group == 5'd0;
+  assign last_group = group == frame_groups_m1;
+
+  // Group state
+  logic       group_active;
+  logic [7:0] issued [5];
+  logic [7:0] done [5];
+  logic [7:0] written [4];
+  logic [2:0] base_slot [4];
+  logic [1:0] outstanding;
+
+  // Job in progress
+  logic       busy;
+  logic [2:0] slot;
+  logic [2:0] word;
+  logic [2:0] kind;
+  logic [6:0] kernel;
+  logic       has_up;
+  logic       has_down;
+  logic       has_left;
+  logic       has_right;
+  logic       last_cycle;
+
+  assign last_cycle = busy && slot == SLOT_LEFT && word == 3'd7;
+
+  // Readiness of each kind
+  logic [4:0] ready;
+  logic [4:0] complete;
+  logic       credit_free;
+
+  function automatic logic own_present(input logic [7:0] count, input logic [7:0] next, input logic [7:0] total);
+    own_present = count > next + 8'd1 || (count > next && next + 8'd1 == total);
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      complete[j] = issued[j] == kernels;
+    end
+    ready[BOUNDARY] = !complete[BOUNDARY]
+                   && written[0] > issued[BOUNDARY];
+    ready[LINE0] = !complete[LINE0]
+                && own_present(written[0], issued[LINE0], kernels)
+                && written[1] > issued[LINE0];
+    ready[LINE1] = !complete[LINE1]
+                && own_present(written[1], issued[LINE1], kernels)
+                && written[0] > issued[LINE1]
+                && written[2] > issued[LINE1];
+    ready[LINE2] = !complete[LINE2]
+                && own_present(written[2], issued[LINE2], kernels)
+                && written[1] > issued[LINE2]
+                && written[3] > issued[LINE2]
+                && (complete[BOUNDARY] || issued[BOUNDARY] > issued[LINE2] + 8'd1)
+                && issued[LINE0] > issued[LINE2];
+    ready[LINE3] = !complete[LINE3]
+                && own_present(written[3], issued[LINE3], kernels)
+                && written[2] > issued[LINE3];
+  end
+
+  assign credit_free = outstanding < 2'(CREDITS);
+
+  // Job choice, oldest line first
+  logic       start;
+  logic [2:0] next_kind;
+
+  always_comb begin
+    next_kind = BOUNDARY;
+    for (int j = 4; j >= 0; j--) begin
+      if (ready[j]) begin
+        next_kind = 3'(j);
+      end
+    end
+  end
+
+  assign start = group_active && (!busy || last_cycle) && credit_free && ready != 5'd0;
+
+  // Start values of the chosen job
+  logic [6:0] next_kernel;
+  logic       next_frame_end;
+  logic [6:0] next_line;
+  logic       others_complete;
+
+  assign next_kernel = issued[next_kind][6:0];
+
+  always_comb begin
+    others_complete = 1'b1;
+    for (int j = 0; j < 5; j++) begin
+      if (3'(j) != next_kind && !complete[j]) begin
+        others_complete = 1'b0;
+      end
+    end
+  end
+
+  assign next_frame_end = last_group && others_complete && next_kernel == frame_kernels_m1;
+
+  always_comb begin
+    if (next_kind == BOUNDARY) begin
+      next_line = {group - 5'd1, 2'd3};
+    end else begin
+      next_line = {group, 2'(next_kind - LINE0)};
+    end
+  end
+
+  // Group change
+  logic group_finished;
+  logic all_done;
+
+  always_comb begin
+    all_done = 1'b1;
+    for (int j = 0; j < 5; j++) begin
+      if (done[j] != kernels) begin
+        all_done = 1'b0;
+      end
+    end
+  end
+
+  assign group_finished = group_active && !busy && all_done;
+  assign frame_pop = group_finished && last_group;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      group_active <= 1'b0;
+      group <= 5'd0;
+      for (int j = 0; j < 5; j++) begin
+        issued[j] <= 8'd0;
+        done[j] <= 8'd0;
+      end
+    end else if (group_finished) begin
+      group_active <= 1'b0;
+      group <= last_group ? 5'd0 : group + 5'd1;
+      for (int j = 0; j < 5; j++) begin
+        issued[j] <= 8'd0;
+        done[j] <= 8'd0;
+      end
+    end else if (!group_active && frame_present) begin
+      // Kinds that have no line in this group count as complete
+      group_active <= 1'b1;
+      if (first_group) begin
+        issued[BOUNDARY] <= kernels;
+        done[BOUNDARY] <= kernels;
+      end
+      if (!last_group) begin
+        issued[LINE3] <= kernels;
+        done[LINE3] <= kernels;
+      end
+    end else begin
+      if (start) begin
+        issued[next_kind] <= issued[next_kind] + 8'd1;
+      end
+      if (last_cycle) begin
+        done[kind] <= done[kind] + 8'd1;
+      end
+    end
+  end
+
+  // Vectors in the skew banks, counted from kernel 0 of the group
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      for (int i = 0; i < 4; i++) begin
+        written[i] <= 8'd0;
+        base_slot[i] <= 3'd0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (group_finished) begin
+          written[i] <= written[i] + 8'(vector_written[i]) - kernels;
+          base_slot[i] <= base_slot[i] + kernels[2:0];
+        end else if (vector_written[i]) begin
+          written[i] <= written[i] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // A new vector replaces the one eight back, which every job that reads it
+  // must have finished. Its own line still reads it as the up neighbour of the
+  // next kernel, so that line keeps one vector more.
+  logic [7:0] keep_own [4];
+  logic [7:0] keep_left_user [4];
+  logic [7:0] keep_right_user [4];
+
+  always_comb begin
+    keep_own[0] = done[LINE0];
+    keep_own[1] = done[LINE1];
+    keep_own[2] = done[LINE2];
+    keep_own[3] = done[LINE3];
+    keep_left_user[0] = done[LINE1];
+    keep_left_user[1] = done[LINE2];
+    keep_left_user[2] = done[LINE3];
+    keep_left_user[3] = kernels;
+    keep_right_user[0] = done[BOUNDARY];
+    keep_right_user[1] = done[LINE0];
+    keep_right_user[2] = done[LINE1];
+    keep_right_user[3] = done[LINE2];
+    for (int i = 0; i < 4; i++) begin
+      vector_accept[i] = {1'b0, written[i]} < {1'b0, keep_own[i]} + 9'd7
+                      && {1'b0, written[i]} < {1'b0, keep_left_user[i]} + 9'd8
+                      && {1'b0, written[i]} < {1'b0, keep_right_user[i]} + 9'd8;
+    end
+  end
+
+  // Job sequencer
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+      slot <= SLOT_UP;
+      word <= 3'd0;
+    end else if (start) begin
+      busy <= 1'b1;
+      slot <= SLOT_UP;
+      word <= 3'd0;
+    end else if (last_cycle) begin
+      busy <= 1'b0;
+    end else if (busy) begin
+      if (slot == SLOT_LEFT) begin
+        slot <= SLOT_UP;
+        word <= word + 3'd1;
+      end else begin
+        slot <= slot + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      kind <= BOUNDARY;
+      kernel <= 7'd0;
+      has_up <= 1'b0;
+      has_down <= 1'b0;
+      has_left <= 1'b0;
+      has_right <= 1'b0;
+      job_line <= 7'd0;
+      job_frame_end <= 1'b0;
+    end else if (start) begin
+      kind <= next_kind;
+      kernel <= next_kernel;
+      has_up <= next_kernel != 7'd0;
+      has_down <= next_kernel != frame_kernels_m1;
+      has_left <= next_kind != LINE0 || !first_group;
+      has_right <= next_kind != LINE3;
+      job_line <= next_line;
+      job_frame_end <= next_frame_end;
+    end
+  end
+
+  assign job_kernel = kernel;
+  assign job_kind = kind;
+
+  // Jobs whose result has not left
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      outstanding <= 2'd0;
+    end else if (start && !result_taken) begin
+      outstanding <= outstanding + 2'd1;
+    end else if (result_taken && !start) begin
+      outstanding <= outstanding - 2'd1;
+    end
+  end
+
+  // Bank and kernel of this cycle's read
+  logic       access;
+  logic [6:0] target;
+  logic [2:0] bank;
+  logic [1:0] skew_bank;
+  logic [2:0] read_slot;
+
+  always_comb begin
+    case (slot)
+      SLOT_UP:    access = has_up;
+      SLOT_RIGHT: access = has_right;
+      SLOT_DOWN:  access = has_down;
+      SLOT_LEFT:  access = has_left;
+      default:    access = 1'b1;
+    endcase
+  end
+
+  always_comb begin
+    case (slot)
+      SLOT_UP:   target = kernel - 7'd1;
+      SLOT_DOWN: target = kernel + 7'd1;
+      default:   target = kernel;
+    endcase
+  end
+
+  // Banks 0 to 3 are the skew banks of lines 0 to 3; bank 4 + 2 l + p is the
+  // boundary bank of line 2 + l for kernels of parity p.
+  always_comb begin
+    case (slot)
+      SLOT_RIGHT: begin
+        if (kind == BOUNDARY) begin
+          bank = 3'd0;
+        end else begin
+          bank = kind;
+        end
+      end
+      SLOT_LEFT: begin
+        if (kind == BOUNDARY) begin
+          bank = {2'b10, target[0]};
+        end else if (kind == LINE0) begin
+          bank = {2'b11, target[0]};
+        end else begin
+          bank = kind - 3'd2;
+        end
+      end
+      default: begin
+        if (kind == BOUNDARY) begin
+          bank = {2'b11, target[0]};
+        end else begin
+          bank = kind - 3'd1;
+        end
+      end
+    endcase
+  end
+
+  assign skew_bank = bank[1:0];
+  assign read_slot = base_slot[skew_bank] + target[2:0];
+  assign read_enable = busy && access;
+  assign read_bank = bank;
+
+  always_comb begin
+    if (bank[2]) begin
+      read_address = {target[6:1], word};
+    end else begin
+      read_address = {3'd0, read_slot, word};
+    end
+  end
+
+  // Line 2 passes its own vector and its right neighbour on to the boundary
+  // banks, two cycles after each is read.
+  assign copy_line2 = busy && kind == LINE2 && slot == SLOT_DOWN;
+  assign copy_line3 = busy && kind == LINE2 && slot == SLOT_LEFT;
+  assign copy_parity = kernel[0];
+  assign copy_address = {kernel[6:1], word};
+
+  // Weight of this cycle's term
+  always_comb begin
+    if (!read_enable) begin
+      term_weight = 3'd0;
+    end else begin
+      case (slot)
+        SLOT_OWN:  term_weight = 3'd4;
+        SLOT_UP:   term_weight = {1'b0, frame_axial};
+        SLOT_DOWN: term_weight = {1'b0, frame_axial};
+        default:   term_weight = {1'b0, frame_lateral};
+      endcase
+    end
+  end
+
+  assign term_active = busy;
+  assign term_first = slot == SLOT_UP;
+  assign term_final = slot == SLOT_LEFT;
+  assign term_word = word;
+
+  // A skew bank read must find its vector complete and not yet replaced
+  always_ff @(posedge clk_core) begin
+    if (reset_n && read_enable && !bank[2]) begin
+      assert (written[skew_bank] > {1'b0, target}
+              && written[skew_bank] - {1'b0, target} <= 8'd8);
+    end
+  end
+
+endmodule
