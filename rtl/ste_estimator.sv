@@ -43,17 +43,27 @@ module ste_estimator (
   logic        frame_pop;
   logic        frame_clock;
 
-  assign frame_ready = !frame_held[1];
+  logic [1:0]  frame_held_next;
+
   assign frame_push = frame_valid && frame_ready;
   assign frame_incoming = {frame_lateral, frame_axial, frame_kernels_m1, frame_groups_m1};
+
+  always_comb begin
+    frame_held_next = frame_held;
+    if (frame_push && !frame_pop) begin
+      frame_held_next = {frame_held[0], 1'b1};
+    end else if (frame_pop && !frame_push) begin
+      frame_held_next = {1'b0, frame_held[1]};
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       frame_held <= 2'b00;
-    end else if (frame_push && !frame_pop) begin
-      frame_held <= {frame_held[0], 1'b1};
-    end else if (frame_pop && !frame_push) begin
-      frame_held <= {1'b0, frame_held[1]};
+      frame_ready <= 1'b0;
+    end else begin
+      frame_held <= frame_held_next;
+      frame_ready <= !frame_held_next[1];
     end
   end
 
@@ -99,6 +109,7 @@ module ste_estimator (
   ste_fusion_scheduler u_scheduler (
     .clk_core         (clk_core),
     .reset_n          (reset_n),
+    .test_enable      (test_enable),
     .frame_present    (frame_held[0]),
     .frame_groups_m1  (frame_entry[0][4:0]),
     .frame_kernels_m1 (frame_entry[0][11:5]),

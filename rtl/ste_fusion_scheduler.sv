@@ -10,6 +10,7 @@
 module ste_fusion_scheduler (
   input  logic       clk_core,
   input  logic       reset_n,
+  input  logic       test_enable,
 
   // current frame
   input  logic       frame_present,
@@ -130,6 +131,20 @@ module ste_fusion_scheduler (
 
   assign credit_free = outstanding < 2'(CREDITS);
 
+  // Readiness is registered to keep the counters' compares off the start path.
+  // A flag one cycle old is safe: the counters it reads only grow within a
+  // group, the kind just started cannot start again for 40 cycles, and no flag
+  // is set in the cycle in which a group's counters are loaded.
+  logic [4:0] ready_registered;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      ready_registered <= 5'd0;
+    end else begin
+      ready_registered <= group_active ? ready : 5'd0;
+    end
+  end
+
   // Job choice, oldest line first
   logic       start;
   logic [2:0] next_kind;
@@ -137,13 +152,13 @@ module ste_fusion_scheduler (
   always_comb begin
     next_kind = BOUNDARY;
     for (int j = 4; j >= 0; j--) begin
-      if (ready[j]) begin
+      if (ready_registered[j]) begin
         next_kind = 3'(j);
       end
     end
   end
 
-  assign start = group_active && (!busy || last_cycle) && credit_free && ready != 5'd0;
+  assign start = group_active && (!busy || last_cycle) && credit_free && ready_registered != 5'd0;
 
   // Start values of the chosen job
   logic [6:0] next_kernel;
@@ -245,7 +260,10 @@ module ste_fusion_scheduler (
 
   // A new vector replaces the one eight back, which every job that reads it
   // must have finished. Its own line still reads it as the up neighbour of the
-  // next kernel, so that line keeps one vector more.
+  // next kernel, so that line keeps one vector more. The flags are registered,
+  // which is safe because a vector's first word reaches its bank at least two
+  // cycles after the last word of the vector before it.
+  logic [3:0] accept;
   logic [7:0] keep_own [4];
   logic [7:0] keep_left_user [4];
   logic [7:0] keep_right_user [4];
@@ -264,9 +282,17 @@ module ste_fusion_scheduler (
     keep_right_user[2] = done[LINE1];
     keep_right_user[3] = done[LINE2];
     for (int i = 0; i < 4; i++) begin
-      vector_accept[i] = {1'b0, written[i]} < {1'b0, keep_own[i]} + 9'd7
+      accept[i] = {1'b0, written[i]} < {1'b0, keep_own[i]} + 9'd7
                       && {1'b0, written[i]} < {1'b0, keep_left_user[i]} + 9'd8
                       && {1'b0, written[i]} < {1'b0, keep_right_user[i]} + 9'd8;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      vector_accept <= 4'd0;
+    end else begin
+      vector_accept <= accept;
     end
   end
 
@@ -292,26 +318,25 @@ module ste_fusion_scheduler (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      kind <= BOUNDARY;
-      kernel <= 7'd0;
-      has_up <= 1'b0;
-      has_down <= 1'b0;
-      has_left <= 1'b0;
-      has_right <= 1'b0;
-      job_line <= 7'd0;
-      job_frame_end <= 1'b0;
-    end else if (start) begin
-      kind <= next_kind;
-      kernel <= next_kernel;
-      has_up <= next_kernel != 7'd0;
-      has_down <= next_kernel != frame_kernels_m1;
-      has_left <= next_kind != LINE0 || !first_group;
-      has_right <= next_kind != LINE3;
-      job_line <= next_line;
-      job_frame_end <= next_frame_end;
-    end
+  // Job fields, used only while busy
+  logic job_clock;
+
+  ste_clock_gate u_job_gate (
+    .clk         (clk_core),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    kind <= next_kind;
+    kernel <= next_kernel;
+    has_up <= next_kernel != 7'd0;
+    has_down <= next_kernel != frame_kernels_m1;
+    has_left <= next_kind != LINE0 || !first_group;
+    has_right <= next_kind != LINE3;
+    job_line <= next_line;
+    job_frame_end <= next_frame_end;
   end
 
   assign job_kernel = kernel;

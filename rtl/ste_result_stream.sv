@@ -62,14 +62,16 @@ module ste_result_stream (
 
   ste_clock_gate u_queue_gate (
     .clk         (clk_core),
-    .enable      (pop || push),
+    .enable      (pop || push || !reset_n),
     .test_enable (test_enable),
     .gated_clk   (queue_clock)
   );
 
   always_ff @(posedge queue_clock) begin
     for (int i = 0; i < 4; i++) begin
-      if (first_word[i]) begin
+      if (!reset_n) begin
+        last[i] <= 1'b0;
+      end else if (first_word[i]) begin
         data[i] <= push_first;
         last[i] <= 1'b0;
         frame_end[i] <= push_frame_end;
