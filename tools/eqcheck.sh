@@ -1,8 +1,10 @@
 #!/bin/sh
 # Proves a netlist of one level equal to its RTL with eqcheck
 # Usage: tools/eqcheck.sh LEVEL NETLIST HINTS_DIR WORK_DIR RTL_FILE...
-#   Scan is held off (scan_en = 0) and scan_out is taken off both sides.
-#   ste_top keeps ste_track as a black box. Environment: PDK_ROOT, EQUIV_THREADS.
+#   Both sides start from a reset of the specification's minimum length (four
+#   cycles of each clock). Scan is held off (scan_en = 0) and scan_out is taken
+#   off both sides. ste_top keeps ste_track as a black box.
+#   Environment: PDK_ROOT, EQUIV_THREADS.
 set -eu
 
 level=$1
@@ -22,10 +24,12 @@ case $level in
     ste_track)
         boxes=""
         clocks="['clk_core']"
+        resets="{rst_core_n: 0}"
         rules="" ;;
     ste_top)
         boxes="--blackbox ste_track"
         clocks="['clk_core', 'clk_axi', 'clk_rfbus']"
+        resets="{rst_core_n: 0, axi_aresetn: 0, rst_rfbus_n: 0}"
         # Three clocks: glitches and crossings are left to the crossing check
         rules="control_rule: off" ;;
     *)
@@ -64,6 +68,13 @@ EOF
 
 cp -rL "$hints" "$work/in/hints"
 
+# Where the RTL leaves a value open (a read past the end of a vector), the
+# netlist may hold any value there
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -72,8 +83,10 @@ input_paths:
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
+mode: reset
+reset: $resets
+reset_cycles: 4
+golden_x: $golden_x
 coarse_cells: true
 clock: $clocks
 constants: {scan_en: 0}
