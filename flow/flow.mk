@@ -26,7 +26,7 @@ build/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/$($(1)_FLOW)/settings.tcl
 	$$($(1)_ENV) $$(PNR) -exit $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# level, flow folder, netlist, constraints, extra LEFs, extra Liberty
+# level, flow folder, netlist, constraints, extra LEFs, extra Liberty, picture width
 define layout_level
 $(1)_FLOW := $(2)
 $(1)_ENV = FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
@@ -46,7 +46,7 @@ build/$(1)/5_scan_stitch.v: build/$(1)/5_scan_stitch.odb ;
 build/$(1)/6_detail_place.def: build/$(1)/6_detail_place.odb ;
 
 runs/$(1)_placed.png: flow/picture.tcl build/$(1)/6_detail_place.odb
-	$$($(1)_ENV) FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) flow/picture.tcl \
+	$$($(1)_ENV) FLOW_PICTURE=$$@ FLOW_PICTURE_WIDTH=$(7) QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) flow/picture.tcl \
 	  > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 
 $(1)-floorplan: build/$(1)/1_floorplan.odb
@@ -58,8 +58,8 @@ $(1)-check: build/$(1)/6_detail_place.def
 .PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check
 endef
 
-$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,))
-$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB)))
+$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,600))
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1400))
 
 # Abstract and timing view of the placed partition
 $(TRACK_LEF) $(TRACK_LIB) &: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
@@ -76,7 +76,7 @@ check-floorplan-case:
 	    > build/checks/floorplan_wrong_orientation.log 2>&1; then \
 	  echo "check_floorplan passed a wrong orientation"; exit 1; fi
 	@grep -E "^(ok|FAIL)" build/checks/floorplan_wrong_orientation.log
-	@grep -q "^FAIL orientation .*u_ref" build/checks/floorplan_wrong_orientation.log
+	@grep -q "^FAIL orientation .*reference_sram" build/checks/floorplan_wrong_orientation.log
 	@grep -q "^FAIL pin_sides .*Metal2" build/checks/floorplan_wrong_orientation.log
 
 .PHONY: place check-floorplan check-floorplan-case

@@ -13,4 +13,4 @@ foreach lef $::env(FLOW_EXTRA_LEFS) {
 read_def [expr {[info exists ::env(FLOW_PICTURE_DEF)] ? $::env(FLOW_PICTURE_DEF) : "$build_dir/6_detail_place.def"}]
 
 # Supply nets hidden: the straps would cover the cells
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)
+save_image -width $::env(FLOW_PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)

@@ -78,11 +78,11 @@ foreach {name corner orient} $partitions {
   place_block $inst {*}[dict get $corners $corner] $orient
 }
 
-# Column: banks on its west side, the logic strip on its east side
+# Column: banks in its middle, with a logic strip on each side facing a partition row
 set column_west [expr {$edge_margin_x + $partition_width + $column_gap}]
 set column_east [expr {$width - $column_west}]
 set centre_y    [expr {$south_y + $partition_height + $row_gap / 2}]
-set bank_x      [expr {$column_west + $sram_halo}]
+set bank_x      [snap [expr {($column_west + $column_east - $sram_width) / 2}] $track_pitch_x]
 
 # Skew banks next to the corridor, boundary banks further out, pins toward the centre
 set north_stack [list [lindex $skew 1] [lindex $skew 0] [lindex $boundary 1] [lindex $boundary 0]]
@@ -127,10 +127,9 @@ set west_members [fence bus_west $bus_stage_west $column_west $corridor_low \
 set east_members [fence bus_east $bus_stage_east [expr {$column_east - $bus_region_width}] $corridor_low \
   $column_east $corridor_high]
 
-# Pins: north and south in the logic strip, the bus across the row gap
-set strip_west [expr {$bank_x + $sram_width + $sram_halo}]
+# Pins: north and south over the column, the bus across the row gap
 place_pin -pin_name $clock_port -layer $clock_pin_layer \
-  -location [list [expr {($strip_west + $column_east) / 2}] $height] -force_to_die_boundary
+  -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 place_pin -pin_name clk_rfbus -layer Metal5 -location [list 0 $centre_y] -force_to_die_boundary
 set gap_low  [expr {$south_y + $partition_height}]
 set gap_high [expr {$north_y}]
@@ -139,8 +138,8 @@ foreach {pattern side} $pin_sides {
     continue
   }
   switch $side {
-    north { set region top:$strip_west-$column_east }
-    south { set region bottom:$strip_west-$column_east }
+    north { set region top:$column_west-$column_east }
+    south { set region bottom:$column_west-$column_east }
     west  { set region left:$gap_low-$gap_high }
     east  { set region right:$gap_low-$gap_high }
   }

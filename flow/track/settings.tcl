@@ -10,8 +10,8 @@ set track_pitch_x       0.48
 set track_pitch_y       0.42
 set sram_halo           10.08
 set logic_strip_width   200.16
-set reference_sram      {*ref*}
-set search_sram         {*search*}
+set reference_sram      {*reference_sram*}
+set search_sram         {*search_sram*}
 set signal_layers       {Metal2 Metal5}
 set pin_layers          {Metal3 Metal5}
 set clock_pin_layer     Metal5

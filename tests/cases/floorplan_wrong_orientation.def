@@ -5,8 +5,8 @@ DESIGN ste_track ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 995040 521640 ) ;
 COMPONENTS 5 ;
-    - u_ref.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 0 330300 ) FS ;
-    - u_search.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 0 0 ) FS ;
+    - u_tile_buffer.u_reference_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 0 330300 ) FS ;
+    - u_tile_buffer.u_search_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 0 0 ) FS ;
     - u_gate sg13g2_slgcp_1 + PLACED ( 900000 250000 ) N ;
     - u_first sg13g2_sdfrbpq_1 + PLACED ( 900000 260000 ) N ;
     - u_second sg13g2_sdfrbpq_1 + PLACED ( 920000 260000 ) N ;
