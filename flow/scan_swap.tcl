@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # Ports in the logic cone of a net; "other" stands for a register, a tie or
 # a cone too deep to be test control
 proc cone_ports {net {depth 0}} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 32} {
     return other
   }
   set ports {}

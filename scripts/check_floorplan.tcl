@@ -382,7 +382,7 @@ guarded scan_chains {
 # Ports in the logic cone of a net; "other" stands for a register, a tie or
 # a cone too deep to be test control
 proc cone_ports {net {depth 0}} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 32} {
     return other
   }
   set ports {}
