@@ -88,8 +88,7 @@ module ste_estimator (
   // Scheduler
   logic [3:0] vector_written;
   logic [3:0] vector_accept;
-  logic       read_enable;
-  logic [2:0] read_bank;
+  logic [7:0] read_select;
   logic [8:0] read_address;
   logic       copy_line2;
   logic       copy_line3;
@@ -118,8 +117,7 @@ module ste_estimator (
     .frame_pop        (frame_pop),
     .vector_written   (vector_written),
     .vector_accept    (vector_accept),
-    .read_enable      (read_enable),
-    .read_bank        (read_bank),
+    .read_select      (read_select),
     .read_address     (read_address),
     .copy_line2       (copy_line2),
     .copy_line3       (copy_line3),
@@ -150,8 +148,7 @@ module ste_estimator (
     .llr_last       (llr_last),
     .vector_accept  (vector_accept),
     .vector_written (vector_written),
-    .read_enable    (read_enable),
-    .read_bank      (read_bank),
+    .read_select    (read_select),
     .read_address   (read_address),
     .copy_line2     (copy_line2),
     .copy_line3     (copy_line3),

@@ -1,8 +1,9 @@
 // Parabolic subsample fit and axial displacement
 //
 // With a = Fb - Fm and c = Fb - Fp the fit is 64 (a - c) / (a + c), truncated
-// toward zero. Because |a - c| never exceeds a + c, the quotient is at most 64
-// and seven restoring steps, one a cycle, give it exactly.
+// toward zero. a is never 0 where a fit is made, so |a - c| reaches a + c only
+// when c = 0, and the quotient is then 64. Otherwise |a - c| < a + c and six
+// restoring steps, one a cycle, give the quotient exactly.
 module ste_fit_divider (
   input  logic        clk_core,
   input  logic        reset_n,
@@ -20,28 +21,16 @@ module ste_fit_divider (
   output logic        edge_lag
 );
 
-  localparam logic [3:0] LOAD   = 4'd0;
-  localparam logic [3:0] FIRST  = 4'd1;
-  localparam logic [3:0] LAST   = 4'd7;
-  localparam logic [3:0] FINISH = 4'd8;
-
-  logic       busy;
-  logic [3:0] step;
+  // One phase a cycle: load, six steps, finish
+  logic [7:0] phase;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      busy <= 1'b0;
-      step <= LOAD;
+      phase <= 8'd0;
       displacement_valid <= 1'b0;
     end else begin
-      displacement_valid <= busy && step == FINISH;
-      if (start) begin
-        busy <= 1'b1;
-        step <= LOAD;
-      end else if (busy) begin
-        busy <= step != FINISH;
-        step <= step + 4'd1;
-      end
+      phase <= {phase[6:0], start};
+      displacement_valid <= phase[7];
     end
   end
 
@@ -63,42 +52,44 @@ module ste_fit_divider (
 
   // Restoring division of 64 |a - c| by a + c
   logic        divide_clock;
-  logic [13:0] remainder;
+  logic [12:0] remainder;
   logic [12:0] divisor;
   logic        negative;
-  logic [6:0]  quotient;
-  logic [14:0] trial;
-  logic [13:0] dividend;
+  logic        whole;
+  logic [5:0]  quotient;
+  logic [6:0]  magnitude;
+  logic [13:0] trial;
 
-  assign dividend = step == FIRST ? remainder : remainder << 1;
-  assign trial = {1'b0, dividend} - {2'b00, divisor};
+  assign trial = {remainder, 1'b0} - {1'b0, divisor};
+  assign magnitude = whole ? 7'd64 : {1'b0, quotient};
 
   ste_clock_gate u_divide_gate (
     .clk         (clk_core),
-    .enable      (start || busy),
+    .enable      (start || phase != 8'd0),
     .test_enable (test_enable),
     .gated_clk   (divide_clock)
   );
 
   always_ff @(posedge divide_clock) begin
     if (start) begin
-      remainder <= {2'b00, score - minus};
+      remainder <= {1'b0, score - minus};
       divisor <= {1'b0, score - plus};
       peak_lag <= lag;
-    end else if (step == LOAD) begin
-      divisor <= remainder[12:0] + divisor;
-      if (remainder[12:0] < divisor) begin
-        remainder <= {1'b0, divisor - remainder[12:0]};
+    end else if (phase[0]) begin
+      divisor <= remainder + divisor;
+      whole <= divisor == 13'd0;
+      if (remainder < divisor) begin
+        remainder <= divisor - remainder;
         negative <= 1'b1;
       end else begin
-        remainder <= {1'b0, remainder[12:0] - divisor};
+        remainder <= remainder - divisor;
         negative <= 1'b0;
       end
-    end else if (step <= LAST) begin
-      quotient <= {quotient[5:0], !trial[14]};
-      remainder <= trial[14] ? dividend : trial[13:0];
+    end else if (phase[6:1] != 6'd0) begin
+      quotient <= {quotient[4:0], !trial[13]};
+      remainder <= trial[13] ? {remainder[11:0], 1'b0} : trial[12:0];
     end else begin
-      displacement <= {axial[4], axial, 7'd0} + (edge_lag ? 13'd0 : (negative ? -{6'd0, quotient} : {6'd0, quotient}));
+      displacement <= {axial[4], axial, 7'd0} + (edge_lag ? 13'd0 : (negative ? -{6'd0, magnitude} : {6'd0, magnitude}));
     end
   end
 

@@ -12,7 +12,7 @@ module ste_fusion (
   input  logic [2:0]  term_word,
   input  logic [63:0] read_data,
 
-  // fused words
+  // fused word, in the cycle in which its last term is added
   output logic        word_valid,
   output logic [2:0]  word_index,
   output logic [95:0] word_scores
@@ -48,7 +48,6 @@ module ste_fusion (
   logic [11:0] sum [8];
   logic [11:0] total [8];
   logic        sum_clock;
-  logic        word_clock;
 
   assign weight = weight_delay[1];
 
@@ -75,26 +74,13 @@ module ste_fusion (
     sum <= total;
   end
 
-  // Finished word
-  ste_clock_gate u_word_gate (
-    .clk         (clk_core),
-    .enable      (final_delay[1]),
-    .test_enable (test_enable),
-    .gated_clk   (word_clock)
-  );
+  // Finished word, taken by the peak search
+  assign word_valid = final_delay[1];
+  assign word_index = word_delay[1];
 
-  always_ff @(posedge word_clock) begin
+  always_comb begin
     for (int n = 0; n < 8; n++) begin
-      word_scores[12*n +: 12] <= total[n];
-    end
-    word_index <= word_delay[1];
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= final_delay[1];
+      word_scores[12*n +: 12] = total[n];
     end
   end
 

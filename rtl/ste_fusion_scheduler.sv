@@ -25,8 +25,7 @@ module ste_fusion_scheduler (
   output logic [3:0] vector_accept,
 
   // volume store access
-  output logic       read_enable,
-  output logic [2:0] read_bank,
+  output logic [7:0] read_select,
   output logic [8:0] read_address,
   output logic       copy_line2,
   output logic       copy_line3,
@@ -66,11 +65,12 @@ module ste_fusion_scheduler (
 
   // Frame shape
   logic [7:0] kernels;
+  logic [7:0] frame_kernels;
   logic       first_group;
   logic       last_group;
   logic [4:0] group;
 
-  assign kernels = {1'b0, frame_kernels_m1} + 8'd1;
+  assign frame_kernels = {1'b0, frame_kernels_m1} + 8'd1;
   assign first_group = group == 5'd0;
   assign last_group = group == frame_groups_m1;
 
@@ -205,6 +205,14 @@ module ste_fusion_scheduler (
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
+      kernels <= 8'd0;
+    end else if (!group_active) begin
+      kernels <= frame_kernels;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
       group_active <= 1'b0;
       group <= 5'd0;
       for (int j = 0; j < 5; j++) begin
@@ -222,12 +230,12 @@ module ste_fusion_scheduler (
       // Kinds that have no line in this group count as complete
       group_active <= 1'b1;
       if (first_group) begin
-        issued[BOUNDARY] <= kernels;
-        done[BOUNDARY] <= kernels;
+        issued[BOUNDARY] <= frame_kernels;
+        done[BOUNDARY] <= frame_kernels;
       end
       if (!last_group) begin
-        issued[LINE3] <= kernels;
-        done[LINE3] <= kernels;
+        issued[LINE3] <= frame_kernels;
+        done[LINE3] <= frame_kernels;
       end
     end else begin
       if (start) begin
@@ -358,7 +366,9 @@ module ste_fusion_scheduler (
   logic [6:0] target;
   logic [2:0] bank;
   logic [1:0] skew_bank;
-  logic [2:0] read_slot;
+  logic [2:0] skew_slot;
+  logic [8:0] address;
+  logic [2:0] weight;
 
   always_comb begin
     case (slot)
@@ -409,47 +419,57 @@ module ste_fusion_scheduler (
   end
 
   assign skew_bank = bank[1:0];
-  assign read_slot = base_slot[skew_bank] + target[2:0];
-  assign read_enable = busy && access;
-  assign read_bank = bank;
+  assign skew_slot = base_slot[skew_bank] + target[2:0];
 
   always_comb begin
     if (bank[2]) begin
-      read_address = {target[6:1], word};
+      address = {target[6:1], word};
     end else begin
-      read_address = {3'd0, read_slot, word};
+      address = {3'd0, skew_slot, word};
+    end
+  end
+
+  always_comb begin
+    case (slot)
+      SLOT_OWN:  weight = 3'd4;
+      SLOT_UP:   weight = {1'b0, frame_axial};
+      SLOT_DOWN: weight = {1'b0, frame_axial};
+      default:   weight = {1'b0, frame_lateral};
+    endcase
+  end
+
+  // Requests leave from registers, one cycle after the sequencer state
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      read_select <= 8'd0;
+      copy_line2 <= 1'b0;
+      copy_line3 <= 1'b0;
+      term_active <= 1'b0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        read_select[b] <= busy && access && bank == 3'(b);
+      end
+      copy_line2 <= busy && kind == LINE2 && slot == SLOT_DOWN;
+      copy_line3 <= busy && kind == LINE2 && slot == SLOT_LEFT;
+      term_active <= busy;
     end
   end
 
   // Line 2 passes its own vector and its right neighbour on to the boundary
   // banks, two cycles after each is read.
-  assign copy_line2 = busy && kind == LINE2 && slot == SLOT_DOWN;
-  assign copy_line3 = busy && kind == LINE2 && slot == SLOT_LEFT;
-  assign copy_parity = kernel[0];
-  assign copy_address = {kernel[6:1], word};
-
-  // Weight of this cycle's term
-  always_comb begin
-    if (!read_enable) begin
-      term_weight = 3'd0;
-    end else begin
-      case (slot)
-        SLOT_OWN:  term_weight = 3'd4;
-        SLOT_UP:   term_weight = {1'b0, frame_axial};
-        SLOT_DOWN: term_weight = {1'b0, frame_axial};
-        default:   term_weight = {1'b0, frame_lateral};
-      endcase
-    end
+  always_ff @(posedge clk_core) begin
+    read_address <= address;
+    copy_parity <= kernel[0];
+    copy_address <= {kernel[6:1], word};
+    term_weight <= busy && access ? weight : 3'd0;
+    term_first <= slot == SLOT_UP;
+    term_final <= slot == SLOT_LEFT;
+    term_word <= word;
   end
-
-  assign term_active = busy;
-  assign term_first = slot == SLOT_UP;
-  assign term_final = slot == SLOT_LEFT;
-  assign term_word = word;
 
   // A skew bank read must find its vector complete and not yet replaced
   always_ff @(posedge clk_core) begin
-    if (reset_n && read_enable && !bank[2]) begin
+    if (reset_n && busy && access && !bank[2]) begin
       assert (written[skew_bank] > {1'b0, target}
               && written[skew_bank] - {1'b0, target} <= 8'd8);
     end

@@ -1,9 +1,9 @@
 // Peak search over a kernel's 64 fused scores
 //
-// The scores arrive one word of eight lags at a time and are scanned two lags
-// a cycle in lag order. A lag replaces the best one only if it is strictly
-// larger, so the lowest index wins a tie. The scores just before and just
-// after the best lag are kept for the subsample fit.
+// Each fused word of eight lags is loaded into a register that shifts two lags
+// a cycle, so the scan sees the lags in order, two at a time. A lag replaces
+// the best one only if it is strictly larger, so the lowest index wins a tie.
+// The scores just before and just after the best lag are kept for the fit.
 module ste_peak_search (
   input  logic        clk_core,
   input  logic        reset_n,
@@ -32,32 +32,50 @@ module ste_peak_search (
   output logic        peak_frame_end
 );
 
-  // Pair of lags in this cycle
+  // Scan register and its pair count
+  logic [95:0] scores;
+  logic [3:0]  pairs;
   logic [1:0]  pair;
-  logic        running;
+  logic [2:0]  word;
+  logic        first;
   logic        scanning;
-  logic [1:0]  current;
+  logic        word_clock;
+  logic [5:0]  lag;
   logic [11:0] lower;
   logic [11:0] upper;
-  logic [5:0]  lag;
-  logic        first;
 
-  assign scanning = word_valid || running;
-  assign current = word_valid ? 2'd0 : pair;
-  assign lower = word_scores[24*current +: 12];
-  assign upper = word_scores[24*current + 12 +: 12];
-  assign lag = {word_index, current, 1'b0};
-  assign first = lag == 6'd0;
+  assign scanning = pairs[0];
+  assign lag = {word, pair, 1'b0};
+  assign lower = scores[11:0];
+  assign upper = scores[23:12];
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      pair <= 2'd0;
-      running <= 1'b0;
+      pairs <= 4'd0;
       peak_valid <= 1'b0;
     end else begin
-      running <= scanning && current != 2'd3;
-      pair <= current + 2'd1;
-      peak_valid <= scanning && current == 2'd3 && word_index == 3'd7;
+      pairs <= word_valid ? 4'b1111 : {1'b0, pairs[3:1]};
+      peak_valid <= pairs[1:0] == 2'b01 && word == 3'd7;
+    end
+  end
+
+  ste_clock_gate u_word_gate (
+    .clk         (clk_core),
+    .enable      (word_valid || scanning),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    if (word_valid) begin
+      scores <= word_scores;
+      pair <= 2'd0;
+      word <= word_index;
+      first <= word_index == 3'd0;
+    end else begin
+      scores <= {24'd0, scores[95:24]};
+      pair <= pair + 2'd1;
+      first <= 1'b0;
     end
   end
 
@@ -86,7 +104,7 @@ module ste_peak_search (
     previous <= upper;
     if (upper_wins) begin
       best <= upper;
-      best_lag <= lag + 6'd1;
+      best_lag <= {word, pair, 1'b1};
       minus <= lower;
       plus_pending <= 1'b1;
     end else if (lower_wins) begin

@@ -22,26 +22,52 @@ module ste_result_stream (
   output logic        result_sent
 );
 
+  // Entry: frame end, last word, data
   logic [3:0]  valid;
-  logic [31:0] data [4];
-  logic [3:0]  last;
-  logic [3:0]  frame_end;
+  logic [33:0] entry [4];
   logic        pop;
+  logic [33:0] first_entry;
+  logic [33:0] second_entry;
 
   assign pop = valid[0] && res_ready;
-  assign result_taken = pop && last[0];
+  assign result_taken = pop && entry[0][32];
+  assign first_entry = {push_frame_end, 1'b0, push_first};
+  assign second_entry = {push_frame_end, 1'b1, push_second};
 
-  // Entries after the pop, and the first free one
-  logic [4:0]  shifted_valid;
-  logic [3:0]  first_word;
-  logic [3:0]  second_word;
+  // Next entries with and without a pop. res_ready arrives late in the cycle,
+  // so it only selects between the two.
+  logic [4:0]  held;
+  logic [4:0]  moved;
+  logic [3:0]  held_valid;
+  logic [3:0]  moved_valid;
+  logic [33:0] held_entry [4];
+  logic [33:0] moved_entry [4];
 
-  assign shifted_valid = pop ? {2'b00, valid[3:1]} : {1'b0, valid};
+  assign held = {1'b0, valid};
+  assign moved = {2'b00, valid[3:1]};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      first_word[i] = push && !shifted_valid[i] && (i == 0 || shifted_valid[(i + 3) % 4]);
-      second_word[i] = push && i > 0 && !shifted_valid[(i + 3) % 4] && (i == 1 || shifted_valid[(i + 2) % 4]);
+      held_entry[i] = entry[i];
+      moved_entry[i] = i < 3 ? entry[(i + 1) % 4] : entry[3];
+      held_valid[i] = held[i];
+      moved_valid[i] = moved[i];
+      if (push && !held[i] && (i == 0 || held[(i + 3) % 4])) begin
+        held_entry[i] = first_entry;
+        held_valid[i] = 1'b1;
+      end
+      if (push && i > 0 && !held[(i + 3) % 4] && (i == 1 || held[(i + 2) % 4])) begin
+        held_entry[i] = second_entry;
+        held_valid[i] = 1'b1;
+      end
+      if (push && !moved[i] && (i == 0 || moved[(i + 3) % 4])) begin
+        moved_entry[i] = first_entry;
+        moved_valid[i] = 1'b1;
+      end
+      if (push && i > 0 && !moved[(i + 3) % 4] && (i == 1 || moved[(i + 2) % 4])) begin
+        moved_entry[i] = second_entry;
+        moved_valid[i] = 1'b1;
+      end
     end
   end
 
@@ -51,8 +77,8 @@ module ste_result_stream (
       frame_done <= 1'b0;
       result_sent <= 1'b0;
     end else begin
-      valid <= shifted_valid[3:0] | first_word | second_word;
-      frame_done <= result_taken && frame_end[0];
+      valid <= pop ? moved_valid : held_valid;
+      frame_done <= result_taken && entry[0][33];
       result_sent <= result_taken;
     end
   end
@@ -70,30 +96,23 @@ module ste_result_stream (
   always_ff @(posedge queue_clock) begin
     for (int i = 0; i < 4; i++) begin
       if (!reset_n) begin
-        last[i] <= 1'b0;
-      end else if (first_word[i]) begin
-        data[i] <= push_first;
-        last[i] <= 1'b0;
-        frame_end[i] <= push_frame_end;
-      end else if (second_word[i]) begin
-        data[i] <= push_second;
-        last[i] <= 1'b1;
-        frame_end[i] <= push_frame_end;
-      end else if (pop && i < 3) begin
-        data[i] <= data[(i + 1) % 4];
-        last[i] <= last[(i + 1) % 4];
-        frame_end[i] <= frame_end[(i + 1) % 4];
+        entry[i][32] <= 1'b0;
+      end else if (pop) begin
+        entry[i] <= moved_entry[i];
+      end else begin
+        entry[i] <= held_entry[i];
       end
     end
   end
 
   assign res_valid = valid[0];
-  assign res_data = data[0];
-  assign res_last = last[0];
+  assign res_data = entry[0][31:0];
+  assign res_last = entry[0][32];
 
+  // Credits leave room for two words at every push
   always_ff @(posedge clk_core) begin
     if (reset_n && push) begin
-      assert (!shifted_valid[2]);
+      assert (!valid[2]);
     end
   end
 

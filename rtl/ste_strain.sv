@@ -3,9 +3,9 @@
 // Every job kind keeps the seven displacements before its next kernel in a
 // shift register. For a new kernel the register is rotated once round, oldest
 // first, and with u0 to u7 the displacements in that order we form the running
-// sums P = u0 + ... + us and Q = P0 + ... + P6. The sum of (2j - 7) uj is then
-// 7 P7 - 2 Q, built as (8 P7 - 2 Q) - P7. The new displacement finally replaces
-// the oldest one.
+// sums P = u0 + ... + us and R = -2 (P0 + ... + P6). The sum of (2j - 7) uj is
+// 7 P7 + R, reached by adding 8 P7 and then -P7 to R, so that each sum has one
+// adder. The new displacement finally replaces the oldest one.
 module ste_strain (
   input  logic        clk_core,
   input  logic        reset_n,
@@ -22,39 +22,31 @@ module ste_strain (
   output logic [15:0] strain
 );
 
-  localparam logic [3:0] IDLE  = 4'd0;
-  localparam logic [3:0] TAP0  = 4'd1;
-  localparam logic [3:0] TAP6  = 4'd7;
-  localparam logic [3:0] WAIT  = 4'd8;
-  localparam logic [3:0] SCALE = 4'd9;
-  localparam logic [3:0] SLOPE = 4'd10;
-
-  logic [3:0] step;
-  logic [2:0] job_kind;
-  logic       window_full;
+  // Seven taps, then the new displacement, the scaling and the slope
+  logic [6:0] taps;
   logic       tapping;
-  logic       adding;
+  logic       scale;
+  logic       slope_step;
 
-  assign tapping = step >= TAP0 && step <= TAP6;
-  assign adding = step == WAIT && displacement_valid;
+  assign tapping = taps != 7'd0;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      step <= IDLE;
+      taps <= 7'd0;
+      scale <= 1'b0;
+      slope_step <= 1'b0;
       strain_valid <= 1'b0;
     end else begin
-      strain_valid <= step == SLOPE;
-      if (start) begin
-        step <= TAP0;
-      end else if (tapping || adding || step == SCALE) begin
-        step <= step + 4'd1;
-      end else if (step == SLOPE) begin
-        step <= IDLE;
-      end
+      taps <= {taps[5:0], start};
+      scale <= displacement_valid;
+      slope_step <= scale;
+      strain_valid <= slope_step;
     end
   end
 
   // Displacement histories, one per job kind
+  logic [2:0]  job_kind;
+  logic        window_full;
   logic [12:0] history [5];
   logic [12:0] oldest;
 
@@ -66,13 +58,13 @@ module ste_strain (
 
     ste_clock_gate u_history_gate (
       .clk         (clk_core),
-      .enable      ((tapping || adding) && job_kind == 3'(j)),
+      .enable      ((tapping || displacement_valid) && job_kind == 3'(j)),
       .test_enable (test_enable),
       .gated_clk   (history_clock)
     );
 
     always_ff @(posedge history_clock) begin
-      entry[0] <= adding ? displacement : entry[6];
+      entry[0] <= displacement_valid ? displacement : entry[6];
       for (int n = 1; n < 7; n++) begin
         entry[n] <= entry[n - 1];
       end
@@ -86,14 +78,29 @@ module ste_strain (
   logic [15:0] partial;
   logic [18:0] moment;
   logic [15:0] term;
-  logic [18:0] slope;
+  logic [18:0] partial_wide;
+  logic [18:0] moment_term;
+  logic        moment_negate;
 
-  assign slope = moment - {{3{partial[15]}}, partial};
-  assign term = adding ? {{3{displacement[12]}}, displacement} : {{3{oldest[12]}}, oldest};
+  assign term = displacement_valid ? {{3{displacement[12]}}, displacement} : {{3{oldest[12]}}, oldest};
+  assign partial_wide = {{3{partial[15]}}, partial};
+
+  // R takes -2 P on every tap after the first, 8 P when scaling, -P last
+  always_comb begin
+    if (scale) begin
+      moment_term = {partial, 3'd0};
+    end else if (slope_step) begin
+      moment_term = ~partial_wide;
+    end else begin
+      moment_term = ~{partial_wide[17:0], 1'b0};
+    end
+  end
+
+  assign moment_negate = !scale;
 
   ste_clock_gate u_sum_gate (
     .clk         (clk_core),
-    .enable      (start || tapping || adding || step == SCALE || step == SLOPE),
+    .enable      (start || tapping || displacement_valid || scale || slope_step),
     .test_enable (test_enable),
     .gated_clk   (sum_clock)
   );
@@ -102,21 +109,24 @@ module ste_strain (
     if (start) begin
       job_kind <= kind;
       window_full <= kernel >= 7'd7;
-    end else if (step == TAP0) begin
+    end else if (taps[0]) begin
       partial <= term;
       moment <= 19'd0;
-    end else if (tapping || adding) begin
-      partial <= partial + term;
-      moment <= moment + {{3{partial[15]}}, partial};
-    end else if (step == SCALE) begin
-      moment <= {partial, 3'd0} - {moment[17:0], 1'b0};
     end else begin
-      strain_flag <= window_full;
-      if (window_full) begin
-        strain <= 16'(slope >> 2);
-      end else begin
-        strain <= 16'd0;
+      if (tapping || displacement_valid) begin
+        partial <= partial + term;
       end
+      moment <= moment + moment_term + 19'(moment_negate);
+    end
+  end
+
+  assign strain_flag = window_full;
+  assign strain = window_full ? moment[17:2] : 16'd0;
+
+  // The fit delivers its displacement after the last tap
+  always_ff @(posedge clk_core) begin
+    if (reset_n && displacement_valid) begin
+      assert (!tapping && !start);
     end
   end
 

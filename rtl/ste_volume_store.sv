@@ -24,8 +24,7 @@ module ste_volume_store (
   output logic [3:0]   vector_written,
 
   // fusion reads and boundary copies
-  input  logic         read_enable,
-  input  logic [2:0]   read_bank,
+  input  logic [7:0]   read_select,
   input  logic [8:0]   read_address,
   input  logic         copy_line2,
   input  logic         copy_line3,
@@ -35,15 +34,11 @@ module ste_volume_store (
 );
 
   logic [7:0]  read_here;
-  logic [7:0]  read_flag;
+  logic [7:0]  select_delay [2];
   logic [63:0] macro_data [8];
   logic [63:0] read_register [8];
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      read_here[b] = read_enable && read_bank == 3'(b);
-    end
-  end
+  assign read_here = read_select;
 
   // Skew banks and their holding registers
   for (genvar i = 0; i < 4; i++) begin : g_line
@@ -147,21 +142,13 @@ module ste_volume_store (
   end
 
   // Read registers at the macros
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      read_flag <= 8'd0;
-    end else begin
-      read_flag <= read_here;
-    end
-  end
-
   for (genvar b = 0; b < 8; b++) begin : g_read
     logic        read_clock;
     logic [63:0] captured;
 
     ste_clock_gate u_read_gate (
       .clk         (clk_core),
-      .enable      (read_flag[b]),
+      .enable      (select_delay[0][b]),
       .test_enable (test_enable),
       .gated_clk   (read_clock)
     );
@@ -174,13 +161,21 @@ module ste_volume_store (
   end
 
   // Word of the read two cycles back
-  logic [2:0] bank_delay [2];
-
   always_ff @(posedge clk_core) begin
-    bank_delay[0] <= read_bank;
-    bank_delay[1] <= bank_delay[0];
+    if (!reset_n) begin
+      select_delay[0] <= 8'd0;
+      select_delay[1] <= 8'd0;
+    end else begin
+      select_delay[0] <= read_select;
+      select_delay[1] <= select_delay[0];
+    end
   end
 
-  assign read_data = read_register[bank_delay[1]];
+  always_comb begin
+    read_data = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      read_data = read_data | (read_register[b] & {64{select_delay[1][b]}});
+    end
+  end
 
 endmodule
