@@ -49,7 +49,7 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty(clk_core) + $axi_port_skew}
 
 # clk_rfbus comes from the beamformer and has no phase relation to the other
 # two, and no data crosses between it and them. The only paths that the groups
-# remove start at test ports, which are timed against every clock.
+# remove start at test ports, which are timed against clk_core and clk_rfbus.
 set_clock_groups -asynchronous -group [get_clocks {clk_core clk_axi}] -group [get_clocks clk_rfbus]
 
 # Test controls. The chip holds test_mode low in functional operation, which
@@ -130,7 +130,10 @@ set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $partitio
 set_output_delay {*}$core -min 0.0 $partition_scan_out
 
 # The top's own chains (scan bits 79 to 64), test_mode and scan_en reach
-# registers of every clock, so they are timed against each clock.
+# registers of every clock. Timed against clk_core they also reach clk_axi's
+# registers, whose edges are aligned, so clk_rfbus is the only other reference
+# they need. One against clk_axi too would time them into clk_core's registers
+# from a quarter of the slower period.
 set top_scan_in {}
 set top_scan_out {}
 for {set bit 64} {$bit < 80} {incr bit} {
@@ -139,12 +142,10 @@ for {set bit 64} {$bit < 80} {incr bit} {
 }
 set test_inputs [concat [get_ports {test_mode scan_en}] $top_scan_in]
 set_input_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $test_inputs
+set_input_delay {*}$core -add_delay -min 0.0 $test_inputs
 set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $top_scan_out
-foreach {clock reference} [list clk_axi $axi clk_rfbus $bus] {
-    set_input_delay {*}$reference -add_delay -max [expr {0.25 * $clock_period($clock)}] $test_inputs
-    set_output_delay {*}$reference -add_delay -max [expr {0.25 * $clock_period($clock)}] $top_scan_out
-}
-foreach reference [list $core $axi $bus] {
-    set_input_delay {*}$reference -add_delay -min 0.0 $test_inputs
-    set_output_delay {*}$reference -add_delay -min 0.0 $top_scan_out
-}
+set_output_delay {*}$core -add_delay -min 0.0 $top_scan_out
+set_input_delay {*}$bus -add_delay -max [expr {0.25 * $clock_period(clk_rfbus)}] $test_inputs
+set_input_delay {*}$bus -add_delay -min 0.0 $test_inputs
+set_output_delay {*}$bus -add_delay -max [expr {0.25 * $clock_period(clk_rfbus)}] $top_scan_out
+set_output_delay {*}$bus -add_delay -min 0.0 $top_scan_out

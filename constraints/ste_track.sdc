@@ -72,8 +72,10 @@ set_input_delay {*}$outside -min 0.0 $partition_inputs
 set_output_delay {*}$outside -max $partition_budget $partition_outputs
 set_output_delay {*}$outside -min 0.0 $partition_outputs
 
-# Test ports: a quarter of the period each way
-set test_budget [expr {0.25 * $core_period}]
+# Test ports. At the top each of them comes from a test port of its own,
+# which takes a quarter of the period, and then runs across the top to the
+# four partitions (scan_en through a tree). Half the period is left outside.
+set test_budget [expr {0.50 * $core_period}]
 set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
