@@ -62,7 +62,8 @@ module ste_lane_feed #(
     segment_t   stream_b;
   } plan_t;
 
-  typedef plan_t [PASSES-1:0] plan_table_t;
+  // One entry for every value of the pass counter, so that the table is read in full.
+  typedef plan_t [15:0] plan_table_t;
 
   // Rows of the lag table: centre lags 0-31, left 32-47, right 48-63. The window's
   // position 0 of row r at first lag q sits at sample q + 16 - offset(r) of the kernel,
@@ -109,6 +110,7 @@ module ste_lane_feed #(
     int base_a;
     int base_b;
     logic straddle;
+    plans = '0;
     for (int p = 0; p < PASSES; p++) begin
       first_lag = p * LANES;
       row       = row_of(first_lag);

@@ -3,7 +3,7 @@
 // word is queued for the llr port. The normalizer takes one credit a lag and a word
 // leaving returns eight, so a word always finds a free entry.
 module ste_llr_fifo #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 2
 ) (
   input  logic        clk,
   input  logic        reset_n,

@@ -1,8 +1,9 @@
 // Normalizer: lane sums to squared normalized correlation and log-likelihood
-// The LANES pairs (C, Es) held at the end of a pass enter one a cycle while the output
-// queue has room for their result. Each lag takes the kernel's h and er, then runs
-// through shifts and clamps, two split multiplies, eight restoring divide stages and
-// the Mitchell map, fully pipelined.
+// The LANES pairs (C, Es) held at the end of a pass enter one every second cycle while
+// the output queue has room for their result, so a pass of up to ten lags is done in
+// 20 of its 32 cycles. Each lag takes the kernel's h and er, is shifted and clamped,
+// and shares two half-width multipliers and one adder between c^2 and er es. Four
+// two-cycle divide stages and the Mitchell map follow.
 module ste_normalizer #(
   parameter int LANES = 8
 ) (
@@ -28,6 +29,12 @@ module ste_normalizer #(
   output logic [7:0]          llr
 );
 
+  localparam int LATENCY = 15;
+
+  // Age of the lags in flight: age[t] is set t cycles after an admission, and the
+  // register of each step below loads at a fixed age.
+  logic [LATENCY:1] age;
+
   // admission
   logic [3:0]  hold_remaining;
   logic [3:0]  hold_index;
@@ -37,20 +44,24 @@ module ste_normalizer #(
   logic        kernel_clk;
 
   assign holds_free = hold_remaining == 4'd0;
-  assign admit      = !holds_free && credit_available;
+  assign admit      = !holds_free && credit_available && !age[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold_remaining <= 4'd0;
       hold_index     <= 4'd0;
       lag            <= 6'd0;
-    end else if (hold_load) begin
-      hold_remaining <= hold_lags;
-      hold_index     <= 4'd0;
-    end else if (admit) begin
-      hold_remaining <= hold_remaining - 4'd1;
-      hold_index     <= hold_index + 4'd1;
-      lag            <= lag + 6'd1;
+      age            <= '0;
+    end else begin
+      age <= {age[LATENCY-1:1], admit};
+      if (hold_load) begin
+        hold_remaining <= hold_lags;
+        hold_index     <= 4'd0;
+      end else if (admit) begin
+        hold_remaining <= hold_remaining - 4'd1;
+        hold_index     <= hold_index + 4'd1;
+        lag            <= lag + 6'd1;
+      end
     end
   end
 
@@ -68,31 +79,42 @@ module ste_normalizer #(
     kernel_scaled <= energy_scaled;
   end
 
-  // stage 0: selected lag
-  logic               stage0_clk;
-  logic               valid0;
+  // selected lag
+  logic               select_clk;
+  logic signed [28:0] hold_cross;
+  logic        [27:0] hold_energy;
   logic signed [28:0] cross0;
   logic        [27:0] energy0;
   logic        [3:0]  shift0;
   logic        [14:0] scaled0;
 
-  ste_clock_gate u_stage0_gate (
+  always_comb begin
+    hold_cross  = cross_sums[28:0];
+    hold_energy = energy_sums[27:0];
+    for (int i = 1; i < LANES; i++) begin
+      if (hold_index == 4'(i)) begin
+        hold_cross  = cross_sums[29*i +: 29];
+        hold_energy = energy_sums[28*i +: 28];
+      end
+    end
+  end
+
+  ste_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (admit),
     .test_enable (test_enable),
-    .gated_clk   (stage0_clk)
+    .gated_clk   (select_clk)
   );
 
-  always_ff @(posedge stage0_clk) begin
-    cross0  <= cross_sums[29*hold_index +: 29];
-    energy0 <= energy_sums[28*hold_index +: 28];
+  always_ff @(posedge select_clk) begin
+    cross0  <= hold_cross;
+    energy0 <= hold_energy;
     shift0  <= lag == 6'd0 ? energy_shift : kernel_shift;
     scaled0 <= lag == 6'd0 ? energy_scaled : kernel_scaled;
   end
 
-  // stage 1: shifts and clamps
-  logic               stage1_clk;
-  logic               valid1;
+  // shifts and clamps
+  logic               clamp_clk;
   logic signed [28:0] cross_shifted;
   logic        [27:0] energy_shifted;
   logic               cross_positive;
@@ -109,93 +131,101 @@ module ste_normalizer #(
   assign cross_clamped  = |cross_shifted[27:15] ? 15'h7fff : cross_shifted[14:0];
   assign energy_clamped = |energy_shifted[27:16] ? 16'hffff : energy_shifted[15:0];
 
-  ste_clock_gate u_stage1_gate (
+  ste_clock_gate u_clamp_gate (
     .clk         (clk),
-    .enable      (valid0),
+    .enable      (age[1]),
     .test_enable (test_enable),
-    .gated_clk   (stage1_clk)
+    .gated_clk   (clamp_clk)
   );
 
-  always_ff @(posedge stage1_clk) begin
+  always_ff @(posedge clamp_clk) begin
     c1    <= cross_clamped;
     es1   <= energy_clamped;
     er1   <= scaled0;
     zero1 <= !cross_positive || scaled0 == 15'd0 || energy_clamped == 16'd0;
   end
 
-  // stage 2: partial products
-  logic        stage2_clk;
-  logic        valid2;
-  logic [22:0] square_low;
-  logic [21:0] square_high;
-  logic [22:0] divisor_low;
-  logic [22:0] divisor_high;
-  logic        zero2;
+  // c times c at age 2, er times es at age 3, in two halves
+  logic        product_clk;
+  logic [14:0] multiplicand;
+  logic [15:0] multiplier;
+  logic [22:0] product_low;
+  logic [22:0] product_high;
 
-  ste_clock_gate u_stage2_gate (
+  assign multiplicand = age[2] ? c1 : er1;
+  assign multiplier   = age[2] ? {1'b0, c1} : es1;
+
+  ste_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (valid1),
+    .enable      (age[2] || age[3]),
     .test_enable (test_enable),
-    .gated_clk   (stage2_clk)
+    .gated_clk   (product_clk)
   );
 
-  always_ff @(posedge stage2_clk) begin
-    square_low   <= c1 * c1[7:0];
-    square_high  <= c1 * c1[14:8];
-    divisor_low  <= er1 * es1[7:0];
-    divisor_high <= er1 * es1[15:8];
-    zero2        <= zero1;
+  always_ff @(posedge product_clk) begin
+    product_low  <= multiplicand * multiplier[7:0];
+    product_high <= multiplicand * multiplier[15:8];
   end
 
-  // stage 3: c^2 and er es
-  logic        stage3_clk;
-  logic        valid3;
-  logic [30:0] square3;
-  logic [30:0] divisor3;
-  logic        zero3;
+  // c^2 at age 3, er es at age 4
+  logic        square_clk;
+  logic        divisor_clk;
+  logic [30:0] product_sum;
+  logic [30:0] square;
+  logic        square_zero;
+  logic [30:0] divisor;
 
-  ste_clock_gate u_stage3_gate (
+  assign product_sum = 31'(product_low) + {product_high, 8'd0};
+
+  ste_clock_gate u_square_gate (
     .clk         (clk),
-    .enable      (valid2),
+    .enable      (age[3]),
     .test_enable (test_enable),
-    .gated_clk   (stage3_clk)
+    .gated_clk   (square_clk)
   );
 
-  always_ff @(posedge stage3_clk) begin
-    square3  <= 31'(square_low) + {1'b0, square_high, 8'd0};
-    divisor3 <= 31'(divisor_low) + {divisor_high, 8'd0};
-    zero3    <= zero2;
+  always_ff @(posedge square_clk) begin
+    square      <= product_sum;
+    square_zero <= zero1;
   end
 
-  // stages 4 to 11: quotient bits 7 down to 0
-  logic        divide_valid [9];
-  logic [30:0] divide_remainder [9];
-  logic [30:0] divide_divisor [9];
-  logic [7:0]  divide_quotient [9];
-  logic        divide_zero [9];
-  logic        divide_saturate [9];
+  ste_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (age[4]),
+    .test_enable (test_enable),
+    .gated_clk   (divisor_clk)
+  );
 
-  assign divide_valid[0]     = valid3;
-  assign divide_remainder[0] = square3;
-  assign divide_divisor[0]   = divisor3;
+  always_ff @(posedge divisor_clk) begin
+    divisor <= product_sum;
+  end
+
+  // ages 5 to 12: quotient bits 7 down to 0
+  logic [30:0] divide_remainder [5];
+  logic [30:0] divide_divisor [5];
+  logic [7:0]  divide_quotient [5];
+  logic        divide_zero [5];
+  logic        divide_saturate [5];
+
+  assign divide_remainder[0] = square;
+  assign divide_divisor[0]   = divisor;
   assign divide_quotient[0]  = 8'd0;
-  assign divide_zero[0]      = zero3;
+  assign divide_zero[0]      = square_zero;
   assign divide_saturate[0]  = 1'b0;
 
-  for (genvar b = 0; b < 8; b++) begin : g_divide
+  for (genvar b = 0; b < 4; b++) begin : g_divide
     ste_divide_stage #(
       .CHECK_SATURATION (b == 0)
     ) u_stage (
       .clk           (clk),
-      .reset_n       (reset_n),
       .test_enable   (test_enable),
-      .valid_in      (divide_valid[b]),
+      .load          (age[5 + 2*b]),
+      .iterate       (age[6 + 2*b]),
       .remainder_in  (divide_remainder[b]),
       .divisor_in    (divide_divisor[b]),
       .quotient_in   (divide_quotient[b][6:0]),
       .zero_in       (divide_zero[b]),
       .saturate_in   (divide_saturate[b]),
-      .valid_out     (divide_valid[b + 1]),
       .remainder_out (divide_remainder[b + 1]),
       .divisor_out   (divide_divisor[b + 1]),
       .quotient_out  (divide_quotient[b + 1]),
@@ -204,66 +234,48 @@ module ste_normalizer #(
     );
   end
 
-  // stage 12: u = 256 - p
-  logic       stage12_clk;
-  logic       valid12;
-  logic [8:0] u12;
+  // u = 256 - p at age 13
+  logic       u_clk;
+  logic [8:0] u;
 
-  ste_clock_gate u_stage12_gate (
+  ste_clock_gate u_u_gate (
     .clk         (clk),
-    .enable      (divide_valid[8]),
+    .enable      (age[13]),
     .test_enable (test_enable),
-    .gated_clk   (stage12_clk)
+    .gated_clk   (u_clk)
   );
 
-  always_ff @(posedge stage12_clk) begin
-    if (divide_zero[8]) begin
-      u12 <= 9'd256;
-    end else if (divide_saturate[8]) begin
-      u12 <= 9'd1;
+  always_ff @(posedge u_clk) begin
+    if (divide_zero[4]) begin
+      u <= 9'd256;
+    end else if (divide_saturate[4]) begin
+      u <= 9'd1;
     end else begin
-      u12 <= 9'd256 - {1'b0, divide_quotient[8]};
+      u <= 9'd256 - {1'b0, divide_quotient[4]};
     end
   end
 
-  // stage 13: log-likelihood
-  logic       stage13_clk;
+  // log-likelihood at age 14
+  logic       llr_clk;
   logic [7:0] llr_mapped;
 
   ste_llr_map u_map (
-    .u   (u12),
+    .u   (u),
     .llr (llr_mapped)
   );
 
-  ste_clock_gate u_stage13_gate (
+  ste_clock_gate u_llr_gate (
     .clk         (clk),
-    .enable      (valid12),
+    .enable      (age[14]),
     .test_enable (test_enable),
-    .gated_clk   (stage13_clk)
+    .gated_clk   (llr_clk)
   );
 
-  always_ff @(posedge stage13_clk) begin
+  always_ff @(posedge llr_clk) begin
     llr <= llr_mapped;
   end
 
-  // valid pipeline
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      valid0    <= 1'b0;
-      valid1    <= 1'b0;
-      valid2    <= 1'b0;
-      valid3    <= 1'b0;
-      valid12   <= 1'b0;
-      llr_valid <= 1'b0;
-    end else begin
-      valid0    <= admit;
-      valid1    <= valid0;
-      valid2    <= valid1;
-      valid3    <= valid2;
-      valid12   <= divide_valid[8];
-      llr_valid <= valid12;
-    end
-  end
+  assign llr_valid = age[15];
 
   always_ff @(posedge clk) begin
     if (reset_n) begin

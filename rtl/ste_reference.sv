@@ -20,7 +20,6 @@ module ste_reference (
   logic               samples_clk;
   logic               square_clk;
   logic               sum_clk;
-  logic               total_clk;
   logic               scale_clk;
   logic signed [11:0] samples [32];
   logic        [22:0] square;
@@ -29,9 +28,8 @@ module ste_reference (
   logic               square_last;
   logic        [27:0] sum;
   logic        [27:0] sum_next;
-  logic        [27:0] total;
-  logic               total_valid;
-  logic        [3:0]  total_shift;
+  logic               sum_complete;
+  logic        [3:0]  sum_shift;
 
   // rotating register
   ste_clock_gate u_samples_gate (
@@ -78,47 +76,36 @@ module ste_reference (
     sum <= sum_next;
   end
 
-  ste_clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      (square_valid && square_last),
-    .test_enable (test_enable),
-    .gated_clk   (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
-    total <= sum_next;
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       square_valid <= 1'b0;
-      total_valid  <= 1'b0;
+      sum_complete  <= 1'b0;
     end else begin
       square_valid <= load;
-      total_valid  <= square_valid && square_last;
+      sum_complete  <= square_valid && square_last;
     end
   end
 
-  // h and er
+  // h and er, from the sum while it holds the whole kernel
   always_comb begin
-    total_shift = 4'd0;
+    sum_shift = 4'd0;
     for (int b = 15; b < 28; b++) begin
-      if (total[b]) begin
-        total_shift = 4'(b - 14);
+      if (sum[b]) begin
+        sum_shift = 4'(b - 14);
       end
     end
   end
 
   ste_clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (total_valid),
+    .enable      (sum_complete),
     .test_enable (test_enable),
     .gated_clk   (scale_clk)
   );
 
   always_ff @(posedge scale_clk) begin
-    energy_shift  <= total_shift;
-    energy_scaled <= 15'(total >> total_shift);
+    energy_shift  <= sum_shift;
+    energy_scaled <= 15'(sum >> sum_shift);
   end
 
 endmodule

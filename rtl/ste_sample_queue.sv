@@ -1,7 +1,8 @@
 // Word queue of one sample stream
 // SRAM words enter with the first and last sample that the stream uses from each,
-// and one 12-bit sample leaves a cycle. Reads are issued against credits, so a word
-// in flight always has a place when it arrives.
+// and one 12-bit sample leaves a cycle. The queue is a ring of words, each loaded
+// straight from the read data through its own clock gate. Reads are issued against
+// credits, so a word in flight always has a place when it arrives.
 module ste_sample_queue #(
   parameter int DEPTH = 2
 ) (
@@ -22,88 +23,98 @@ module ste_sample_queue #(
   output logic               sample_valid
 );
 
-  logic        entry_clk;
+  localparam int INDEX_BITS = DEPTH > 2 ? 2 : 1;
+  localparam logic [INDEX_BITS-1:0] LAST_ENTRY = INDEX_BITS'(DEPTH - 1);
+
   logic [47:0] entry_data [DEPTH];
   logic [1:0]  entry_first [DEPTH];
   logic [1:0]  entry_last [DEPTH];
-  logic [47:0] next_data [DEPTH];
-  logic [1:0]  next_first [DEPTH];
-  logic [1:0]  next_last [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] read_index_next;
   logic [2:0]  count;
-  logic [2:0]  count_after_pop;
   logic [2:0]  credit;
   logic [1:0]  position;
+  logic [47:0] head_data;
+  logic [1:0]  head_last;
+  logic [1:0]  next_first;
   logic        pop;
 
   assign sample_valid    = count != 3'd0;
   assign can_issue       = credit != 3'd0;
-  assign pop             = take && position == entry_last[0];
-  assign count_after_pop = count - 3'(pop);
+  assign pop             = take && position == head_last;
+  assign read_index_next = read_index == LAST_ENTRY ? '0 : read_index + 1'b1;
 
   always_comb begin
-    case (position)
-      2'd0:    sample = entry_data[0][11:0];
-      2'd1:    sample = entry_data[0][23:12];
-      2'd2:    sample = entry_data[0][35:24];
-      default: sample = entry_data[0][47:36];
-    endcase
-  end
-
-  // shift toward the head
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic [47:0] shifted_data;
-    logic [1:0]  shifted_first;
-    logic [1:0]  shifted_last;
-
-    if (k == DEPTH - 1) begin : g_tail
-      assign shifted_data  = entry_data[k];
-      assign shifted_first = entry_first[k];
-      assign shifted_last  = entry_last[k];
-    end else begin : g_body
-      assign shifted_data  = pop ? entry_data[k + 1] : entry_data[k];
-      assign shifted_first = pop ? entry_first[k + 1] : entry_first[k];
-      assign shifted_last  = pop ? entry_last[k + 1] : entry_last[k];
-    end
-
-    always_comb begin
-      if (push && count_after_pop == 3'(k)) begin
-        next_data[k]  = push_data;
-        next_first[k] = push_first;
-        next_last[k]  = push_last;
-      end else begin
-        next_data[k]  = shifted_data;
-        next_first[k] = shifted_first;
-        next_last[k]  = shifted_last;
+    head_data  = entry_data[0];
+    head_last  = entry_last[0];
+    next_first = entry_first[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_index == INDEX_BITS'(k)) begin
+        head_data = entry_data[k];
+        head_last = entry_last[k];
+      end
+      if (read_index_next == INDEX_BITS'(k)) begin
+        next_first = entry_first[k];
       end
     end
   end
 
-  ste_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (push || pop),
-    .test_enable (test_enable),
-    .gated_clk   (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
-    entry_data  <= next_data;
-    entry_first <= next_first;
-    entry_last  <= next_last;
+  always_comb begin
+    case (position)
+      2'd0:    sample = head_data[11:0];
+      2'd1:    sample = head_data[23:12];
+      2'd2:    sample = head_data[35:24];
+      default: sample = head_data[47:36];
+    endcase
   end
 
-  // occupancy, credits and read position
+  // entries
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [47:0] data;
+    logic [1:0]  first;
+    logic [1:0]  last;
+
+    ste_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_BITS'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data  <= push_data;
+      first <= push_first;
+      last  <= push_last;
+    end
+
+    assign entry_data[k]  = data;
+    assign entry_first[k] = first;
+    assign entry_last[k]  = last;
+  end
+
+  // ring pointers, credits and read position
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count    <= 3'd0;
-      credit   <= 3'(DEPTH);
-      position <= 2'd0;
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= 3'd0;
+      credit      <= 3'(DEPTH);
+      position    <= 2'd0;
     end else begin
-      count  <= count_after_pop + 3'(push);
+      if (push) begin
+        write_index <= write_index == LAST_ENTRY ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index_next;
+      end
+      count  <= count - 3'(pop) + 3'(push);
       credit <= credit - 3'(issue) + 3'(pop);
-      if (push && count_after_pop == 3'd0) begin
+      if (push && (count == 3'd0 || (count == 3'd1 && pop))) begin
         position <= push_first;
       end else if (pop) begin
-        position <= entry_first[DEPTH > 1 ? 1 : 0];
+        position <= next_first;
       end else if (take) begin
         position <= position + 2'd1;
       end
@@ -114,7 +125,7 @@ module ste_sample_queue #(
     if (reset_n) begin
       assert (!(take && count == 3'd0));
       assert (!(issue && credit == 3'd0));
-      assert (!(push && count_after_pop == 3'(DEPTH)));
+      assert (!(push && !pop && count == 3'(DEPTH)));
     end
   end
 

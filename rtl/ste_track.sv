@@ -195,7 +195,7 @@ module ste_track #(
   );
 
   ste_llr_fifo #(
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_llr_fifo (
     .clk              (clk_core),
     .reset_n          (reset_n),
