@@ -241,8 +241,10 @@ module ste_fusion_scheduler (
       if (start) begin
         issued[next_kind] <= issued[next_kind] + 8'd1;
       end
-      if (last_cycle) begin
-        done[kind] <= done[kind] + 8'd1;
+      for (int j = 0; j < 5; j++) begin
+        if (last_cycle && kind == 3'(j)) begin
+          done[j] <= done[j] + 8'd1;
+        end
       end
     end
   end

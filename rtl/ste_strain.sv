@@ -50,7 +50,14 @@ module ste_strain (
   logic [12:0] history [5];
   logic [12:0] oldest;
 
-  assign oldest = history[job_kind];
+  always_comb begin
+    oldest = history[0];
+    for (int j = 1; j < 5; j++) begin
+      if (job_kind == 3'(j)) begin
+        oldest = history[j];
+      end
+    end
+  end
 
   for (genvar j = 0; j < 5; j++) begin : g_history
     logic        history_clock;
