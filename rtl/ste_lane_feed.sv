@@ -215,7 +215,6 @@ module ste_lane_feed #(
   logic       pass_start;
   logic       prime_step;
 
-
   assign last_pass      = pass == LAST_PASS;
   assign next_pass      = last_pass ? 4'd0 : pass + 4'd1;
   assign next_pass_base = last_pass ? next_base[6:0] : current_base[6:0];
@@ -553,8 +552,8 @@ module ste_lane_feed #(
                                                                                : window_row[i + 1];
     end
 
-    assign window_next[i]         = window_load ? preload_row[i] : shifted;
-    assign window[i*12 +: 12]     = window_row[i];
+    assign window_next[i]     = window_load ? preload_row[i] : shifted;
+    assign window[i*12 +: 12] = window_row[i];
   end
 
   ste_clock_gate u_window_gate (

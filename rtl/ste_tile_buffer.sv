@@ -3,6 +3,8 @@
 // new line's beats follow the previous line's words with no stall. A beat is accepted
 // only where it cannot overwrite a word of the kernel in progress or of a later one,
 // and it is written in a cycle with no read of its SRAM, because reads have priority.
+// The reference slot uses 128 of its SRAM's 512 words as well, because beats arrive in
+// step order and the search slots already limit how far they can run ahead.
 module ste_tile_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -55,7 +57,7 @@ module ste_tile_buffer (
   assign head_reference   = queue_slot[0] == 2'd0;
   assign write_now        = queue_count != 2'd0 && (head_reference ? !reference_read : !search_read);
   assign queue_count_next = queue_count + 2'(accept) - 2'(write_now);
-  assign fill_second      = queue_count == 2'd2 || (queue_count == 2'd1 && !write_now);
+  assign fill_second      = queue_count == 2'd1 && !write_now;
   assign packed_data      = {write_data[59:48], write_data[43:32], write_data[27:16], write_data[11:0]};
 
   ste_clock_gate u_queue_gate (
