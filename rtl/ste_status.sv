@@ -1,0 +1,77 @@
+// Frame and result counters behind STATUS and RESULTS
+module ste_status (
+  input  logic        clk_core,
+  input  logic        reset_n,
+  input  logic        test_enable,
+  input  logic        frame_start,
+  input  logic        format_mismatch,
+  input  logic        frame_done,
+  input  logic        result_sent,
+  output logic        busy,
+  output logic        format_error,
+  output logic [15:0] frames,
+  output logic [31:0] results
+);
+
+  // Frames in flight: one waiting descriptor, and at most a few more that
+  // the estimator holds. Three bits leave room, and the assertions below
+  // catch a count that would wrap.
+  logic [2:0] active_frames;
+  logic       frames_clock;
+  logic       results_clock;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      active_frames <= '0;
+    else if (frame_start && !frame_done)
+      active_frames <= active_frames + 3'd1;
+    else if (frame_done && !frame_start)
+      active_frames <= active_frames - 3'd1;
+  end
+
+  assign busy = |active_frames;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      format_error <= 1'b0;
+    else if (format_mismatch)
+      format_error <= 1'b1;
+  end
+
+  // Completed frames
+  ste_clock_gate u_frames_gate (
+    .clk         (clk_core),
+    .enable      (frame_done | ~reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (frames_clock)
+  );
+
+  always_ff @(posedge frames_clock) begin
+    if (!reset_n)
+      frames <= '0;
+    else
+      frames <= frames + 16'd1;
+  end
+
+  // Results sent
+  ste_clock_gate u_results_gate (
+    .clk         (clk_core),
+    .enable      (result_sent | ~reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (results_clock)
+  );
+
+  always_ff @(posedge results_clock) begin
+    if (!reset_n)
+      results <= '0;
+    else
+      results <= results + 32'd1;
+  end
+
+  // Frame count rules
+  done_follows_start: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !frame_done || active_frames != 3'd0 || frame_start);
+  count_does_not_wrap: assert property (@(posedge clk_core) disable iff (!reset_n)
+    !frame_start || active_frames != 3'd7 || frame_done);
+
+endmodule
