@@ -105,6 +105,9 @@ module ste_fusion_scheduler (
     own_present = count > next + 8'd1 || (count > next && next + 8'd1 == total);
   endfunction
 
+  // Line 2 also copies its kernel into the boundary banks, over words that
+  // line 3 of the previous group (kernels k - 1 to k + 1) and line 0 (kernel k)
+  // read, so it waits for those jobs as well.
   always_comb begin
     for (int j = 0; j < 5; j++) begin
       complete[j] = issued[j] == kernels;
@@ -293,8 +296,8 @@ module ste_fusion_scheduler (
     keep_right_user[3] = done[LINE2];
     for (int i = 0; i < 4; i++) begin
       accept[i] = {1'b0, written[i]} < {1'b0, keep_own[i]} + 9'd7
-                      && {1'b0, written[i]} < {1'b0, keep_left_user[i]} + 9'd8
-                      && {1'b0, written[i]} < {1'b0, keep_right_user[i]} + 9'd8;
+               && {1'b0, written[i]} < {1'b0, keep_left_user[i]} + 9'd8
+               && {1'b0, written[i]} < {1'b0, keep_right_user[i]} + 9'd8;
     end
   end
 

@@ -33,12 +33,9 @@ module ste_volume_store (
   output logic [63:0]  read_data
 );
 
-  logic [7:0]  read_here;
   logic [7:0]  select_delay [2];
   logic [63:0] macro_data [8];
   logic [63:0] read_register [8];
-
-  assign read_here = read_select;
 
   // Skew banks and their holding registers
   for (genvar i = 0; i < 4; i++) begin : g_line
@@ -55,7 +52,7 @@ module ste_volume_store (
     logic [5:0]  address;
 
     assign transfer = llr_valid[i] && ready;
-    assign write = held_valid && !read_here[i] && (word != 3'd0 || vector_accept[i]);
+    assign write = held_valid && !read_select[i] && (word != 3'd0 || vector_accept[i]);
     assign held_valid_next = transfer || (held_valid && !write);
     assign llr_ready[i] = ready;
     assign vector_written[i] = write && held_last;
@@ -90,11 +87,11 @@ module ste_volume_store (
       held_last <= llr_last[i];
     end
 
-    assign address = read_here[i] ? read_address[5:0] : {write_slot, word};
+    assign address = read_select[i] ? read_address[5:0] : {write_slot, word};
 
     ste_sram_64x64 u_skew (
       .clk        (clk_core),
-      .enable     (read_here[i] || write),
+      .enable     (read_select[i] || write),
       .write      (write),
       .address    (address),
       .write_data (held_data),
@@ -103,7 +100,7 @@ module ste_volume_store (
 
     // The word in progress has replaced the words before it in its slot
     always_ff @(posedge clk_core) begin
-      if (reset_n && read_here[i]) begin
+      if (reset_n && read_select[i]) begin
         assert (!(read_address[5:3] == write_slot && read_address[2:0] < word));
       end
       if (reset_n && write) begin
@@ -127,7 +124,7 @@ module ste_volume_store (
 
     ste_sram_512x64 u_boundary (
       .clk        (clk_core),
-      .enable     (read_here[4 + b] || copy),
+      .enable     (read_select[4 + b] || copy),
       .write      (copy),
       .address    (address),
       .write_data (read_register[2 + b / 2]),
@@ -136,7 +133,7 @@ module ste_volume_store (
 
     always_ff @(posedge clk_core) begin
       if (reset_n) begin
-        assert (!(copy && read_here[4 + b]));
+        assert (!(copy && read_select[4 + b]));
       end
     end
   end
