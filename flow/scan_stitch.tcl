@@ -28,10 +28,11 @@ proc clock_root {iterm} {
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
-      sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
-      sg13g2_buf_*   -
-      sg13g2_inv_*   { set net [[$inst findITerm A] getNet] }
-      default        { break }
+      sg13g2_slgcp_*  { set net [[$inst findITerm CLK] getNet] }
+      sg13g2_buf_*    -
+      sg13g2_dlygate* -
+      sg13g2_inv_*    { set net [[$inst findITerm A] getNet] }
+      default         { break }
     }
   }
   error "no clock port behind [[$iterm getInst] getName]"
@@ -115,14 +116,20 @@ proc port_net {name} {
   return $net
 }
 
+proc is_buffer {master} {
+  set name [$master getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
 # The scan outputs are tied low in the RTL: the chain's last flop takes over
-# the port, through the port buffer where synthesis left one
+# the port, through the port's own buffer where synthesis left one
 proc drive_port {name net} {
   set port     [[ord::get_db_block] findBTerm $name]
   set port_net [$port getNet]
   if {$port_net ne "NULL"} {
     set driver [driver_of $port_net]
-    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set alone  [expr {[llength [$port_net getBTerms]] == 1 && [llength [$port_net getITerms]] == 1}]
+    if {$driver ne "" && $alone && [is_buffer [[$driver getInst] getMaster]]} {
       set input [[$driver getInst] findITerm A]
       $input disconnect
       $input connect $net

@@ -254,6 +254,11 @@ proc driver_of {net} {
   }
   return ""
 }
+# Buffers and delay cells pass a signal unchanged
+proc is_buffer {master} {
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 # Port behind a pin, through buffers, inverter pairs and, for clock pins,
 # clock gates; empty where logic or an odd number of inverters lies between
 proc trace_back {net pin} {
@@ -270,7 +275,7 @@ proc trace_back {net pin} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp_* $master] && $pin eq "CLK"} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[is_buffer $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
@@ -300,8 +305,8 @@ proc forward_loads {net} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+      if {[is_buffer $master] || [string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm [expr {[is_buffer $master] ? "X" : "Y"}]] getNet]
         if {$output ne "NULL"} {
           lappend queue [list $output [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]]
         }
@@ -363,7 +368,7 @@ guarded scan_chains {
     set longest [expr {max($longest, $length)}]
     set clocks [lsort -unique $clocks]
     if {$length == 0 || $length > $target(chain_limit) || [llength $clocks] != 1 || !$ends_on_port} {
-      lappend bad "chain $index: $length flops, clocks $clocks, ends on its port $ends_on_port"
+      lappend bad "chain $index: $length flops, clocks $clocks, ends on its port $ends_on_port, last [expr {$last eq "" ? "none" : [$last getName]}]"
     } elseif {[is_first_stage $last]} {
       lappend bad "chain $index ends on synchronizer first stage [$last getName]"
     }
