@@ -24,10 +24,11 @@ fi
 status=0
 for run in "$@"; do
   args=$(echo "+test=$run" | sed 's/,/ +/g')
+  log=$build/$(echo "$run" | tr '/' '_').log
   start=$(date +%s.%N)
-  $build/ste_tb $args +period_ns=8.333 > $build/$run.log 2>&1 || true
+  $build/ste_tb $args +period_ns=8.333 > "$log" 2>&1 || true
   end=$(date +%s.%N)
-  result=$(grep -v "^- " $build/$run.log | tail -1)
+  result=$(grep -v "^- " "$log" | tail -1)
   printf '%-40s %6.2f s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$result"
   [ "$result" = "BENCH PASS" ] || status=1
 done

@@ -181,6 +181,8 @@ module ste_tb;
     void'($urandom(seed));
     if ($value$plusargs("cases=%s", case_directory))
       $display("case files from %s", case_directory);
+    if ($value$plusargs("ready_percent=%d", sink_ready_percent))
+      $display("res_ready high %0d%% of the time", sink_ready_percent);
     $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
 
     case (test_name)

@@ -20,6 +20,8 @@ int  dma_beat = 0;
 bit  dma_corrupt = 1'b0;
 int  dma_idle_percent = 0;
 int  dma_idle_burst = 1;
+int  dma_pause_permille = 0;
+int  dma_pause_burst = 1;
 int  beats_accepted = 0;
 int  frames_started = 0;
 longint first_beat_cycle [$];
@@ -204,16 +206,22 @@ task automatic stream_frame(input int frame, input int bad_beat, input logic [69
                             output bit dropped, input int beat_limit = 0);
   int resets_at_start;
   int beats;
+  int idle;
   logic [69:0] word;
 
   resets_at_start = core_reset_count;
   dropped = 1'b0;
   beats = (beat_limit > 0) ? beat_limit : frame_beats[frame];
   for (int beat = 0; beat < beats; beat++) begin
-    if (dma_idle_percent > 0 && $urandom_range(99) < dma_idle_percent) begin
+    idle = 0;
+    if (dma_idle_percent > 0 && $urandom_range(99) < dma_idle_percent)
+      idle = $urandom_range(dma_idle_burst, 1);
+    if (dma_pause_permille > 0 && $urandom_range(999) < dma_pause_permille)
+      idle += $urandom_range(dma_pause_burst, 1);
+    if (idle > 0) begin
       to_drive_point();
       rf_in_valid = 1'b0;
-      repeat ($urandom_range(dma_idle_burst, 1)) begin
+      repeat (idle) begin
         @(posedge clk_core);
         if (core_reset_count != resets_at_start) begin
           dropped = 1'b1;

@@ -149,6 +149,7 @@ task automatic test_frames();
 
   load_case("frames", first);
   frames_of_case(first, frames);
+  axi_random_ready = 1'b1;
   start_up();
   enable_frames(first);
   run_frames(frames, dropped);
@@ -168,10 +169,12 @@ task automatic test_stalls();
 
   load_case("stalls", first);
   frames_of_case(first, frames);
-  dma_idle_percent = 25;
-  dma_idle_burst = 24;
-  sink_ready_percent = 45;
-  sink_burst = 48;
+  dma_idle_percent = 20;
+  dma_idle_burst = 12;
+  dma_pause_permille = 15;
+  dma_pause_burst = 600;
+  sink_ready_percent = 50;
+  sink_burst = 700;
   axi_random_ready = 1'b1;
   start_up();
   enable_frames(first);
@@ -389,6 +392,7 @@ task automatic test_reset_axi();
   bit done;
 
   load_case("workload", first);
+  axi_random_ready = 1'b1;
   start_up();
   enable_frames(first);
   fork
@@ -672,6 +676,7 @@ task automatic test_format();
 
   load_case("short", short_frame);
   load_case("edges", edges_frame);
+  axi_random_ready = 1'b1;
   start_up();
   enable_frames(short_frame);
 
