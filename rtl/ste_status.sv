@@ -18,7 +18,6 @@ module ste_status (
   // catch a count that would wrap.
   logic [2:0] active_frames;
   logic       frames_clock;
-  logic       results_clock;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n)
@@ -53,19 +52,40 @@ module ste_status (
       frames <= frames + 16'd1;
   end
 
-  // Results sent
-  ste_clock_gate u_results_gate (
+  // Results sent, in two halves so that no carry runs through 32 bits in one
+  // cycle. The upper half steps at the same edge as the lower half wraps.
+  logic results_low_clock;
+  logic results_high_clock;
+  logic low_wraps;
+
+  assign low_wraps = results[15:0] == 16'hffff;
+
+  ste_clock_gate u_results_low_gate (
     .clk         (clk_core),
     .enable      (result_sent | ~reset_n),
     .test_enable (test_enable),
-    .gated_clk   (results_clock)
+    .gated_clk   (results_low_clock)
   );
 
-  always_ff @(posedge results_clock) begin
+  always_ff @(posedge results_low_clock) begin
     if (!reset_n)
-      results <= '0;
+      results[15:0] <= '0;
     else
-      results <= results + 32'd1;
+      results[15:0] <= results[15:0] + 16'd1;
+  end
+
+  ste_clock_gate u_results_high_gate (
+    .clk         (clk_core),
+    .enable      ((result_sent & low_wraps) | ~reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (results_high_clock)
+  );
+
+  always_ff @(posedge results_high_clock) begin
+    if (!reset_n)
+      results[31:16] <= '0;
+    else
+      results[31:16] <= results[31:16] + 16'd1;
   end
 
   // Frame count rules
