@@ -588,8 +588,20 @@ module ste_lane_feed #(
   assign compute_last  = pass_end;
   assign compute_lags  = current_plan.lags;
 
+  // Checks start at the first reset, so that a random start state cannot trip them.
+  // The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       assert (!(pass_start && !stream_ahead[0] && !stream_done[0]));
       assert (!(pass_start && !stream_ahead[1] && !stream_done[1]));
       assert (!(pass_start && preload_sample_valid));

@@ -103,8 +103,20 @@ module ste_llr_fifo #(
 
   assign credit_available = credit != 6'd0;
 
+  // Checks start at the first reset, so that a random start state cannot trip them.
+  // The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       // the queue never overflows
       assert (!(push && count_after_pop == 3'(DEPTH)));
       assert (!(admit && credit == 6'd0));

@@ -277,8 +277,20 @@ module ste_normalizer #(
 
   assign llr_valid = age[15];
 
+  // Checks start at the first reset, so that a random start state cannot trip them.
+  // The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       assert (!(hold_load && !holds_free));
       assert (!(hold_load && hold_lags > 4'(LANES)));
     end

@@ -121,8 +121,20 @@ module ste_sample_queue #(
     end
   end
 
+  // Checks start at the first reset, so that a random start state cannot trip them.
+  // The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       assert (!(take && count == 3'd0));
       assert (!(issue && credit == 3'd0));
       assert (!(push && !pop && count == 3'(DEPTH)));

@@ -228,8 +228,20 @@ module ste_tile_buffer (
   assign search_read_ahead    = search_address[6:0] - release_word[6:0];
   assign reference_read_ahead = reference_address[6:0] - release_word[6:0];
 
+  // Checks start at the first reset, so that a random start state cannot trip them.
+  // The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       // a write never replaces a word still needed
       assert (!(write_now && written_ahead[queue_slot[0]] >= 8'd128));
       // reads only of written words
