@@ -1,10 +1,10 @@
 // RF input and dispatcher
-// Every beat accepted from the DMA is captured at the port together with its
-// position in the frame, which we count here; the beat's tag, rf_in_first and
-// rf_in_last are only compared with that position. The beat then waits in a
-// two-entry buffer and is written from one output register into every
-// partition that needs it, moving on when all of them have taken it. The port
-// ready is a credit over the buffer, so one beat a cycle flows as long as the
+// Each beat taken from the DMA is captured at the port together with its
+// position in the frame, which the dispatcher counts itself. The beat's tag,
+// rf_in_first and rf_in_last are only compared with that position. The beat
+// then waits in a two-entry buffer and goes from one output register to every
+// partition that needs it, moving on once all of them have taken it. The port
+// ready is a credit over the buffer, so a beat a cycle flows while the
 // partitions keep up.
 module ste_dispatcher (
   input  logic        clk_core,
@@ -110,7 +110,15 @@ module ste_dispatcher (
     end
   end
 
-  assign format_mismatch = accept & ((rf_in_line != tag) | (rf_in_first == in_frame) | (rf_in_last != last_position));
+  // Format check
+  logic line_mismatch;
+  logic first_mismatch;
+  logic last_mismatch;
+
+  assign line_mismatch = rf_in_line != tag;
+  assign first_mismatch = rf_in_first == in_frame;
+  assign last_mismatch = rf_in_last != last_position;
+  assign format_mismatch = accept & (line_mismatch | first_mismatch | last_mismatch);
 
   // Frame configuration, held in the core domain
   logic configuration_clock;
