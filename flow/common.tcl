@@ -10,22 +10,37 @@ file mkdir $build_dir/reports
 
 source $flow_dir/$level/settings.tcl
 
+# The platform's LEFs, which the sign-off reads too: its via rules are named
+# differently from the PDK's own technology LEF, and a DEF written with the
+# PDK's names does not load there
 proc kit_lefs {} {
-  global kit_ref
-  set lefs [list $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  set lefs [list $lef_dir/sg13g2_tech.lef $lef_dir/sg13g2_stdcell.lef]
   foreach sram $::sram_masters {
-    lappend lefs $kit_ref/sg13g2_sram/lef/$sram.lef
+    lappend lefs $lef_dir/$sram.lef
   }
   return [concat $lefs $::env(FLOW_EXTRA_LEFS)]
 }
 
-# Slow corner only: placement and its reports are judged at 1.08 V and 125 C
-proc read_slow_liberty {} {
+# Liberty of one corner: the standard cells' and SRAMs' names for it
+array set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_corner_liberty {corner} {
   global kit_ref
-  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  lassign $::corner_libraries($corner) cells srams
+  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
   foreach sram $::sram_masters {
-    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $kit_ref/sg13g2_sram/lib/${sram}_$srams.lib
   }
+}
+
+# Placement and its reports are judged at the slow corner (1.08 V, 125 C)
+proc read_slow_liberty {} {
+  read_corner_liberty slow
   foreach lib $::env(FLOW_EXTRA_LIBS) {
     read_liberty $lib
   }

@@ -61,9 +61,20 @@ endef
 $(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,600))
 $(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1400))
 
-# Abstract and timing view of the placed partition
+# Abstract and timing views of the placed partition, one corner a session
+TRACK_VIEWS := build/ste_track/ste_track_typ.lib build/ste_track/ste_track_fast.lib
+
 $(TRACK_LEF) $(TRACK_LIB) &: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
-	$(ste_track_ENV) $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract.log 2>&1 || { tail -20 build/ste_track/logs/abstract.log; exit 1; }
+	$(ste_track_ENV) FLOW_CORNER=slow $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract_slow.log 2>&1 || { tail -20 build/ste_track/logs/abstract_slow.log; exit 1; }
+
+build/ste_track/ste_track_%.lib: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
+	$(ste_track_ENV) FLOW_CORNER=$* $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract_$*.log 2>&1 || { tail -20 build/ste_track/logs/abstract_$*.log; exit 1; }
+
+ste_track-views: $(TRACK_LEF) $(TRACK_LIB) $(TRACK_VIEWS)
+.PHONY: ste_track-views
+
+# The top's sign-off reads the partition at every corner
+build/ste_top/6_detail_place.odb: $(TRACK_VIEWS)
 
 place: ste_track-place ste_top-place
 check-floorplan: ste_track-check ste_top-check

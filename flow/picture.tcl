@@ -1,11 +1,9 @@
 # Layout picture of a placed level, from its DEF
 
 set build_dir $::env(FLOW_BUILD)
-set kit_ref   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef] {
-  read_lef $lef
+set lef_dir   $::env(PLATFORM_DIR)/lef
+foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_lef $lef_dir/$lef.lef
 }
 foreach lef $::env(FLOW_EXTRA_LEFS) {
   read_lef $lef

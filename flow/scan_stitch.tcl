@@ -55,26 +55,27 @@ foreach inst [$block getInsts] {
     lappend flops([clock_root [$inst findITerm CLK]]) $inst
   }
 }
-set clocks [lsort [array names flops]]
-
-# Chains per clock: enough for the length limit, the rest where chains are longest
-array set chains {}
+# Chains per clock, in the order of the ports, as the constraints give them
+set clocks {}
 set used 0
-foreach clock $clocks {
-  set chains($clock) [expr {int(ceil([llength $flops($clock)] / double($scan_chain_limit)))}]
-  incr used $chains($clock)
-}
-if {$used > $scan_chains} {
-  error "$used chains needed for chains of $scan_chain_limit flops, $scan_chains ports"
-}
-for {} {$used < $scan_chains} {incr used} {
-  set longest [lindex $clocks 0]
-  foreach clock $clocks {
-    if {[llength $flops($clock)] / double($chains($clock)) > [llength $flops($longest)] / double($chains($longest))} {
-      set longest $clock
-    }
+foreach {clock count} $scan_chain_clocks {
+  if {![info exists flops($clock)]} {
+    error "no scan flops on $clock"
   }
-  incr chains($longest)
+  if {[llength $flops($clock)] > $count * $scan_chain_limit} {
+    error "[llength $flops($clock)] flops on $clock need more than $count chains of $scan_chain_limit"
+  }
+  lappend clocks $clock
+  set chains($clock) $count
+  incr used $count
+}
+foreach clock [array names flops] {
+  if {$clock ni $clocks} {
+    error "[llength $flops($clock)] scan flops on $clock, which has no chain"
+  }
+}
+if {$used != $scan_chains} {
+  error "$used chains planned for $scan_chains port pairs"
 }
 
 # Order by location: a serpentine through horizontal strips

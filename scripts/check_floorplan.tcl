@@ -1,13 +1,10 @@
 # Floorplan and scan check of a placed level against the specification's targets
-#
-# Run in openroad or the place-and-route tool:
-#   CHECK_LEVEL=track|top CHECK_DEF=placed.def [CHECK_SETTINGS=file] [CHECK_LEFS="a.lef ..."] openroad -exit scripts/check_floorplan.tcl
-# Exit status 1 on any failed item, also on an item that could not be judged.
+# Usage: CHECK_LEVEL=track|top CHECK_DEF=FILE [CHECK_SETTINGS=FILE] [CHECK_LEFS="FILE ..."] openroad -exit scripts/check_floorplan.tcl
 
 set level    $::env(CHECK_LEVEL)
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$root/flow/$level/settings.tcl"}]
-set kit_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef_dir  [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]/lef
 
 # Targets of the specification
 set target(utilization)       0.52
@@ -40,10 +37,8 @@ proc guarded {item script} {
 
 # Inputs
 source $settings
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_lef $kit_ref/sg13g2_sram/lef/$sram.lef
+foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_lef $lef_dir/$lef.lef
 }
 if {[info exists ::env(CHECK_LEFS)]} {
   foreach lef $::env(CHECK_LEFS) {
@@ -332,6 +327,10 @@ guarded scan_chains {
   set on_chain {}
   set bad {}
   set longest 0
+  set planned {}
+  foreach {clock count} $scan_chain_clocks {
+    lappend planned {*}[lrepeat $count $clock]
+  }
   for {set index $scan_chain_offset} {$index < $scan_chain_offset + $scan_chains} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -367,8 +366,9 @@ guarded scan_chains {
     }
     set longest [expr {max($longest, $length)}]
     set clocks [lsort -unique $clocks]
-    if {$length == 0 || $length > $target(chain_limit) || [llength $clocks] != 1 || !$ends_on_port} {
-      lappend bad "chain $index: $length flops, clocks $clocks, ends on its port $ends_on_port, last [expr {$last eq "" ? "none" : [$last getName]}]"
+    set wanted [lindex $planned [expr {$index - $scan_chain_offset}]]
+    if {$length == 0 || $length > $target(chain_limit) || $clocks ne [list $wanted] || !$ends_on_port} {
+      lappend bad "chain $index: $length flops, clocks $clocks for $wanted, ends on its port $ends_on_port, last [expr {$last eq "" ? "none" : [$last getName]}]"
     } elseif {[is_first_stage $last]} {
       lappend bad "chain $index ends on synchronizer first stage [$last getName]"
     }

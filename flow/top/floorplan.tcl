@@ -56,8 +56,8 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 # Partitions on the track grid, so that mirrored copies keep their pins on the top's tracks
 set south_y  [expr {floor(($height - 2 * $partition_height - $row_gap) / 2 / $track_pitch_y) * $track_pitch_y}]

@@ -70,9 +70,15 @@ set metal_top2_pitch    40.00
 set scan_chains         16
 set scan_chain_offset   64
 set scan_chain_limit    250
+# Chains per clock in port order; the constraints time each pair of scan ports on its chain's clock
+set scan_chain_clocks   {
+  clk_axi    1
+  clk_core  13
+  clk_rfbus  2
+}
 set scan_enable_port    scan_en
 set test_mode_port      test_mode
-set first_stages      {first_stage stages[0]}
+set first_stages        {first_stage stages[0]}
 
 # Placement
 set output_port_buffer  ""

@@ -62,8 +62,8 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $mar
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 # SRAMs flush with the west edge, pins toward the lanes
 # They overhang the core by the margin row, so they are placed by odb

@@ -43,9 +43,10 @@ set top_strap_pitch     60.48
 set scan_chains         16
 set scan_chain_offset   0
 set scan_chain_limit    250
+set scan_chain_clocks   {clk_core 16}
 set scan_enable_port    scan_en
 set test_mode_port      test_mode
-set first_stages      {first_stage stages[0]}
+set first_stages        {first_stage stages[0]}
 
 # Placement
 set output_port_buffer  sg13g2_buf_8
