@@ -35,7 +35,8 @@ proc banks {pattern} {
 set skew     [banks $skew_banks]
 set boundary [banks $boundary_banks]
 
-# Outline: the partition rows and the column, 1.5 wide to 1 tall
+# Outline 1.5 wide to 1 tall, set by whichever needs more: the two partition
+# rows, or the column's banks with their keep-outs and 200 um of logic strip
 set partition_master [$db findMaster $partition]
 set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]

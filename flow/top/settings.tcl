@@ -8,15 +8,20 @@ set partition     ste_track
 set die_aspect          1.5
 set track_pitch_x       0.48
 set track_pitch_y       0.42
-set row_gap             59.64
 set column_gap          30.24
 set edge_margin_x       10.08
 set edge_margin_y       10.08
 set logic_strip_width   200.16
 set sram_halo           10.08
+set bus_region_width    252.00
+
+# 142 tracks of 0.42 um between the partition rows keep the north row's pins
+# on the top's tracks. Stacked banks stay within the 60 um limit for plain
+# channels. A corridor of 75.6 um left 2740 congested places in the first
+# global route of the top, and 151.2 um with these channels left 493.
+set row_gap             59.64
 set bank_spacing        59.64
 set corridor_height     151.20
-set bus_region_width    252.00
 set skew_banks          {*skew*}
 set boundary_banks      {*boundary*}
 set bus_stage_west      {u_bus_west.*}

@@ -12,6 +12,19 @@ link_design $top_module
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+proc sram_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one SRAM matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
 # Cell area as placed: flops at their scan twin's size, plus placement repair
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -27,19 +40,7 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area * $placement_growth}]
 
-# Outline
-proc sram_instance {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "expected one SRAM matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
-}
+# Outline: 52% over the core less the SRAMs and their keep-outs
 set reference [sram_instance $reference_sram]
 set search    [sram_instance $search_sram]
 
@@ -65,8 +66,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# SRAMs flush with the west edge, pins toward the lanes
-# They overhang the core by the margin row, so they are placed by odb
+# SRAMs flush with the outline's west and outer edges, pins toward the lanes.
+# They overhang the core by the margin row, which place_macro refuses, so
+# odb places them.
 foreach {sram orient y} [list $reference R0 [expr {$height - $sram_height}] $search MX 0] {
   $sram setOrient $orient
   $sram setLocation 0 [expr {round($y * $dbu)}]
@@ -75,7 +77,7 @@ foreach {sram orient y} [list $reference R0 [expr {$height - $sram_height}] $sea
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins on the east edge, Metal3 and Metal5; clk_core on Metal5 among the control pins
-set clock_y [expr {round(0.46 * $height / $track_pitch_y) * $track_pitch_y}]
+set clock_y [expr {round($clock_pin_height * $height / $track_pitch_y) * $track_pitch_y}]
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $width $clock_y] -force_to_die_boundary
 foreach {pattern low high} $pin_bands {
   set ports [get_ports $pattern]

@@ -5,7 +5,6 @@ set sram_masters  {RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # Floorplan
 set utilization_target  0.52
-set placement_growth    1.06
 set track_pitch_x       0.48
 set track_pitch_y       0.42
 set sram_halo           10.08
@@ -13,13 +12,18 @@ set logic_strip_width   200.16
 set reference_sram      {*reference_sram*}
 set search_sram         {*search_sram*}
 set signal_layers       {Metal2 Metal5}
-set pin_layers          {Metal3 Metal5}
-set clock_pin_layer     Metal5
-set clock_port          clk_core
 
-# Pin bands on the east edge, as fractions of the height from the south.
-# Every copy has its south-east corner nearest the die centre, so the
-# busy streams sit low on the edge.
+# Repair buffers and resizing add to the netlist's area (scan flops in): the
+# placed partition came out at 1.057 times the netlist's area
+set placement_growth    1.06
+
+# Pins on the east edge, as fractions of the height from the south. Every
+# copy has its south-east corner nearest the die centre, so the busy streams
+# sit low on the edge.
+set pin_layers          {Metal3 Metal5}
+set clock_port          clk_core
+set clock_pin_layer     Metal5
+set clock_pin_height    0.46
 set pin_bands {
   llr_*     0.02 0.20
   rf_wr_*   0.20 0.45
@@ -28,11 +32,15 @@ set pin_bands {
   test_mode 0.52 0.53
   scan_*    0.53 0.70
 }
+set pin_sides {
+  *  east
+}
+set pin_layers_by_side {
+  east {Metal3 Metal5}
+}
 
 # Power grid
 set rail_width          0.44
-set metal5_strap_width  2.20
-set metal5_strap_pitch  45.36
 set sram_strap_width    2.20
 set sram_strap_pitch    22.68
 set top_strap_layer     TopMetal1
@@ -60,14 +68,6 @@ set route_adjustments {
   Metal5 0.15
 }
 
-# Reports: a macro's keep-out counts on its two inner sides
+# Reports and checks: keep-out around each SRAM
 set macro_halo_x $sram_halo
 set macro_halo_y $sram_halo
-
-# Pin sides by prefix, and the layers allowed on each side
-set pin_sides {
-  *  east
-}
-set pin_layers_by_side {
-  east {Metal3 Metal5}
-}
