@@ -25,9 +25,9 @@ always @(posedge clk_rfbus) begin
   end
 
   // Stages at this edge. The synchronizer holds them in reset when the port
-  // was sampled low two edges before.
-  active_known = (bus_history_count >= 2);
-  active = !bus_history[1];
+  // was sampled low two edges before, or at once when test_mode bypasses it.
+  active_known = test_mode || (bus_history_count >= 2);
+  active = test_mode ? !rst_rfbus_n : !bus_history[1];
   bus_stage2_known = active_known && (active || bus_stage1_known);
   bus_stage2 = active ? '0 : bus_stage1;
   bus_stage1_known = active_known;

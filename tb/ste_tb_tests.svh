@@ -464,8 +464,34 @@ task automatic test_reset_rfbus();
   join
   wait_results();
   check_counters();
-  if (bus_cleared < 12)
+
+  // Shift mode bypasses the synchronizer, so the stages follow the port.
+  // Nothing else is specified there, so the core and AXI checks rest until
+  // their next reset.
+  core_checking = 1'b0;
+  axi_checking = 1'b0;
+  @(negedge clk_rfbus);
+  test_mode = 1'b1;
+  repeat (3) @(posedge clk_rfbus);
+  pulse_bus_reset(3);
+  repeat (5) @(posedge clk_rfbus);
+  pulse_bus_reset(1);
+  repeat (5) @(posedge clk_rfbus);
+  @(negedge clk_rfbus);
+  test_mode = 1'b0;
+  if (bus_cleared < 18)
     fail($sformatf("rfbus_out cleared on %0d edges only", bus_cleared));
+
+  // functional again after a core and an AXI reset
+  @(posedge clk_axi);
+  fork
+    pulse_core_reset(4);
+    pulse_axi_reset(4);
+  join
+  expect_register(AddressId, IdValue);
+  enable_frames(short_frame);
+  run_one(short_frame);
+  check_counters();
 endtask
 
 // all resets together from a random start state
