@@ -79,7 +79,9 @@ foreach {name corner orient} $partitions {
   place_block $inst {*}[dict get $corners $corner] $orient
 }
 
-# Column: banks in its middle, with a logic strip on each side facing a partition row
+# Column: banks in its middle, with a logic strip on each side facing a
+# partition row. Banks against the column's west side left 1641 congested
+# places in the first global route, against 248.
 set column_west [expr {$edge_margin_x + $partition_width + $column_gap}]
 set column_east [expr {$width - $column_west}]
 set centre_y    [expr {$south_y + $partition_height + $row_gap / 2}]
