@@ -24,6 +24,7 @@ int  dma_pause_permille = 0;
 int  dma_pause_burst = 1;
 int  beats_accepted = 0;
 int  frames_started = 0;
+bit  input_open = 1'b0;
 longint first_beat_cycle [$];
 
 // result sink
@@ -61,6 +62,7 @@ function automatic void clear_seen(input int frame);
 endfunction
 
 function automatic void flush_core();
+  input_open = 1'b0;
   expected_frames.delete();
   head_received = 0;
   word0_pending = 1'b0;
@@ -138,9 +140,12 @@ always @(posedge clk_core) begin
     if ($isunknown(rf_in_ready) || $isunknown(res_valid))
       fail("rf_in_ready or res_valid unknown");
 
-    // RF input
+    // RF input; between frames it waits for CONTROL.ENABLE
+    if (!input_open && !enable_model && core_cycle - enable_off_cycle > 6 && rf_in_ready === 1'b1)
+      fail("rf_in_ready high between frames while CONTROL.ENABLE is 0");
     if (rf_in_valid && rf_in_ready === 1'b1) begin
       beats_accepted++;
+      input_open = (dma_beat + 1 < frame_beats[dma_frame]);
       last_progress_cycle = core_cycle;
       if (dma_beat == 0) begin
         if (!enable_model && core_cycle - enable_off_cycle > 6)
