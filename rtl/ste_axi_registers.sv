@@ -253,10 +253,21 @@ module ste_axi_registers (
     axi_rdata <= read_value;
   end
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_axi) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // Handshake rules
-  one_write_at_a_time: assert property (@(posedge clk_axi) disable iff (!reset_n)
+  one_write_at_a_time: assert property (@(posedge clk_axi) disable iff (!reset_n || !checking)
     !axi_bvalid || (!axi_awready && !axi_wready));
-  one_read_at_a_time: assert property (@(posedge clk_axi) disable iff (!reset_n)
+  one_read_at_a_time: assert property (@(posedge clk_axi) disable iff (!reset_n || !checking)
     !axi_rvalid || !axi_arready);
 
 endmodule

@@ -349,12 +349,23 @@ module ste_dispatcher (
       ready <= ({1'b0, held_next} + {2'b00, accept} <= 3'd2) & (in_frame_next | ~frame_valid_next);
   end
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // Beats are never dropped and the descriptor is pushed once a frame
-  buffer_never_overflows: assert property (@(posedge clk_core) disable iff (!reset_n)
+  buffer_never_overflows: assert property (@(posedge clk_core) disable iff (!reset_n || !checking)
     !push || buffer_count != 2'd2);
-  source_tag_in_range: assert property (@(posedge clk_core) disable iff (!reset_n)
+  source_tag_in_range: assert property (@(posedge clk_core) disable iff (!reset_n || !checking)
     !load || source_tag <= LAST_TAG);
-  descriptor_not_overwritten: assert property (@(posedge clk_core) disable iff (!reset_n)
+  descriptor_not_overwritten: assert property (@(posedge clk_core) disable iff (!reset_n || !checking)
     !frame_start || !frame_valid);
 
 endmodule

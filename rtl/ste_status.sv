@@ -88,10 +88,21 @@ module ste_status (
       results[31:16] <= results[31:16] + 16'd1;
   end
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // Frame count rules
-  done_follows_start: assert property (@(posedge clk_core) disable iff (!reset_n)
+  done_follows_start: assert property (@(posedge clk_core) disable iff (!reset_n || !checking)
     !frame_done || active_frames != 3'd0 || frame_start);
-  count_does_not_wrap: assert property (@(posedge clk_core) disable iff (!reset_n)
+  count_does_not_wrap: assert property (@(posedge clk_core) disable iff (!reset_n || !checking)
     !frame_start || active_frames != 3'd7 || frame_done);
 
 endmodule
