@@ -46,6 +46,7 @@ build/$(1)/5_scan_stitch.v: build/$(1)/5_scan_stitch.odb ;
 build/$(1)/6_detail_place.def: build/$(1)/6_detail_place.odb ;
 
 runs/$(1)_placed.png: flow/picture.tcl build/$(1)/6_detail_place.odb
+	@mkdir -p runs
 	$$($(1)_ENV) FLOW_PICTURE=$$@ FLOW_PICTURE_WIDTH=$(7) QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) flow/picture.tcl \
 	  > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 
@@ -58,8 +59,8 @@ $(1)-check: build/$(1)/6_detail_place.def
 .PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check
 endef
 
-$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,600))
-$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1400))
+$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,500))
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100))
 
 # Abstract and timing views of the placed partition, one corner a session
 TRACK_VIEWS := build/ste_track/ste_track_typ.lib build/ste_track/ste_track_fast.lib
