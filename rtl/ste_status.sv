@@ -54,11 +54,13 @@ module ste_status (
 
   // Results sent, in two halves so that no carry runs through 32 bits in one
   // cycle. The upper half steps at the same edge as the lower half wraps.
-  logic results_low_clock;
-  logic results_high_clock;
-  logic low_wraps;
+  logic [15:0] results_low;
+  logic [15:0] results_high;
+  logic        results_low_clock;
+  logic        results_high_clock;
+  logic        low_wraps;
 
-  assign low_wraps = results[15:0] == 16'hffff;
+  assign low_wraps = results_low == 16'hffff;
 
   ste_clock_gate u_results_low_gate (
     .clk         (clk_core),
@@ -69,9 +71,9 @@ module ste_status (
 
   always_ff @(posedge results_low_clock) begin
     if (!reset_n)
-      results[15:0] <= '0;
+      results_low <= '0;
     else
-      results[15:0] <= results[15:0] + 16'd1;
+      results_low <= results_low + 16'd1;
   end
 
   ste_clock_gate u_results_high_gate (
@@ -83,10 +85,12 @@ module ste_status (
 
   always_ff @(posedge results_high_clock) begin
     if (!reset_n)
-      results[31:16] <= '0;
+      results_high <= '0;
     else
-      results[31:16] <= results[31:16] + 16'd1;
+      results_high <= results_high + 16'd1;
   end
+
+  assign results = {results_high, results_low};
 
   // Checks start at the first reset, so that a random start state cannot trip
   // them. The flag feeds only the assertions, and synthesis removes it.
