@@ -48,9 +48,22 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty(clk_axi) + $axi_port_skew}]
 set_clock_uncertainty -hold [expr {$hold_uncertainty(clk_core) + $axi_port_skew}] -from [get_clocks clk_axi] -to [get_clocks clk_core]
 
 # clk_rfbus comes from the beamformer and has no phase relation to the other
-# two, and no data crosses between it and them. The only paths that the groups
-# remove start at test ports, which are timed against clk_core and clk_rfbus.
-set_clock_groups -asynchronous -group [get_clocks {clk_core clk_axi}] -group [get_clocks clk_rfbus]
+# two, and no data crosses between it and them. The only paths across start at
+# test_mode and scan_en, which are timed against clk_core and clk_rfbus alike.
+# Across, they are held to one period of the capturing clock, with clock
+# latency ignored, and have no hold check.
+
+# test_mode and scan_en timed against clk_rfbus, into clk_core and clk_axi registers
+set_max_delay -ignore_clock_latency -from [get_clocks clk_rfbus] -to [get_clocks {clk_core clk_axi}] $clock_period(clk_core)
+
+# test_mode and scan_en timed against clk_core, into clk_rfbus registers
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_rfbus] $clock_period(clk_rfbus)
+
+# No hold check between unrelated clocks, from clk_rfbus
+set_false_path -hold -from [get_clocks clk_rfbus] -to [get_clocks {clk_core clk_axi}]
+
+# No hold check between unrelated clocks, into clk_rfbus
+set_false_path -hold -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_rfbus]
 
 # Test controls. The chip holds test_mode low in functional operation, which
 # takes the reset synchronizers' bypass out of the functional paths. scan_en
@@ -116,36 +129,31 @@ set_input_delay {*}$bus -min 0.0 $bus_inputs
 set_output_delay {*}$bus -max $budget(rfbus_out) $bus_outputs
 set_output_delay {*}$bus -min 0.0 $bus_outputs
 
-# Test ports: a quarter of the period each way. The partitions' chains
-# (scan bits 63 to 0) run on clk_core.
-set partition_scan_in {}
-set partition_scan_out {}
-for {set bit 0} {$bit < 64} {incr bit} {
-    lappend partition_scan_in [get_ports "scan_in\[$bit\]"]
-    lappend partition_scan_out [get_ports "scan_out\[$bit\]"]
+# Scan ports: a quarter of the period each way, on the clock of their chain.
+# Bits 63 to 0 belong to the partitions' chains, on clk_core. The top's own
+# chains follow in port order, one clock each: bit 64 on clk_axi, 65 to 77 on
+# clk_core, 78 and 79 on clk_rfbus. The scan step stitches them so.
+array set reference [list clk_core $core clk_axi $axi clk_rfbus $bus]
+foreach {clock first last} {clk_core 0 63 clk_axi 64 64 clk_core 65 77 clk_rfbus 78 79} {
+    set chain_in {}
+    set chain_out {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend chain_in [get_ports "scan_in\[$bit\]"]
+        lappend chain_out [get_ports "scan_out\[$bit\]"]
+    }
+    set chain_budget [expr {0.25 * $clock_period($clock)}]
+    set_input_delay {*}$reference($clock) -max $chain_budget $chain_in
+    set_input_delay {*}$reference($clock) -min 0.0 $chain_in
+    set_output_delay {*}$reference($clock) -max $chain_budget $chain_out
+    set_output_delay {*}$reference($clock) -min 0.0 $chain_out
 }
-set_input_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $partition_scan_in
-set_input_delay {*}$core -min 0.0 $partition_scan_in
-set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $partition_scan_out
-set_output_delay {*}$core -min 0.0 $partition_scan_out
 
-# The top's own chains (scan bits 79 to 64), test_mode and scan_en reach
-# registers of every clock. Timed against clk_core they also reach clk_axi's
-# registers, whose edges are aligned, so clk_rfbus is the only other reference
-# they need. One against clk_axi too would time them into clk_core's registers
-# from a quarter of the slower period.
-set top_scan_in {}
-set top_scan_out {}
-for {set bit 64} {$bit < 80} {incr bit} {
-    lappend top_scan_in [get_ports "scan_in\[$bit\]"]
-    lappend top_scan_out [get_ports "scan_out\[$bit\]"]
-}
-set test_inputs [concat [get_ports {test_mode scan_en}] $top_scan_in]
+# test_mode and scan_en reach registers of every clock. Timed against clk_core
+# they also reach clk_axi's registers, whose edges are aligned, so clk_rfbus
+# is the only other reference they need. One against clk_axi too would time
+# them into clk_core's registers from a quarter of the slower period.
+set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $test_inputs
 set_input_delay {*}$core -add_delay -min 0.0 $test_inputs
-set_output_delay {*}$core -max [expr {0.25 * $clock_period(clk_core)}] $top_scan_out
-set_output_delay {*}$core -add_delay -min 0.0 $top_scan_out
 set_input_delay {*}$bus -add_delay -max [expr {0.25 * $clock_period(clk_rfbus)}] $test_inputs
 set_input_delay {*}$bus -add_delay -min 0.0 $test_inputs
-set_output_delay {*}$bus -add_delay -max [expr {0.25 * $clock_period(clk_rfbus)}] $top_scan_out
-set_output_delay {*}$bus -add_delay -min 0.0 $top_scan_out
