@@ -16,7 +16,10 @@ module ste_lane (
   logic               accumulate_clk;
   logic               capture_clk;
   logic signed [23:0] product;
-  logic        [22:0] square;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        [22:0] square_full;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        [21:0] square;
   logic signed [28:0] cross_accumulator;
   logic        [27:0] energy_accumulator;
   logic signed [28:0] cross_next;
@@ -43,15 +46,17 @@ module ste_lane (
     .gated_clk   (capture_clk)
   );
 
-  // multiply and square
+  // multiply and square, whose bit 1 is always 0 and is not kept
+  assign square_full = 23'(sample * sample);
+
   always_ff @(posedge product_clk) begin
     product <= reference * sample;
-    square  <= 23'(sample * sample);
+    square  <= {square_full[22:2], square_full[0]};
   end
 
   // accumulate
   assign cross_next  = (accumulate_first ? 29'sd0 : cross_accumulator) + 29'(product);
-  assign energy_next = (accumulate_first ? 28'd0 : energy_accumulator) + 28'(square);
+  assign energy_next = (accumulate_first ? 28'd0 : energy_accumulator) + {5'd0, square[21:1], 1'b0, square[0]};
 
   always_ff @(posedge accumulate_clk) begin
     cross_accumulator  <= cross_next;

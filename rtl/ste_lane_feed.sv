@@ -24,9 +24,11 @@ module ste_lane_feed #(
   // SRAM reads
   output logic                      search_read,
   output logic [8:0]                search_address,
+  input  logic                      search_data_valid,
   input  logic [47:0]               search_data,
   output logic                      reference_read,
   output logic [8:0]                reference_address,
+  input  logic                      reference_data_valid,
   input  logic [47:0]               reference_data,
 
   // lanes
@@ -146,12 +148,24 @@ module ste_lane_feed #(
 
   localparam plan_table_t PLANS = build_plans();
 
+  function automatic bit any_straddle();
+    for (int p = 0; p < PASSES; p++) begin
+      if (PLANS[p].straddle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Window B exists only where some pass straddles two lines (LANES 6, 7, 9, 10).
+  localparam bit STRADDLES = any_straddle();
+
   localparam logic [3:0] LAST_PASS = 4'(PASSES - 1);
   localparam logic [3:0] LANE_COUNT = 4'(LANES);
 
-  // kernel bases
-  logic [7:0] current_base;
-  logic [7:0] next_base;
+  // kernel bases, counted in steps of four words
+  logic [5:0] current_base;
+  logic [5:0] next_base;
   logic [6:0] next_kernel;
   logic [6:0] next_kernels_m1;
   logic       next_has_line;
@@ -160,24 +174,24 @@ module ste_lane_feed #(
 
   assign next_valid   = next_has_line && next_written;
   assign line_take    = !next_has_line && line_available;
-  assign release_word = current_base;
-  assign next_word    = next_base;
+  assign release_word = {current_base, 2'b00};
+  assign next_word    = {next_base, 2'b00};
   assign next_advance = kernel_advance;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      current_base    <= 8'd0;
-      next_base       <= 8'd0;
+      current_base    <= 6'd0;
+      next_base       <= 6'd0;
       next_kernel     <= 7'd0;
       next_kernels_m1 <= 7'd0;
       next_has_line   <= 1'b0;
     end else if (kernel_advance) begin
       current_base <= next_base;
       if (next_kernel == next_kernels_m1) begin
-        next_base     <= next_base + 8'd16;
+        next_base     <= next_base + 6'd4;
         next_has_line <= 1'b0;
       end else begin
-        next_base   <= next_base + 8'd4;
+        next_base   <= next_base + 6'd1;
         next_kernel <= next_kernel + 7'd1;
       end
     end else if (line_take) begin
@@ -217,7 +231,7 @@ module ste_lane_feed #(
 
   assign last_pass      = pass == LAST_PASS;
   assign next_pass      = last_pass ? 4'd0 : pass + 4'd1;
-  assign next_pass_base = last_pass ? next_base[6:0] : current_base[6:0];
+  assign next_pass_base = {last_pass ? next_base[4:0] : current_base[4:0], 2'b00};
   assign next_exists    = !last_pass || next_valid;
   assign current_plan   = PLANS[pass];
   assign next_plan      = PLANS[next_pass];
@@ -244,27 +258,32 @@ module ste_lane_feed #(
   logic [1:0]         return_queue;
   logic [1:0]         return_first;
   logic [1:0]         return_last;
-  logic               return_valid;
 
   for (genvar s = 0; s < 2; s++) begin : g_stream_queue
-    ste_sample_queue #(
-      .DEPTH (3)
-    ) u_queue (
-      .clk          (clk),
-      .reset_n      (reset_n),
-      .test_enable  (test_enable),
-      .issue        (stream_issue[s]),
-      .can_issue    (stream_can_issue[s]),
-      .push         (stream_push[s]),
-      .push_data    (search_data),
-      .push_first   (return_first),
-      .push_last    (return_last),
-      .take         (stream_take[s]),
-      .sample       (stream_sample[s]),
-      .sample_valid (stream_sample_valid[s])
-    );
+    if (s == 0 || STRADDLES) begin : g_queue
+      ste_sample_queue #(
+        .DEPTH (3)
+      ) u_queue (
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .test_enable  (test_enable),
+        .issue        (stream_issue[s]),
+        .can_issue    (stream_can_issue[s]),
+        .push         (stream_push[s]),
+        .push_data    (search_data),
+        .push_first   (return_first),
+        .push_last    (return_last),
+        .take         (stream_take[s]),
+        .sample       (stream_sample[s]),
+        .sample_valid (stream_sample_valid[s])
+      );
 
-    assign stream_push[s] = return_valid && return_queue == 2'(s);
+      assign stream_push[s] = search_data_valid && return_queue == 2'(s);
+    end else begin : g_none
+      assign stream_can_issue[s]    = 1'b0;
+      assign stream_sample[s]       = 12'sd0;
+      assign stream_sample_valid[s] = 1'b0;
+    end
   end
 
   ste_sample_queue #(
@@ -284,10 +303,11 @@ module ste_lane_feed #(
     .sample_valid (preload_sample_valid)
   );
 
-  assign preload_push = return_valid && return_queue == 2'd2;
+  assign preload_push = search_data_valid && return_queue == 2'd2;
 
   ste_sample_queue #(
-    .DEPTH (2)
+    .DEPTH       (2),
+    .WHOLE_WORDS (1'b1)
   ) u_reference_queue (
     .clk          (clk),
     .reset_n      (reset_n),
@@ -304,47 +324,57 @@ module ste_lane_feed #(
   );
 
   // stream reads: the current pass, then the next one
-  logic       stream_ahead [2];
-  logic [3:0] stream_count [2];
-  logic       stream_done [2];
+  logic       stream_behind [2];
   logic       stream_want [2];
   logic [8:0] stream_address [2];
   logic [1:0] stream_first [2];
   logic [1:0] stream_last [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream_read
-    segment_t   range;
-    logic [6:0] base;
-    logic [6:0] word;
+    if (s == 0 || STRADDLES) begin : g_read
+      logic       ahead;
+      logic [3:0] count;
+      logic       done;
+      segment_t   range;
+      logic [6:0] base;
+      logic [6:0] word;
 
-    if (s == 0) begin : g_a
-      assign range = stream_ahead[s] ? next_plan.stream_a : current_plan.stream_a;
-    end else begin : g_b
-      assign range = stream_ahead[s] ? next_plan.stream_b : current_plan.stream_b;
-    end
-
-    assign base = stream_ahead[s] ? next_pass_base : current_base[6:0];
-    assign word = base + 7'(range.word) + 7'(stream_count[s]);
-
-    assign stream_done[s]    = stream_count[s] >= range.words;
-    assign stream_want[s]    = !stream_done[s] && (!stream_ahead[s] || next_exists) && stream_can_issue[s];
-    assign stream_address[s] = {range.slot - 2'd1, word};
-    assign stream_first[s]   = stream_count[s] == 4'd0 ? range.first : 2'd0;
-    assign stream_last[s]    = stream_count[s] == range.words - 4'd1 ? range.last : 2'd3;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        stream_ahead[s] <= 1'b1;
-        stream_count[s] <= 4'd0;
-      end else if (pass_start) begin
-        stream_ahead[s] <= 1'b0;
-        stream_count[s] <= stream_ahead[s] ? stream_count[s] + 4'(stream_issue[s]) : 4'd0;
-      end else if (!stream_ahead[s] && stream_done[s] && next_exists) begin
-        stream_ahead[s] <= 1'b1;
-        stream_count[s] <= 4'd0;
-      end else if (stream_issue[s]) begin
-        stream_count[s] <= stream_count[s] + 4'd1;
+      if (s == 0) begin : g_a
+        assign range = ahead ? next_plan.stream_a : current_plan.stream_a;
+      end else begin : g_b
+        assign range = ahead ? next_plan.stream_b : current_plan.stream_b;
       end
+
+      assign base = ahead ? next_pass_base : {current_base[4:0], 2'b00};
+      assign word = base + 7'(range.word) + 7'(count);
+      assign done = count >= range.words;
+
+      assign stream_behind[s]  = !ahead && !done;
+      assign stream_want[s]    = !done && (!ahead || next_exists) && stream_can_issue[s];
+      assign stream_address[s] = {range.slot - 2'd1, word};
+      assign stream_first[s]   = count == 4'd0 ? range.first : 2'd0;
+      assign stream_last[s]    = count == range.words - 4'd1 ? range.last : 2'd3;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          ahead <= 1'b1;
+          count <= 4'd0;
+        end else if (pass_start) begin
+          ahead <= 1'b0;
+          count <= ahead ? count + 4'(stream_issue[s]) : 4'd0;
+        end else if (!ahead && done && next_exists) begin
+          ahead <= 1'b1;
+          count <= 4'd0;
+        end else if (stream_issue[s]) begin
+          count <= count + 4'd1;
+        end
+      end
+    end else begin : g_none
+      assign stream_behind[s]  = 1'b0;
+      assign stream_want[s]    = 1'b0;
+      assign stream_address[s] = 9'd0;
+      assign stream_first[s]   = 2'd0;
+      assign stream_last[s]    = 2'd0;
     end
   end
 
@@ -380,7 +410,7 @@ module ste_lane_feed #(
   logic [3:0] reference_count;
   logic [6:0] reference_word;
 
-  assign reference_word  = next_base[6:0] + 7'd4 + 7'(reference_count);
+  assign reference_word  = {next_base[4:0] + 5'd1, 2'b00} + 7'(reference_count);
   assign reference_issue = next_valid && reference_count != 4'd8 && reference_can_issue;
 
   always_ff @(posedge clk) begin
@@ -413,26 +443,9 @@ module ste_lane_feed #(
   end
 
   // read tags, aligned with the registered read data
-  logic       read_valid_1;
   logic [1:0] read_queue_1;
   logic [1:0] read_first_1;
   logic [1:0] read_last_1;
-  logic       reference_valid_1;
-  logic       reference_valid_2;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_valid_1      <= 1'b0;
-      return_valid      <= 1'b0;
-      reference_valid_1 <= 1'b0;
-      reference_valid_2 <= 1'b0;
-    end else begin
-      read_valid_1      <= search_read;
-      return_valid      <= read_valid_1;
-      reference_valid_1 <= reference_read;
-      reference_valid_2 <= reference_valid_1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (stream_want[0]) begin
@@ -453,7 +466,7 @@ module ste_lane_feed #(
     return_last  <= read_last_1;
   end
 
-  assign reference_push = reference_valid_2;
+  assign reference_push = reference_data_valid;
 
   // front of the lanes
   assign preload_full  = preload_filled == LANE_COUNT;
@@ -602,8 +615,8 @@ module ste_lane_feed #(
 
   always_ff @(posedge clk) begin
     if (reset_n && checking) begin
-      assert (!(pass_start && !stream_ahead[0] && !stream_done[0]));
-      assert (!(pass_start && !stream_ahead[1] && !stream_done[1]));
+      assert (!(pass_start && stream_behind[0]));
+      assert (!(pass_start && stream_behind[1]));
       assert (!(pass_start && preload_sample_valid));
       assert (!(kernel_advance && reference_sample_valid && !reference_take));
       assert (!(preload_full && !next_exists));

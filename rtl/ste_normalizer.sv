@@ -215,7 +215,8 @@ module ste_normalizer #(
 
   for (genvar b = 0; b < 4; b++) begin : g_divide
     ste_divide_stage #(
-      .CHECK_SATURATION (b == 0)
+      .CHECK_SATURATION (b == 0),
+      .QUOTIENT_BITS    (2 * b + 2)
     ) u_stage (
       .clk           (clk),
       .test_enable   (test_enable),
@@ -223,7 +224,7 @@ module ste_normalizer #(
       .iterate       (age[6 + 2*b]),
       .remainder_in  (divide_remainder[b]),
       .divisor_in    (divide_divisor[b]),
-      .quotient_in   (divide_quotient[b][6:0]),
+      .quotient_in   (divide_quotient[b]),
       .zero_in       (divide_zero[b]),
       .saturate_in   (divide_saturate[b]),
       .remainder_out (divide_remainder[b + 1]),

@@ -22,7 +22,10 @@ module ste_reference (
   logic               sum_clk;
   logic               scale_clk;
   logic signed [11:0] samples [32];
-  logic        [22:0] square;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        [22:0] square_full;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        [21:0] square;
   logic               square_valid;
   logic               square_first;
   logic               square_last;
@@ -48,7 +51,7 @@ module ste_reference (
 
   assign reference = samples[0];
 
-  // square of each new sample
+  // square of each new sample, whose bit 1 is always 0 and is not kept
   ste_clock_gate u_square_gate (
     .clk         (clk),
     .enable      (load),
@@ -56,8 +59,10 @@ module ste_reference (
     .gated_clk   (square_clk)
   );
 
+  assign square_full = 23'(sample_in * sample_in);
+
   always_ff @(posedge square_clk) begin
-    square       <= 23'(sample_in * sample_in);
+    square       <= {square_full[22:2], square_full[0]};
     square_first <= load_first;
     square_last  <= load_last;
   end
@@ -70,7 +75,7 @@ module ste_reference (
     .gated_clk   (sum_clk)
   );
 
-  assign sum_next = (square_first ? 28'd0 : sum) + 28'(square);
+  assign sum_next = (square_first ? 28'd0 : sum) + {5'd0, square[21:1], 1'b0, square[0]};
 
   always_ff @(posedge sum_clk) begin
     sum <= sum_next;

@@ -4,7 +4,8 @@
 // straight from the read data through its own clock gate. Reads are issued against
 // credits, so a word in flight always has a place when it arrives.
 module ste_sample_queue #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit WHOLE_WORDS = 1'b0
 ) (
   input  logic               clk,
   input  logic               reset_n,
@@ -15,8 +16,10 @@ module ste_sample_queue #(
 
   input  logic               push,
   input  logic [47:0]        push_data,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]         push_first,
   input  logic [1:0]         push_last,
+  // verilator lint_on UNUSEDSIGNAL
 
   input  logic               take,
   output logic signed [11:0] sample,
@@ -73,8 +76,6 @@ module ste_sample_queue #(
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clk;
     logic [47:0] data;
-    logic [1:0]  first;
-    logic [1:0]  last;
 
     ste_clock_gate u_entry_gate (
       .clk         (clk),
@@ -84,14 +85,27 @@ module ste_sample_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data  <= push_data;
-      first <= push_first;
-      last  <= push_last;
+      data <= push_data;
     end
 
-    assign entry_data[k]  = data;
-    assign entry_first[k] = first;
-    assign entry_last[k]  = last;
+    assign entry_data[k] = data;
+
+    // A stream of whole words needs no sample range.
+    if (WHOLE_WORDS) begin : g_whole
+      assign entry_first[k] = 2'd0;
+      assign entry_last[k]  = 2'd3;
+    end else begin : g_range
+      logic [1:0] first;
+      logic [1:0] last;
+
+      always_ff @(posedge entry_clk) begin
+        first <= push_first;
+        last  <= push_last;
+      end
+
+      assign entry_first[k] = first;
+      assign entry_last[k]  = last;
+    end
   end
 
   // ring pointers, credits and read position
@@ -112,7 +126,7 @@ module ste_sample_queue #(
       count  <= count - 3'(pop) + 3'(push);
       credit <= credit - 3'(issue) + 3'(pop);
       if (push && (count == 3'd0 || (count == 3'd1 && pop))) begin
-        position <= push_first;
+        position <= WHOLE_WORDS ? 2'd0 : push_first;
       end else if (pop) begin
         position <= next_first;
       end else if (take) begin

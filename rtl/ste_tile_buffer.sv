@@ -35,9 +35,11 @@ module ste_tile_buffer (
   // reads
   input  logic        search_read,
   input  logic [8:0]  search_address,
+  output logic        search_data_valid,
   output logic [47:0] search_data,
   input  logic        reference_read,
   input  logic [8:0]  reference_address,
+  output logic        reference_data_valid,
   output logic [47:0] reference_data
 );
 
@@ -189,11 +191,15 @@ module ste_tile_buffer (
   // read data registered at the macros
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      reference_read_1 <= 1'b0;
-      search_read_1    <= 1'b0;
+      reference_read_1     <= 1'b0;
+      search_read_1        <= 1'b0;
+      reference_data_valid <= 1'b0;
+      search_data_valid    <= 1'b0;
     end else begin
-      reference_read_1 <= reference_read;
-      search_read_1    <= search_read;
+      reference_read_1     <= reference_read;
+      search_read_1        <= search_read;
+      reference_data_valid <= reference_read_1;
+      search_data_valid    <= search_read_1;
     end
   end
 

@@ -59,34 +59,38 @@ module ste_track #(
   logic        next_written;
   logic        search_read;
   logic [8:0]  search_address;
+  logic        search_data_valid;
   logic [47:0] search_data;
   logic        reference_read;
   logic [8:0]  reference_address;
+  logic        reference_data_valid;
   logic [47:0] reference_data;
 
   ste_tile_buffer u_tile_buffer (
-    .clk               (clk_core),
-    .reset_n           (reset_n),
-    .test_enable       (test_enable),
-    .write_valid       (rf_wr_valid),
-    .write_ready       (rf_wr_ready),
-    .write_data        (rf_wr_data),
-    .write_slot        (rf_wr_slot),
-    .write_first       (rf_wr_first),
-    .write_kernels_m1  (cfg_kernels_m1),
-    .line_available    (line_available),
-    .line_kernels_m1   (line_kernels_m1),
-    .line_take         (line_take),
-    .release_word      (release_word),
-    .next_word         (next_word),
-    .next_advance      (next_advance),
-    .next_written      (next_written),
-    .search_read       (search_read),
-    .search_address    (search_address),
-    .search_data       (search_data),
-    .reference_read    (reference_read),
-    .reference_address (reference_address),
-    .reference_data    (reference_data)
+    .clk                  (clk_core),
+    .reset_n              (reset_n),
+    .test_enable          (test_enable),
+    .write_valid          (rf_wr_valid),
+    .write_ready          (rf_wr_ready),
+    .write_data           (rf_wr_data),
+    .write_slot           (rf_wr_slot),
+    .write_first          (rf_wr_first),
+    .write_kernels_m1     (cfg_kernels_m1),
+    .line_available       (line_available),
+    .line_kernels_m1      (line_kernels_m1),
+    .line_take            (line_take),
+    .release_word         (release_word),
+    .next_word            (next_word),
+    .next_advance         (next_advance),
+    .next_written         (next_written),
+    .search_read          (search_read),
+    .search_address       (search_address),
+    .search_data_valid    (search_data_valid),
+    .search_data          (search_data),
+    .reference_read       (reference_read),
+    .reference_address    (reference_address),
+    .reference_data_valid (reference_data_valid),
+    .reference_data       (reference_data)
   );
 
   // lane feed
@@ -103,31 +107,33 @@ module ste_track #(
   ste_lane_feed #(
     .LANES (LANES)
   ) u_lane_feed (
-    .clk               (clk_core),
-    .reset_n           (reset_n),
-    .test_enable       (test_enable),
-    .line_available    (line_available),
-    .line_kernels_m1   (line_kernels_m1),
-    .line_take         (line_take),
-    .release_word      (release_word),
-    .next_word         (next_word),
-    .next_advance      (next_advance),
-    .next_written      (next_written),
-    .search_read       (search_read),
-    .search_address    (search_address),
-    .search_data       (search_data),
-    .reference_read    (reference_read),
-    .reference_address (reference_address),
-    .reference_data    (reference_data),
-    .window            (window),
-    .reference         (reference),
-    .compute_valid     (compute_valid),
-    .compute_first     (compute_first),
-    .compute_last      (compute_last),
-    .compute_lags      (compute_lags),
-    .holds_free        (holds_free),
-    .energy_shift      (energy_shift),
-    .energy_scaled     (energy_scaled)
+    .clk                  (clk_core),
+    .reset_n              (reset_n),
+    .test_enable          (test_enable),
+    .line_available       (line_available),
+    .line_kernels_m1      (line_kernels_m1),
+    .line_take            (line_take),
+    .release_word         (release_word),
+    .next_word            (next_word),
+    .next_advance         (next_advance),
+    .next_written         (next_written),
+    .search_read          (search_read),
+    .search_address       (search_address),
+    .search_data_valid    (search_data_valid),
+    .search_data          (search_data),
+    .reference_read       (reference_read),
+    .reference_address    (reference_address),
+    .reference_data_valid (reference_data_valid),
+    .reference_data       (reference_data),
+    .window               (window),
+    .reference            (reference),
+    .compute_valid        (compute_valid),
+    .compute_first        (compute_first),
+    .compute_last         (compute_last),
+    .compute_lags         (compute_lags),
+    .holds_free           (holds_free),
+    .energy_shift         (energy_shift),
+    .energy_scaled        (energy_scaled)
   );
 
   // lane pipeline flags
