@@ -3,6 +3,7 @@
 #   make synth           synthesis of ste_track and ste_top
 #   make eqcheck-track   equivalence of ste_track's last CI netlist with its RTL
 #   make early           early sign-off of each level's constraints
+#   make ci              the landing check that .ci/run calls
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -40,7 +41,7 @@ EQCHECK_TRACK_NETLIST ?= build/ste_track/synth.v
 EARLY_TRACK ?= build/ste_track/synth.v
 EARLY_TOP ?= build/ste_top/synth.v
 
-.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top FORCE
+.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top ci ci-function FORCE
 .PHONY: clean versions
 all: synth
 
@@ -101,11 +102,19 @@ early-track: $(EARLY_TRACK)
 early-top: $(EARLY_TOP)
 	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --early $(EARLY_TOP) --out build/signoff-early-ste_top
 
+# Landing check: function at both levels, the partition's layout to placement
+# and its equivalence, early sign-off of both levels, and the floorplan checks
+CI_FUNCTION ?= lock,design,bench
+ci: ci-function ste_track-place eqcheck-track early check-floorplan check-floorplan-case
+ci-function:
+	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_track
+	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top
+
 clean::
 	rm -rf build/stamps build/constraints build/ste_track.synth.log build/ste_top.synth.log
 	rm -rf build/ste_track/synth* build/ste_track/stages build/ste_track/hints build/ste_track/eqcheck
 	rm -rf build/ste_top/synth* build/ste_top/stages build/ste_top/hints build/ste_top/eqcheck
-	rm -rf build/signoff-early-ste_track build/signoff-early-ste_top
+	rm -rf build/signoff-early-ste_track build/signoff-early-ste_top build/signoff-ci-ste_track build/signoff-ci-ste_top
 
 versions:
 	@$(TOOL_VERSIONS)
