@@ -354,9 +354,16 @@ task automatic test_reset_core();
     begin
       while (!(results_total >= 40 && dma_frame == first + 1 && dma_beat > 0 && last_configured == first + 2))
         @(posedge clk_core);
+
+      // a result word is held by backpressure when the reset comes
+      sink_ready_percent = 0;
+      while (res_valid !== 1'b1)
+        @(posedge clk_core);
+      wait_core(20);
       $display("core reset at cycle %0d, beat %0d of frame %0d, %0d results in",
                core_cycle, dma_beat, dma_frame, results_total);
       pulse_core_reset(4);
+      sink_ready_percent = 100;
     end
   join
   if (!dropped)
