@@ -57,8 +57,8 @@ module ste_axi_registers (
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
 
-  // Address decode: registers sit at word addresses 0x000 to 0x014, and any
-  // other address, unaligned ones included, is unmapped.
+  // Registers sit at word addresses 0x000 to 0x014. Any other address,
+  // unaligned ones included, is unmapped and answers SLVERR.
   function automatic logic address_mapped(input logic [11:0] address);
     return address[11:5] == 7'd0 && address[1:0] == 2'd0 && address[4:2] <= INDEX_RESULTS;
   endfunction
