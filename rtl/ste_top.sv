@@ -1,7 +1,5 @@
 // Meshwork-STE top level
-module ste_top #(
-  parameter int LANES = 8
-) (
+module ste_top (
   input  logic          clk_core,
   input  logic          rst_core_n,
   input  logic          clk_axi,
@@ -176,7 +174,7 @@ module ste_top #(
   logic [255:0] llr_data;
   logic [3:0]   llr_last;
 
-  ste_track #(.LANES(LANES)) u_track0 (
+  ste_track u_track0 (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .rf_wr_valid    (write_valid[0]),
@@ -195,7 +193,7 @@ module ste_top #(
     .scan_out       (scan_out[15:0])
   );
 
-  ste_track #(.LANES(LANES)) u_track1 (
+  ste_track u_track1 (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .rf_wr_valid    (write_valid[1]),
@@ -214,7 +212,7 @@ module ste_top #(
     .scan_out       (scan_out[31:16])
   );
 
-  ste_track #(.LANES(LANES)) u_track2 (
+  ste_track u_track2 (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .rf_wr_valid    (write_valid[2]),
@@ -233,7 +231,7 @@ module ste_top #(
     .scan_out       (scan_out[47:32])
   );
 
-  ste_track #(.LANES(LANES)) u_track3 (
+  ste_track u_track3 (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .rf_wr_valid    (write_valid[3]),
