@@ -3,7 +3,7 @@
 // runs LANES lag lanes over a kernel in ceil(64/LANES) passes of 32 cycles, and the
 // normalizer turns each lag's sums into a log-likelihood byte for the output queue.
 module ste_track #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk_core,
