@@ -64,7 +64,7 @@ SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers: ``ste_sram_512x64`` and ``ste_sram_64x64`` (the kit's
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
 sixteen in all, BIST inputs tied inactive and ``A_DLY`` tied high),
-``ste_clock_gate``, ``ste_sync`` and ``ste_reset_sync``.
+``ste_clock_gate`` and ``ste_reset_sync``. No data crosses between asynchronous clocks, so the block needs no data synchronizer.
 
 Lines, groups and throughput
 ----------------------------
