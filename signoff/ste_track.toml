@@ -1,0 +1,50 @@
+include = "signoff/ste_track.limits.toml"
+design = "designs/ste_track.json"
+
+[files]
+synth = "build/ste_track/synth.v"
+def = "build/ste_track/final.def"
+gds = "build/ste_track/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_track.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_track.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after the first global placement"
+
+# Partition budgets. Every hop between a partition and the top has a register
+# at each end, so the outside keeps 60% of the period and the partition 40%.
+[[timing.port]]
+name = ["rst_core_n", "rf_wr_*", "cfg_*", "llr_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Test ports arrive from the top's ports, which take a quarter, and then cross
+# the top's tree, so half the period stays outside the partition.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
