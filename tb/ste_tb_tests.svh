@@ -504,7 +504,6 @@ endtask
 // all resets together from a random start state
 task automatic test_reset_all();
   int short_frame;
-  bit dropped;
 
   #1;
   if (start_probe === 64'h0)
