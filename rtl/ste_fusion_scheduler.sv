@@ -472,9 +472,20 @@ module ste_fusion_scheduler (
     term_word <= word;
   end
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // A skew bank read must find its vector complete and not yet replaced
   always_ff @(posedge clk_core) begin
-    if (reset_n && busy && access && !bank[2]) begin
+    if (checking && reset_n && busy && access && !bank[2]) begin
       assert (written[skew_bank] > {1'b0, target}
               && written[skew_bank] - {1'b0, target} <= 8'd8);
     end

@@ -109,9 +109,20 @@ module ste_result_stream (
   assign res_data = entry[0][31:0];
   assign res_last = entry[0][32];
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // Credits leave room for two words at every push
   always_ff @(posedge clk_core) begin
-    if (reset_n && push) begin
+    if (checking && reset_n && push) begin
       assert (!valid[2]);
     end
   end

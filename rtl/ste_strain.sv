@@ -130,9 +130,20 @@ module ste_strain (
   assign strain_flag = window_full;
   assign strain = window_full ? moment[17:2] : 16'd0;
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // The fit delivers its displacement after the last tap
   always_ff @(posedge clk_core) begin
-    if (reset_n && displacement_valid) begin
+    if (checking && reset_n && displacement_valid) begin
       assert (!tapping && !start);
     end
   end

@@ -37,6 +37,17 @@ module ste_volume_store (
   logic [63:0] macro_data [8];
   logic [63:0] read_register [8];
 
+  // Checks start at the first reset, so that a random start state cannot trip
+  // them. The flag feeds only the assertions, and synthesis removes it.
+  // verilator lint_off PROCASSINIT
+  bit checking = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n)
+      checking <= 1'b1;
+  end
+
   // Skew banks and their holding registers
   for (genvar i = 0; i < 4; i++) begin : g_line
     logic        ready;
@@ -100,10 +111,10 @@ module ste_volume_store (
 
     // The word in progress has replaced the words before it in its slot
     always_ff @(posedge clk_core) begin
-      if (reset_n && read_select[i]) begin
+      if (checking && reset_n && read_select[i]) begin
         assert (!(read_address[5:3] == write_slot && read_address[2:0] < word));
       end
-      if (reset_n && write) begin
+      if (checking && reset_n && write) begin
         assert (held_last == (word == 3'd7));
       end
     end
@@ -132,7 +143,7 @@ module ste_volume_store (
     );
 
     always_ff @(posedge clk_core) begin
-      if (reset_n) begin
+      if (checking && reset_n) begin
         assert (!(copy && read_select[4 + b]));
       end
     end
