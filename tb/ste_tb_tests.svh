@@ -110,6 +110,14 @@ task automatic test_workload();
   longint span;
   int kernels;
   int cycles_per_kernel;
+  int lanes;
+  int kernel_limit;
+
+  // The limit follows the lane count: one kernel every 8 ceil(64 / L) cycles
+  if (!$value$plusargs("lanes=%d", lanes))
+    lanes = 8;
+  kernel_limit = 8 * ((64 + lanes - 1) / lanes);
+  $display("lag lanes %0d, kernel_cycles limit %0d", lanes, kernel_limit);
 
   load_case("workload", first);
   frames_of_case(first, frames);
@@ -137,8 +145,8 @@ task automatic test_workload();
   $display("FIGURE kernel_cycles %0d", cycles_per_kernel);
   $display("FIGURE workload_from_ns %0d", frame_done_time[0]);
   $display("FIGURE workload_to_ns %0d", frame_done_time[frame_done_time.size() - 1]);
-  if (cycles_per_kernel > 64)
-    fail($sformatf("kernel_cycles %0d is over the limit of 64", cycles_per_kernel));
+  if (cycles_per_kernel > kernel_limit)
+    fail($sformatf("kernel_cycles %0d is over the limit of %0d", cycles_per_kernel, kernel_limit));
 endtask
 
 // frames of different sizes, then the stream stops
