@@ -77,7 +77,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +lanes=6",
+      "+test=frames",
+      "+test=stalls +seed=1",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_rfbus",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep",
+      "+test=format"
     ],
     "timescale": "1ns/1ps"
   },
@@ -85,7 +94,8 @@
   "model": "model/ste_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "ste_track"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -55,7 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +lanes=6"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_track0"
