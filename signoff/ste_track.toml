@@ -17,6 +17,11 @@ sdc = ["constraints/ste_track.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's bench, which needs the
+# top's skew-bank memory too
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
