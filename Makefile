@@ -118,3 +118,15 @@ clean::
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# The workload at other lane counts, outside sign-off: the chosen six lanes run
+# in every bench, and eight and ten lanes straddle no pass and two passes
+BENCH_LANES := 8 10
+bench-lanes:
+	@for lanes in $(BENCH_LANES); do \
+	  rm -rf build/lanes$$lanes && mkdir -p build/lanes$$lanes/rtl && cp rtl/*.sv build/lanes$$lanes/rtl/ && \
+	  sed -i "s/parameter int LANES = [0-9]*,/parameter int LANES = $$lanes,/" build/lanes$$lanes/rtl/ste_track.sv && \
+	  grep -q "parameter int LANES = $$lanes," build/lanes$$lanes/rtl/ste_track.sv || { echo "lane count not set"; exit 1; }; \
+	  BENCH_BUILD=build/lanes$$lanes/verilator RTL_FILES="build/lanes$$lanes/rtl/*.sv" tb/run.sh -b "workload,lanes=$$lanes" || exit 1; \
+	done
+.PHONY: bench-lanes

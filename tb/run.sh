@@ -4,7 +4,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+build=${BENCH_BUILD:-build/tb/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=${RTL_FILES:-"rtl/*.sv"}
 
