@@ -64,7 +64,8 @@ SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers: ``ste_sram_512x64`` and ``ste_sram_64x64`` (the kit's
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
 sixteen in all, BIST inputs tied inactive and ``A_DLY`` tied high),
-``ste_clock_gate`` and ``ste_reset_sync``. No data crosses between asynchronous clocks, so the block needs no data synchronizer.
+``ste_clock_gate`` and ``ste_reset_sync``. No data crosses between
+asynchronous clocks, so the block needs no data synchronizer.
 
 Lines, groups and throughput
 ----------------------------
@@ -141,7 +142,8 @@ move from kernel K - 1 of one line straight to kernel 0 of the next.
 
 The testbench prints ``FIGURE kernel_cycles N``, the mean number of core cycles
 per kernel result of the whole block over whole frames, group and frame changes
-included. It must be at most 8 ceil(64/L), which is 64 at the planned L = 8.
+included. It must be at most 8 ceil(64/L), which is 64 at the planned L = 8 and 88 at
+the chosen L = 6 (section Size).
 
 Memory slots
 ------------
@@ -534,9 +536,37 @@ Size
 ----
 
 The lane count L (6 to 10, planned 8) sets the partition's size. A lane is a
-12 x 12 multiplier, a squarer and two accumulators, about 1,000 cells, because
-the kit has no full-adder cell. The first synthesis counts the cells, and L is
-then set to the value that brings a partition nearest 16,000 cells. The top is
-estimated at 13,000 cells: about 260 flops of the bus, the AXI registers, the
-dispatcher, the fusion (eight weighted additions a cycle), peak
-search with its divider, strain and the bank controllers.
+12 x 12 multiplier, a squarer and two accumulators, because the kit has no
+full-adder cell. The first synthesis counted the cells of the partition for
+every L, and L is set to the value that brings a partition nearest 16,000
+cells. That is L = 6.
+
+.. list-table:: Partition cells at the first synthesis (commit c858d82, slow-corner mapping)
+   :header-rows: 1
+
+   * - Lanes L
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Cells
+     - 16,669
+     - 17,954
+     - 18,816
+     - 20,608
+     - 21,940
+
+A lane came to 1,222 cells. At L = 6 the block finishes one kernel every 88
+cycles, or 83 frames/s of 128 x 128 kernels, which lies inside the accepted
+range of 6 to 10 lanes. The throughput limit follows as 8 ceil(64/6) = 88
+cycles, and the testbench's workload run checks that figure. The RTL also runs
+the workload at L = 8 and L = 10 (``make bench-lanes``).
+
+The normalizer takes one lag every second cycle, so a pass of up to ten lags is
+finished in 20 of its 32 cycles. This halves its divider and multipliers.
+
+The top is estimated at 13,000 cells: about 260 flops of the bus, the AXI
+registers, the dispatcher, the fusion, peak search with its divider, strain and
+the bank controllers. The first synthesis of the top's own logic gave 9,677
+logic cells and 2,758 flops.
