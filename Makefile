@@ -104,7 +104,7 @@ early-top: $(EARLY_TOP)
 
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 ci: ci-function ste_track-place eqcheck-track early check-floorplan check-floorplan-case
 ci-function:
 	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_track
