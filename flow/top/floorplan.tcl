@@ -80,8 +80,8 @@ foreach {name corner orient} $partitions {
 }
 
 # Column: banks in its middle, with a logic strip on each side facing a
-# partition row. Banks against the column's west side left 965 congested
-# places in the first global route, against 214.
+# partition row. Banks against the column's west side left 1868 congested
+# places in the first global route, against 124.
 set column_west [expr {$edge_margin_x + $partition_width + $column_gap}]
 set column_east [expr {$width - $column_west}]
 set centre_y    [expr {$south_y + $partition_height + $row_gap / 2}]

@@ -17,8 +17,8 @@ set bus_region_width    252.00
 
 # 142 tracks of 0.42 um between the partition rows keep the north row's pins
 # on the top's tracks. Stacked banks stay within the 60 um limit for plain
-# channels. A corridor of 75.6 um with 40 um between banks left 1388
-# congested places in the first global route of the top, and these 214.
+# channels. A corridor of 75.6 um with 40 um between banks left 1475
+# congested places in the first global route of the top, and these 124.
 set row_gap             59.64
 set bank_spacing        59.64
 set corridor_height     151.20
