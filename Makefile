@@ -41,7 +41,7 @@ EQCHECK_TRACK_NETLIST ?= build/ste_track/synth.v
 EARLY_TRACK ?= build/ste_track/synth.v
 EARLY_TOP ?= build/ste_top/synth.v
 
-.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top ci ci-function FORCE
+.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top ci ci-model ci-function FORCE
 .PHONY: clean versions
 all: synth
 
@@ -105,7 +105,10 @@ early-top: $(EARLY_TOP)
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,mutants
-ci: ci-function ste_track-place eqcheck-track early check-floorplan check-floorplan-case
+ci: ci-model ci-function ste_track-placed-check ste_track-placed-check-case ste_track-place eqcheck-track early check-floorplan check-floorplan-case
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --out tests/cases --check
 ci-function:
 	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_track
 	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top

@@ -92,3 +92,31 @@ check-floorplan-case:
 	@grep -q "^FAIL pin_sides .*Metal2" build/checks/floorplan_wrong_orientation.log
 
 .PHONY: place check-floorplan check-floorplan-case
+
+# Landing checks on the partition after global placement and stitching: the
+# timer's warnings for names that match nothing and its count of unconstrained
+# endpoints fail the rule, as do the script's own macro and supply checks
+PLACED_CHECK_FAULTS := not found|unconstrained endpoints|^FAIL
+ste_track-placed-check: build/ste_track/5_scan_stitch.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
+	@mkdir -p build/ste_track/logs
+	$(ste_track_ENV) $(PNR) -exit flow/check_placed.tcl > build/ste_track/logs/check_placed.log 2>&1 \
+	  || { grep -E "$(PLACED_CHECK_FAULTS)|Error" build/ste_track/logs/check_placed.log; exit 1; }
+	@if grep -E "$(PLACED_CHECK_FAULTS)" build/ste_track/logs/check_placed.log; then exit 1; fi
+	@grep -E "^checked|^CHECKS" build/ste_track/logs/check_placed.log
+
+# The same check must fail on a constraint file with an unknown port and no
+# budgets, on two overlapping macros and on a cell with no supply
+ste_track-placed-check-case: build/ste_track/5_scan_stitch.odb $(FLOW_LONGLIFE)
+	@mkdir -p build/checks
+	@$(ste_track_ENV) FLOW_SDC=tests/cases/unmatched_constraint.sdc $(PNR) -exit flow/check_placed.tcl > build/checks/placed_constraints.log 2>&1; \
+	  grep -q "port 'rf_write_valid' not found" build/checks/placed_constraints.log \
+	  && grep -q "unconstrained endpoints" build/checks/placed_constraints.log \
+	  || { echo "the placed check passed unmatched and missing constraints"; exit 1; }
+	@if $(ste_track_ENV) CHECK_FAULT=macro $(PNR) -exit flow/check_placed.tcl > build/checks/placed_macro.log 2>&1; then \
+	  echo "the placed check passed overlapping macros"; exit 1; fi
+	@grep -q "^FAIL macros .* overlap" build/checks/placed_macro.log
+	@if $(ste_track_ENV) CHECK_FAULT=supply $(PNR) -exit flow/check_placed.tcl > build/checks/placed_supply.log 2>&1; then \
+	  echo "the placed check passed an unconnected supply pin"; exit 1; fi
+	@grep -q "^FAIL supply pin .* is unconnected" build/checks/placed_supply.log
+	@echo "placed check rejects all three bad inputs"
+.PHONY: ste_track-placed-check ste_track-placed-check-case
