@@ -1,0 +1,51 @@
+Runs
+====
+
+Every layout and sign-off run that decided something has a record beside this
+table. Slack is at the slow corner (1.08 V, 125 C) with the long-life set-up,
+on ideal clocks until the clock tree is built. Area is the standard-cell area
+of the level's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lane_count`
+     - c858d82
+     - ste_track
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`layout_first_placement`
+     - 306fae1
+     - ste_track
+     - detailed placement
+     - +0.515
+     - 0
+     - not timed
+     - 0 congested places
+     - not run
+     - n/a
+   * - :doc:`layout_first_placement`
+     - 306fae1
+     - ste_top
+     - detailed placement
+     - +0.492
+     - 0
+     - not timed
+     - 124 congested places
+     - not run
+     - n/a
