@@ -34,9 +34,8 @@ counted the mapped cells.
      - 56
      - 131
 
-A lane came to 1,222 cells, more than the plan's estimate of 1,000, because
-the partition also carries the second search window's multiplexers and a
-wider preload row. L = 6 is nearest 16,000 and was set in commit ea91618.
+A lane came to 1,222 cells against the plan's estimate of 1,000. L = 6 is
+nearest 16,000 and was set in commit ea91618.
 
 With six lanes the block finishes a kernel every 88 cycles. The locked goal
 ``bench_kernel_cycles`` states 64, the figure for the planned eight lanes, so
