@@ -4,7 +4,7 @@ Scan shift and four-state simulation
 This run shifted a pattern through every scan chain of the stitched netlists
 and ran ``ste_top`` from an unknown start state with its minimum resets. It was
 made at commit e107488 with ``make scan-sim xprop-sim scan-sim-case
-xprop-sim-case`` in the shared working copy, where the layout flow's settings
+xprop-sim-case`` in the working copy, where the layout flow's settings
 held changes that were not yet committed. The netlists are therefore those of
 that working copy, rebuilt by the same command through stitching
 (``build/ste_track/5_scan_stitch.v`` and ``build/ste_top/5_scan_stitch.v``).
