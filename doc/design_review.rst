@@ -36,7 +36,8 @@ First review
        left lags -8 to -1, which one window's fixed taps cannot serve, so 7
        passes become 8 and T is missed.
      - Two search windows, each lane selecting one for the pass
-     - Model's pass schedule for L = 6 to 10, bench builds at L = 6 and L = 10
+     - Model's pass schedule for L = 6 to 10, the bench at L = 6, ``make
+       bench-lanes`` at L = 10
    * - D3
      - serious
      - Line 127, line 3 of the last group, waited for a next group's line 0. It
@@ -88,7 +89,7 @@ First review
      - The normalizer had to take 1.14 lags a cycle at L = 10.
      - With one sample a cycle per lane, a pass's L lags finish every 32
        cycles, and one lag a cycle is enough.
-     - Bench build at L = 10
+     - ``make bench-lanes`` at L = 10
    * - D9
      - serious
      - A leaf buffer driving 3 gates and 20 flops counted as a trunk, so every
@@ -201,11 +202,12 @@ Runs
      - Exists
    * - Bench workload, frames, stalls, axi, reset runs, format
      - D1, D3, D4, D7, D10, R1, R2, R4
-     - Cases for workload, frames and stalls exist; the testbench and the
-       axi, reset and format runs are still to be built
-   * - Bench builds at L = 6 and L = 10 (``make bench-lanes``)
+     - Exists. All ten runs pass in the landing check at six lanes
+       (``kernel_cycles`` 88, the limit at L = 6)
+   * - Bench at L = 6 (every run) and at L = 8 and L = 10
+       (``make bench-lanes``)
      - D2, D8
-     - To be built
+     - Exists. ``kernel_cycles`` 88, 64 and 56
    * - Scan shift simulation
      - D5, D6
      - To be built
