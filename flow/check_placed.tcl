@@ -1,6 +1,6 @@
 # Landing checks on the globally placed and stitched partition: constraints
-# that match nothing, unconstrained endpoints, illegal macros and unconnected
-# supply pins
+# that match nothing, unconstrained endpoints, illegal macros, asynchronous
+# resets and unconnected supply pins
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 5_scan_stitch
@@ -27,6 +27,17 @@ if {[info exists ::env(CHECK_FAULT)]} {
       lassign [[lindex $srams 0] getLocation] x y
       [lindex $srams 1] setPlacementStatus PLACED
       [lindex $srams 1] setLocation $x $y
+    }
+    async_reset {
+      set reset_net [[$block findBTerm rst_core_n] getNet]
+      foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin ne "NULL" && $pin ne ""} {
+          $pin disconnect
+          $pin connect $reset_net
+          break
+        }
+      }
     }
     supply {
       foreach iterm [[lindex [$block getInsts] end] getITerms] {
@@ -81,6 +92,39 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 puts "checked [llength $macros] macros"
+
+# Asynchronous set and reset pins held inactive by tie-high cells, so that
+# every reset is an ordinary timed path through a D input
+set async_pins 0
+foreach inst [$block getInsts] {
+  foreach pin_name {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    incr async_pins
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL" && $net ne ""} {
+      set drivers 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          incr drivers
+          if {[[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            set tied 1
+          }
+        }
+      }
+      if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
+        set tied 0
+      }
+    }
+    if {!$tied} {
+      fail "[$inst getName]/$pin_name is not tied inactive"
+    }
+  }
+}
+puts "checked $async_pins asynchronous set and reset pins"
 
 # Supplies: every supply pin of every instance on a net of its kind
 set supply_pins 0

@@ -1,8 +1,9 @@
-# Layout of ste_track and ste_top, from the synthesized netlist to detailed placement
+# Layout of ste_track and ste_top, from the synthesized netlist to GDS
 
 FLOW_THREADS  ?= $(or $(TOOL_THREADS),4)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PICTURE_TOOL  ?= openroad -no_init -exit
+GDS_TOOL      ?= $(or $(PYTHON_EXE),python3)
 FLOW_LONGLIFE ?= build/constraints/longlife.sdc
 
 TRACK_NETLIST ?= build/ste_track/synth.v
@@ -10,9 +11,10 @@ TOP_NETLIST   ?= build/ste_top/synth.v
 TRACK_SDC     ?= constraints/ste_track.sdc
 TOP_SDC       ?= constraints/ste_top.sdc
 
-# The top places each partition from its placed abstract and slow-corner timing view
+# The top places each partition from its routed abstract and slow-corner timing view
 TRACK_LEF     := build/ste_track/ste_track.lef
 TRACK_LIB     := build/ste_track/ste_track_slow.lib
+TRACK_GDS     := build/ste_track/final.gds
 
 # Netlist with stitched scan for equivalence, placed DEFs for the early sign-off
 EQCHECK_TRACK_NETLIST := build/ste_track/5_scan_stitch.v
@@ -26,7 +28,14 @@ build/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/$($(1)_FLOW)/settings.tcl
 	$$($(1)_ENV) $$(PNR) -exit $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# level, flow folder, netlist, constraints, extra LEFs, extra Liberty, picture width
+# Cell layouts for the GDS: the SRAMs ship empty placeholder cells
+KIT_GDS_ARGS = --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+  $(foreach lef,sg13g2_tech sg13g2_stdcell $(SRAMS),--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+  $(foreach gds,sg13g2_stdcell $(SRAMS),--gds $(PLATFORM_DIR)/gds/$(gds).gds) \
+  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
+# level, flow folder, netlist, constraints, extra LEFs, extra Liberty, picture
+# width, clock tree script, extra GDS
 define layout_level
 $(1)_FLOW := $(2)
 $(1)_ENV = FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
@@ -38,6 +47,18 @@ $$(eval $$(call layout_stage,$(1),3_scan_swap,flow/scan_swap.tcl,build/$(1)/2_po
 $$(eval $$(call layout_stage,$(1),4_global_place,flow/global_place.tcl,build/$(1)/3_scan_swap.odb))
 $$(eval $$(call layout_stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,build/$(1)/4_global_place.odb))
 $$(eval $$(call layout_stage,$(1),6_detail_place,flow/detail_place.tcl,build/$(1)/5_scan_stitch.odb $(4) $(FLOW_LONGLIFE)))
+
+$$(eval $$(call layout_stage,$(1),7_clock_tree,$(8),build/$(1)/6_detail_place.odb flow/corners.tcl flow/clock_trunks.tcl $(4) $(FLOW_LONGLIFE)))
+$$(eval $$(call layout_stage,$(1),8_global_route,flow/global_route.tcl,build/$(1)/7_clock_tree.odb flow/corners.tcl $(4) $(FLOW_LONGLIFE)))
+$$(eval $$(call layout_stage,$(1),9_detail_route,flow/detail_route.tcl,build/$(1)/8_global_route.odb flow/corners.tcl $(4) $(FLOW_LONGLIFE)))
+$$(eval $$(call layout_stage,$(1),final,flow/finish.tcl,build/$(1)/9_detail_route.odb))
+
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+
+build/$(1)/final.gds: flow/gds.py build/$(1)/final.def $(9)
+	$$(GDS_TOOL) flow/gds.py --def build/$(1)/final.def --top $(1) $$(KIT_GDS_ARGS) \
+	  $(foreach lef,$(5),--lef $(lef)) $(foreach gds,$(9),--gds $(gds)) --out $$@ \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 
 build/$(1)/reports/placed_timing.txt: flow/report_placed.tcl build/$(1)/6_detail_place.odb $(4) $(FLOW_LONGLIFE)
 	$$($(1)_ENV) $$(PNR) -exit flow/report_placed.tcl > build/$(1)/logs/7_report.log 2>&1 || { tail -20 build/$(1)/logs/7_report.log; exit 1; }
@@ -54,24 +75,37 @@ $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-place: build/$(1)/reports/placed_timing.txt
 	@cat $$<
 $(1)-picture: runs/$(1)_placed.png
+$(1)-clock-tree: build/$(1)/7_clock_tree.odb
+	@cat build/$(1)/reports/cts.txt
+$(1)-global-route: build/$(1)/8_global_route.odb
+	@cat build/$(1)/reports/global_route.txt
+$(1)-route: build/$(1)/final.def
+	@cat build/$(1)/reports/detail_route.txt
+$(1)-gds: build/$(1)/final.gds
+
+runs/$(1)_routed.png: flow/picture.tcl build/$(1)/final.def
+	@mkdir -p runs
+	$$($(1)_ENV) FLOW_PICTURE=$$@ FLOW_PICTURE_WIDTH=$(7) FLOW_PICTURE_DEF=build/$(1)/final.def QT_QPA_PLATFORM=offscreen \
+	  $$(PICTURE_TOOL) flow/picture.tcl > build/$(1)/logs/picture_routed.log 2>&1 || { tail -20 build/$(1)/logs/picture_routed.log; exit 1; }
+$(1)-picture-routed: runs/$(1)_routed.png
 $(1)-check: build/$(1)/6_detail_place.def
 	CHECK_LEVEL=$(2) CHECK_DEF=$$< CHECK_LEFS="$(5)" $$(PNR) -exit scripts/check_floorplan.tcl
-.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check
+.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-clock-tree $(1)-global-route $(1)-route $(1)-gds $(1)-picture-routed
 endef
 
-$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,500))
-$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100))
+$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,500,flow/cts.tcl,))
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS)))
 
-# Abstract and timing views of the placed partition, one corner a session
+# Abstract and timing views of the routed partition, one corner a session
 TRACK_VIEWS := build/ste_track/ste_track_typ.lib build/ste_track/ste_track_fast.lib
 
-$(TRACK_LEF) $(TRACK_LIB) &: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
+$(TRACK_LEF) $(TRACK_LIB) &: flow/abstract.tcl build/ste_track/final.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
 	$(ste_track_ENV) FLOW_CORNER=slow $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract_slow.log 2>&1 || { tail -20 build/ste_track/logs/abstract_slow.log; exit 1; }
 
-build/ste_track/ste_track_%.lib: flow/abstract.tcl build/ste_track/6_detail_place.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
+build/ste_track/ste_track_%.lib: flow/abstract.tcl build/ste_track/final.odb $(TRACK_SDC) $(FLOW_LONGLIFE)
 	$(ste_track_ENV) FLOW_CORNER=$* $(PNR) -exit flow/abstract.tcl > build/ste_track/logs/abstract_$*.log 2>&1 || { tail -20 build/ste_track/logs/abstract_$*.log; exit 1; }
 
-ste_track-views: $(TRACK_LEF) $(TRACK_LIB) $(TRACK_VIEWS)
+ste_track-views: $(TRACK_LEF) $(TRACK_LIB) $(TRACK_VIEWS) $(TRACK_GDS) build/ste_track/final.v
 .PHONY: ste_track-views
 
 # The top's sign-off reads the partition at every corner
@@ -105,7 +139,8 @@ ste_track-placed-check: build/ste_track/5_scan_stitch.odb $(TRACK_SDC) $(FLOW_LO
 	@grep -E "^checked|^CHECKS" build/ste_track/logs/check_placed.log
 
 # The same check must fail on a constraint file with an unknown port and no
-# budgets, on two overlapping macros and on a cell with no supply
+# budgets, on two overlapping macros, on a cell with no supply and on a flop
+# whose asynchronous reset pin is driven by the reset port
 ste_track-placed-check-case: build/ste_track/5_scan_stitch.odb $(FLOW_LONGLIFE)
 	@mkdir -p build/checks
 	@$(ste_track_ENV) FLOW_SDC=tests/cases/unmatched_constraint.sdc $(PNR) -exit flow/check_placed.tcl > build/checks/placed_constraints.log 2>&1; \
@@ -118,5 +153,12 @@ ste_track-placed-check-case: build/ste_track/5_scan_stitch.odb $(FLOW_LONGLIFE)
 	@if $(ste_track_ENV) CHECK_FAULT=supply $(PNR) -exit flow/check_placed.tcl > build/checks/placed_supply.log 2>&1; then \
 	  echo "the placed check passed an unconnected supply pin"; exit 1; fi
 	@grep -q "^FAIL supply pin .* is unconnected" build/checks/placed_supply.log
-	@echo "placed check rejects all three bad inputs"
+	@if $(ste_track_ENV) CHECK_FAULT=async_reset $(PNR) -exit flow/check_placed.tcl > build/checks/placed_async_reset.log 2>&1; then \
+	  echo "the placed check passed a flop cleared by the reset port"; exit 1; fi
+	@grep -q "^FAIL .*/RESET_B is not tied inactive" build/checks/placed_async_reset.log
+	@echo "placed check rejects all four bad inputs"
 .PHONY: ste_track-placed-check ste_track-placed-check-case
+
+# ste_top: its clock tree stage also reads the top's own trunk procedures
+# and places the diodes on the partitions' edges before global routing
+build/ste_top/7_clock_tree.odb: flow/top/clock_trunks.tcl flow/top/edge_antennas.tcl
