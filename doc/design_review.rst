@@ -178,7 +178,8 @@ Second review
        domain's clock.
      - No asynchronous clear anywhere. Every register resets through its D
        input, so the reset's effect is an ordinary timed path.
-     - Sign-off structure and timing checks, bench reset runs
+     - The CI placed check (every asynchronous set and reset pin tied
+       inactive), sign-off structure and timing checks, bench reset runs
    * - R5
      - serious
      - A single clock gate or flop on a net that also drove clock buffers made
@@ -208,12 +209,14 @@ Runs
        (``make bench-lanes``)
      - D2, D8
      - Exists. ``kernel_cycles`` 88, 64 and 56
-   * - Scan shift simulation
+   * - Scan shift simulation (``make scan-sim``)
      - D5, D6
-     - To be built
-   * - Four-state simulation
+     - Exists. 16 partition chains and all 80 top chains shift in their
+       reported lengths on the stitched netlists
+   * - Four-state simulation (``make xprop-sim``)
      - D3
-     - To be built
+     - Exists. No unknown control output after the minimum resets, on RTL and
+       synthesized netlists
    * - Trunk report
      - D9, R5
      - To be built, after clock tree synthesis
