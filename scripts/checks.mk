@@ -1,0 +1,169 @@
+# Layout and timing checks of the routed levels that the sign-off does not make
+#   make checks          all of them on the routed databases
+#   make checks-case     each check must fail on its planted fault
+#   make check-flat-placed   flat timing of the placed databases, before routing
+
+CHECK_DIR      := build/checks
+CHECK_OPENROAD ?= openroad -no_init -no_splash -threads $(or $(TOOL_THREADS),4)
+CHECK_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_CORNERS  := slow typ fast
+CHECK_MODES    := func shift
+CHECK_LEVELS   := ste_track ste_top
+
+# Level inputs: routed DEF, constraints, partition abstract and views
+check_level_ste_track := track
+check_level_ste_top   := top
+check_sdc_ste_track   := constraints/ste_track.sdc
+check_sdc_ste_top     := constraints/ste_top.sdc
+check_lefs_ste_top    := build/ste_track/ste_track.lef
+check_views_ste_top   := build/ste_track/ste_track
+check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=build/$(1)/final.def \
+  CHECK_SDC=$(check_sdc_$(1)) CHECK_LEFS="$(check_lefs_$(1))" CHECK_PARTITION_VIEWS="$(check_views_$(1))"
+
+CHECK_TOP_NETLIST   ?= build/ste_top/final.v
+CHECK_TRACK_NETLIST ?= build/ste_track/final.v
+CHECK_TOP_GDS       ?= build/ste_top/final.gds
+
+# Each run writes a log that ends in its verdict. A failing run still leaves
+# its log, and the summary target fails on it.
+check_summary = for log in $(1); do \
+    grep -E "^(PASS|FAIL) " $$log || { echo "FAIL: no verdict in $$log"; exit 1; }; done; \
+  ! grep -l "^FAIL " $(1) > /dev/null
+
+.PHONY: checks checks-case check-clock-slew check-trunks check-tm2 check-partitions check-flat check-flat-placed
+.PHONY: check-clock-slew-case check-trunks-case check-tm2-case check-partitions-case check-flat-case
+
+checks: check-trunks check-tm2 check-partitions check-clock-slew check-flat
+checks-case: check-clock-slew-case check-trunks-case check-tm2-case check-partitions-case check-flat-case
+
+# Extracted parasitics of each routed level, 11% either side of nominal at slow and fast
+define check_level
+$(CHECK_DIR)/$(1)/spef/slow.spef: scripts/check_extract.tcl scripts/check_common.tcl build/$(1)/final.def
+	@mkdir -p $$(@D)
+	$(call check_env,$(1)) CHECK_SPEF_DIR=$$(@D) $$(CHECK_OPENROAD) -exit scripts/check_extract.tcl \
+	  > $(CHECK_DIR)/$(1)/extract.log 2>&1 || { tail -5 $(CHECK_DIR)/$(1)/extract.log; exit 1; }
+$(CHECK_DIR)/$(1)/spef/typ.spef $(CHECK_DIR)/$(1)/spef/fast.spef: $(CHECK_DIR)/$(1)/spef/slow.spef ;
+
+$(CHECK_DIR)/$(1)/trunks.log: scripts/check_trunks.tcl scripts/check_common.tcl build/$(1)/final.def
+	@mkdir -p $$(@D)
+	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $$@ 2>&1
+
+$(CHECK_DIR)/$(1)/partitions.log: scripts/check_partitions.tcl scripts/check_common.tcl build/$(1)/final.def
+	@mkdir -p $$(@D)
+	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $$@ 2>&1
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
+
+# Clock slew: one session per level, mode and corner
+define check_slew_run
+$(CHECK_DIR)/$(1)/clock_slew_$(2)_$(3).log: scripts/check_clock_slew.tcl $(CHECK_DIR)/$(1)/spef/$(3).spef
+	-$(call check_env,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_DIR)/$(1)/spef/$(3).spef \
+	  $$(CHECK_OPENROAD) -exit scripts/check_clock_slew.tcl > $$@ 2>&1
+CHECK_SLEW_LOGS += $(CHECK_DIR)/$(1)/clock_slew_$(2)_$(3).log
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call check_slew_run,$(level),$(mode),$(corner))))))
+
+check-clock-slew: $(CHECK_SLEW_LOGS)
+	@for log in $^; do echo "$$log"; grep -E "^(clk_|unclocked)" $$log | sed 's/^/  /'; done
+	@$(call check_summary,$^)
+
+check-trunks: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/trunks.log)
+	@for log in $^; do echo "$$log"; grep -E "^(clock nets|trunk|faults by kind)" $$log | sed 's/^/  /'; done
+	@$(call check_summary,$^)
+
+check-partitions: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/partitions.log)
+	@grep -hE "^(core|utilization|channel)" $^
+	@$(call check_summary,$^)
+
+# TopMetal2 spacing on the top's GDS, with a marker file for the layout viewer
+check-tm2:
+	@mkdir -p $(CHECK_DIR)/ste_top
+	$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_TOP_GDS) --markers $(CHECK_DIR)/ste_top/tm2_spacing.lyrdb
+
+# Flat timing at the slow and fast corners in both modes, extracted parasitics
+define check_flat_run
+$(CHECK_DIR)/ste_top/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) \
+    $(CHECK_DIR)/ste_top/spef/$(2).spef $(CHECK_DIR)/ste_track/spef/$(2).spef
+	-CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_ste_top) \
+	  CHECK_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/$(2).spef CHECK_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/$(2).spef \
+	  CHECK_MODE=$(1) CHECK_CORNER=$(2) $$(PNR) -exit scripts/check_flat_timing.tcl > $$@ 2>&1
+CHECK_FLAT_LOGS += $(CHECK_DIR)/ste_top/flat_$(1)_$(2).log
+
+$(CHECK_DIR)/placed/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl \
+    $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/placed/$(level)/6_detail_place.spef)
+	-CHECK_TOP_NETLIST=$(CHECK_DIR)/placed/ste_top/6_detail_place.v CHECK_TRACK_NETLIST=$(CHECK_DIR)/placed/ste_track/6_detail_place.v \
+	  CHECK_TOP_SPEF=$(CHECK_DIR)/placed/ste_top/6_detail_place.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/placed/ste_track/6_detail_place.spef \
+	  CHECK_SDC=$(check_sdc_ste_top) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_PARASITICS=estimated CHECK_CLOCKS=ideal \
+	  $$(PNR) -exit scripts/check_flat_timing.tcl > $$@ 2>&1
+CHECK_PLACED_LOGS += $(CHECK_DIR)/placed/flat_$(1)_$(2).log
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast,$(eval $(call check_flat_run,$(mode),$(corner)))))
+
+check-flat: $(CHECK_FLAT_LOGS)
+	@for log in $^; do echo "$$log"; grep -E "^(setup|hold|clk_)" $$log | sed 's/^/  /'; done
+	@$(call check_summary,$^)
+
+# Before routing: placed netlists with placement estimates and ideal clocks
+$(CHECK_DIR)/placed/%/6_detail_place.spef: scripts/check_estimate.tcl build/%/6_detail_place.odb
+	@mkdir -p $(@D)
+	$($*_ENV) CHECK_OUT=$(@D) $(PNR) -exit scripts/check_estimate.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+
+check-flat-placed: $(CHECK_PLACED_LOGS)
+	@for log in $^; do echo "$$log"; grep -E "^(setup|hold) " $$log | sed 's/^/  /'; done
+	@$(call check_summary,$^)
+
+# Planted faults. Each target passes only if its check fails in the way planted.
+check-clock-slew-case: $(CHECK_DIR)/ste_track/spef/slow.spef
+	@if $(call check_env,ste_track) CHECK_MODE=func CHECK_CORNER=slow CHECK_SPEF=$< \
+	    CHECK_EDIT=tests/cases/clock_slew_weak_root.tcl $(CHECK_OPENROAD) -exit scripts/check_clock_slew.tcl \
+	    > $(CHECK_DIR)/clock_slew_case.log 2>&1; then \
+	  echo "the clock-slew check passed a clock root of the smallest buffer"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/clock_slew_case.log
+	@grep -qE "^root buffers weakened to sg13g2_buf_1: [1-9]" $(CHECK_DIR)/clock_slew_case.log
+	@grep -q "^over limit " $(CHECK_DIR)/clock_slew_case.log
+
+# One fault of each kind: a sink on a trunk, a segment off Metal4 and Metal5,
+# a trunk at default width and a rule without double spacing
+check-trunks-case:
+	@mkdir -p $(CHECK_DIR)
+	@if PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=tests/cases/trunk_faults.def CHECK_SDC=tests/cases/trunk_faults.sdc \
+	    $(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $(CHECK_DIR)/trunks_case.log 2>&1; then \
+	  echo "the trunk report passed the planted faults"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/trunks_case.log
+	@grep -q "^n_root .* sink .*u_gate/CLK" $(CHECK_DIR)/trunks_case.log
+	@grep -q "^n_root .* layer .*Metal3" $(CHECK_DIR)/trunks_case.log
+	@grep -q "^n_leaf .* width .*Metal4" $(CHECK_DIR)/trunks_case.log
+	@grep -q "^clk_axi .* rule .*spacing 0.210" $(CHECK_DIR)/trunks_case.log
+	@if grep -q "^clk_core " $(CHECK_DIR)/trunks_case.log; then echo "the clean trunk clk_core was faulted"; exit 1; fi
+
+check-tm2-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PYTHON) tests/cases/tm2_wide_pair.py $(CHECK_DIR)/tm2_wide_pair.gds
+	@if $(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_DIR)/tm2_wide_pair.gds > $(CHECK_DIR)/tm2_case.log 2>&1; then \
+	  echo "the TopMetal2 check passed a 4.5 um gap beside a wide line"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/tm2_case.log
+	@grep -q "^violation 4.500 um" $(CHECK_DIR)/tm2_case.log
+	@test $$(grep -c "^violation" $(CHECK_DIR)/tm2_case.log) -eq 1
+
+check-partitions-case:
+	@mkdir -p $(CHECK_DIR)
+	@if $(call check_env,ste_track) CHECK_EDIT=tests/cases/partition_half_cells.tcl \
+	    $(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $(CHECK_DIR)/partitions_case_track.log 2>&1; then \
+	  echo "the partition check passed a partition with half its cells"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/partitions_case_track.log
+	@if $(call check_env,ste_top) CHECK_EDIT=tests/cases/partition_wide_row_gap.tcl \
+	    $(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $(CHECK_DIR)/partitions_case_top.log 2>&1; then \
+	  echo "the partition check passed a wide gap between the partition rows"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/partitions_case_top.log
+	@grep -qE "^channel u_track[0-3] to u_track[0-3] +79\.64" $(CHECK_DIR)/partitions_case_top.log
+
+check-flat-case: $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/spef/slow.spef)
+	@if CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_ste_top) \
+	    CHECK_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/slow.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/slow.spef \
+	    CHECK_MODE=func CHECK_CORNER=slow CHECK_EDIT=tests/cases/flat_timing_heavy_boundary.tcl \
+	    $(PNR) -exit scripts/check_flat_timing.tcl > $(CHECK_DIR)/flat_case.log 2>&1; then \
+	  echo "flat timing passed heavily loaded boundary nets"; exit 1; fi
+	@grep -E "^FAIL " $(CHECK_DIR)/flat_case.log
+	@grep -A1 "^worst setup paths across" $(CHECK_DIR)/flat_case.log | grep -qE "^ +-[0-9]"
