@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after the first global placement"
+
+# Power over the workload's steady state, between the first and last frame ends
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -53,3 +53,8 @@ output_pct = [0.0, 25.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Power over the workload's steady state, between the first and last frame ends
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
