@@ -1,4 +1,4 @@
-# Abstract and one corner's timing view of the placed partition, for the top
+# Abstract and one corner's timing view of the routed partition, for the top
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_CORNER)
@@ -7,13 +7,14 @@ set corner $::env(FLOW_CORNER)
 # The view is written without port drivers, or every arc would carry one.
 set ::env(SDC_FOR_VIEWS) 1
 read_corner_liberty $corner
-read_db $build_dir/6_detail_place.odb
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
 read_constraints
 
-set_routing_layers -signal [join $signal_layers -]
-estimate_parasitics -placement
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
 
-write_timing_model -library_name ste_track_$corner $build_dir/ste_track_$corner.lib
+write_timing_model -library_name ${top_module}_$corner $build_dir/${top_module}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/ste_track.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top_module.lef
 }

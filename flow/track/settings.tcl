@@ -58,6 +58,7 @@ set first_stages        {first_stage stages[0]}
 
 # Placement
 set output_port_buffer  sg13g2_buf_8
+set input_port_buffer   sg13g2_buf_4
 set place_density       0.62
 
 # Global route of the placed design: Metal2 keeps room for pin access
@@ -71,3 +72,27 @@ set route_adjustments {
 # Reports and checks: keep-out around each SRAM
 set macro_halo_x $sram_halo
 set macro_halo_y $sram_halo
+
+# Clock tree. Leaves of eight keep to the fanout limit. The builder aims at
+# 0.25 ns at the slow corner, which keeps register clock pins near 110 ps at
+# the typical one, under the sign-off's 150 ps there.
+set clock_ports         {clk_core}
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_buffer   sg13g2_buf_4
+set clock_cluster_size  8
+set clock_max_slew      0.25
+set clock_max_skew      0.15
+set trunk_layers        {Metal4 Metal5}
+
+# Repair after the tree, setup at slow and hold at slow and fast
+set repair_corners      {slow fast}
+set setup_margin        0.05
+set hold_margin         0.10
+
+# Antenna repair on global routes
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+
+# Finish
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_pattern        sg13g2_fill_*
