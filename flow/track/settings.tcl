@@ -89,6 +89,9 @@ set repair_corners      {slow fast}
 set setup_margin        0.05
 set hold_margin         0.10
 
+# Rounds of trunk pins redrawn as via stacks and the router's repair around them
+set trunk_rounds        4
+
 # Antenna repair on global routes
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
