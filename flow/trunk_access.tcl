@@ -283,7 +283,8 @@ proc check_route {report} {
 # Every trunk net's pins redrawn, and the router's repair around them, for a
 # few rounds: the router then moves other nets out of the way of most stacks.
 # The last pass keeps the router's way in at each pin whose stack still meets
-# other metal, so the route ends clean. Returns {pins redrawn, pins kept}.
+# other metal, so the route ends clean. Returns the cells of the pins kept
+# as routed.
 proc redraw_trunks {lowest_trunk rounds report} {
   set block [ord::get_db_block]
   set nets {}
@@ -352,11 +353,17 @@ proc redraw_trunks {lowest_trunk rounds report} {
     }
   }
 
-  set redrawn 0
-  set kept 0
+  set kept {}
   foreach net $nets {
-    incr redrawn [llength $points($net)]
-    incr kept [llength $skip($net)]
+    foreach point $skip($net) {
+      lassign $point x y
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          lappend kept [$iterm getInst]
+        }
+      }
+    }
   }
-  return [list $redrawn $kept]
+  return [lsort -unique $kept]
 }

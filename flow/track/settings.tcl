@@ -89,8 +89,10 @@ set repair_corners      {slow fast}
 set setup_margin        0.05
 set hold_margin         0.10
 
-# Rounds of trunk pins redrawn as via stacks and the router's repair around them
+# Rounds of trunk pins redrawn as via stacks and the router's repair around
+# them, and rounds of moves for cells whose pins still need a jog
 set trunk_rounds        4
+set trunk_moves         3
 
 # Antenna repair on global routes
 set antenna_diode       sg13g2_antennanp
