@@ -238,6 +238,55 @@ def edges_frame(rng):
     return pre, post
 
 
+def saturation_frame():
+    """Frame of G = 1, K = 16 at full scale, for the top bits of the sums.
+
+    Every reference sample is -2048, so Er = 2^27 and h = 13 in every kernel.
+    Each centre search line holds runs of 32 samples of -2048 between zeros:
+    such a run gives Es = C = 2^27 and p = 255 at exactly one lag of the
+    kernel it was placed for, and of the kernel before when its lag is below
+    16, so the unique peaks fall in every lane of the partition. Kernels 13
+    and 14 of each line share one run that is not quite full scale: its p is
+    254, less than 2^20 / (er es) short of 255, so the last quotient bit
+    turns on the low bits of the remainder."""
+    kernels = 16
+    length = model.line_length(kernels)
+    pre = {line: [-2048] * length for line in range(4)}
+    post = {line: [0] * length for line in range(-1, 5)}
+    for line in range(4):
+        for index, kernel in enumerate((1, 4, 7, 10)):
+            start = 16 * kernel + 3 * line + index
+            post[line][start:start + 32] = [-2048] * 32
+        post[line][228:260] = near_saturation(line)
+    return pre, post
+
+
+def near_saturation(line):
+    """32 search samples whose p against a full-scale reference is 254, with
+    256 c^2 less than 2^20 below 255 er es and bit 20 of the final remainder
+    clear. One sample is raised from -2048, then a second one too, until the
+    line-th such run is found."""
+    energy_ref = 32 * 2048 * 2048
+    shift = model.shift_count(energy_ref)
+    found = 0
+    for first in range(400, 1100):
+        for second in range(0, 200):
+            search = [-2048] * 32
+            search[5 + line] += first
+            search[20 - line] += second
+            cross = -2048 * sum(search)
+            energy_search = sum(s * s for s in search)
+            if model.normalize(cross, energy_ref, energy_search, shift) != 254:
+                continue
+            divisor = (energy_ref >> shift) * min(energy_search >> shift, 65535)
+            remainder = 256 * (cross >> shift) ** 2 - 254 * divisor
+            if divisor - remainder <= 1 << 20 and not (remainder >> 20) & 1:
+                if found == line:
+                    return search
+                found += 1
+    raise ValueError("no near-saturated search run for line %d" % line)
+
+
 def short_frame(rng):
     return speckle_frame(rng, 1, 8, {})
 
@@ -252,6 +301,7 @@ CASES = [
     ("stalls", 1003, [(2, 10, 1, 2, "speckle")] * 2),
     ("edges", 1004, [(1, 8, 1, 0, "edges")]),
     ("short", 1005, [(1, 8, 2, 1, "speckle")]),
+    ("saturation", 1006, [(1, 16, 2, 1, "saturation")]),
 ]
 
 
@@ -264,6 +314,8 @@ def build_case(seed, frames):
     for groups, kernels, axial, lateral, kind in frames:
         if kind == "edges":
             pre, post = edges_frame(rng)
+        elif kind == "saturation":
+            pre, post = saturation_frame()
         else:
             shifts = {}
             if groups > 1:
