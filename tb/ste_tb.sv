@@ -196,6 +196,7 @@ module ste_tb;
       "reset_all":   test_reset_all();
       "reset_sweep": test_reset_sweep();
       "format":      test_format();
+      "backlog":     test_backlog();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 

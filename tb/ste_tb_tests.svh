@@ -149,14 +149,17 @@ task automatic test_workload();
     fail($sformatf("kernel_cycles %0d is over the limit of %0d", cycles_per_kernel, kernel_limit));
 endtask
 
-// frames of different sizes, then the stream stops
+// frames of different sizes, the last at full scale, then the stream stops
 task automatic test_frames();
   int first;
+  int saturation_frame;
   int frames[$];
   bit dropped;
 
   load_case("frames", first);
+  load_case("saturation", saturation_frame);
   frames_of_case(first, frames);
+  frames.push_back(saturation_frame);
   axi_random_ready = 1'b1;
   start_up();
   enable_frames(first);
@@ -487,6 +490,7 @@ task automatic test_reset_rfbus();
   axi_checking = 1'b0;
   @(negedge clk_rfbus);
   test_mode = 1'b1;
+  check_open_gates();
   repeat (3) @(posedge clk_rfbus);
   pulse_bus_reset(3);
   repeat (5) @(posedge clk_rfbus);
@@ -753,6 +757,108 @@ task automatic test_format();
   check_counters();
   if (!format_error_expected)
     fail("no bad beat was taken");
+endtask
+
+// The clock gates take test_mode as a test enable, so in shift mode the AXI
+// read data register loads the addressed register at every clk_axi edge,
+// with no read in progress.
+task automatic check_open_gates();
+  logic [11:0] addresses [4];
+  logic [31:0] expected [4];
+
+  addresses = '{AddressId, 12'h018, AddressId, 12'h018};
+  expected = '{IdValue, 32'h0, IdValue, 32'h0};
+  foreach (addresses[i]) begin
+    @(posedge clk_axi);
+    to_drive_point();
+    axi_araddr = addresses[i];
+    @(posedge clk_axi);
+    to_drive_point();
+    if (axi_rdata !== expected[i])
+      fail($sformatf("test_mode: axi_rdata %h with axi_araddr %h, expected %h",
+                     axi_rdata, addresses[i], expected[i]));
+  end
+  axi_araddr = '0;
+endtask
+
+// STATUS against the frames in flight over the read. The window opens a few
+// cycles early because the counters see a frame start and end a little after
+// the ports do.
+task automatic check_status_busy();
+  logic [31:0] data;
+  bit reading;
+  int fewest;
+  int most;
+  int done_before;
+
+  reading = 1'b1;
+  fewest = expected_frames.size();
+  most = fewest;
+  done_before = frames_since_reset;
+  fork
+    begin
+      wait_core(8);
+      read_register(AddressStatus, data);
+      reading = 1'b0;
+    end
+    while (reading) begin
+      @(posedge clk_core);
+      if (expected_frames.size() < fewest)
+        fewest = expected_frames.size();
+      if (expected_frames.size() > most)
+        most = expected_frames.size();
+    end
+  join
+  if (fewest > 0 && data[0] !== 1'b1)
+    fail($sformatf("STATUS %h: BUSY clear with %0d to %0d frames in flight", data, fewest, most));
+  if (most == 0 && data[0] !== 1'b0)
+    fail($sformatf("STATUS %h: BUSY set with no frame in flight", data));
+  if (int'(data[31:16]) < done_before || int'(data[31:16]) > frames_since_reset)
+    fail($sformatf("STATUS %h: FRAMES outside %0d to %0d", data, done_before, frames_since_reset));
+endtask
+
+// short frames queue up behind a stopped result stream, then drain; STATUS
+// is read all the while
+task automatic test_backlog();
+  int short_frame;
+  int frames[$];
+  bit dropped;
+  int queued;
+  int beats_seen;
+  longint stalled_since;
+
+  load_case("short", short_frame);
+  repeat (10)
+    frames.push_back(short_frame);
+  sink_ready_percent = 0;
+  axi_random_ready = 1'b1;
+  start_up();
+  enable_frames(short_frame);
+  fork
+    run_frames(frames, dropped);
+    begin
+      beats_seen = beats_accepted;
+      stalled_since = core_cycle;
+      while (core_cycle - stalled_since < 3000 && (input_open || frames_started < frames.size())) begin
+        check_status_busy();
+        if (beats_accepted != beats_seen) begin
+          beats_seen = beats_accepted;
+          stalled_since = core_cycle;
+        end
+      end
+      queued = expected_frames.size();
+      $display("%0d frames in flight with the result stream stopped, %0d beats in", queued, beats_accepted);
+      if (queued == 0 || frames_done != 0)
+        fail("the input stalled with no frame held up by the result stream");
+      sink_ready_percent = 100;
+      while (frames_started < frames.size() || expected_frames.size() != 0)
+        check_status_busy();
+    end
+  join
+  if (dropped)
+    fail("stream dropped");
+  wait_results();
+  check_counters();
 endtask
 
 // end of every run
