@@ -13,10 +13,11 @@ check_guard inputs {
   read_kit_lefs
   read_kit_liberty $corner
   read_def [check_file [check_env CHECK_DEF]]
+  read_spef [check_file [check_env CHECK_SPEF]]
+  set ::clock_tree_built 1
   set_sdc_mode $mode
   read_check_sdc
   set_propagated_clock [all_clocks]
-  read_spef [check_file [check_env CHECK_SPEF]]
   apply_check_edit
 }
 
@@ -66,7 +67,7 @@ foreach net $clock_nets {
 
 # Worst per clock, and every pin over the limit
 puts "clock slew, mode $mode, corner $corner, limit $slew_limit ns"
-puts [format "%-12s %7s %8s %9s  %s" clock pins buffers worst_ns pin]
+puts [format "%-12s %7s %8s %9s  %s" clock pins buf_pins worst_ns pin]
 set missing_tree {}
 foreach clock [lsort [array names worst]] {
   set count [expr {[info exists buffers($clock)] ? $buffers($clock) : 0}]

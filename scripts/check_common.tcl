@@ -85,12 +85,19 @@ proc set_sdc_mode {mode} {
 # The constraints are read from the repository root, where their relative
 # paths to the long-life fragment hold
 proc read_check_sdc {} {
+  set files [check_env CHECK_SDC]
+  if {[llength $files] == 0} {
+    error "CHECK_SDC names no constraints"
+  }
   set here [pwd]
   cd $::check_root
-  foreach sdc [check_env CHECK_SDC] {
+  foreach sdc $files {
     read_sdc [check_file $sdc]
   }
   cd $here
+  if {[llength [all_clocks]] == 0} {
+    error "the constraints define no clock"
+  }
 }
 
 # A planted fault for a check's bad case, applied to the loaded design

@@ -27,9 +27,11 @@ check_guard inputs {
   foreach instance $instances {
     read_spef -path $instance [check_file [check_env CHECK_TRACK_SPEF]]
   }
+  # Port budgets count from the registers' mean clock arrival once the tree
+  # is built; a placed database has no tree yet and is timed with ideal clocks
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
   set_sdc_mode $mode
   read_check_sdc
-  # A placed database has no tree yet, and is timed with ideal clocks
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
@@ -55,6 +57,7 @@ foreach {side delay} {setup max hold min} {
   array unset worst
   array unset total
   array unset failing
+  array unset worst_end
   set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $ends] == 0} {
     check_fail "no $side paths found"
@@ -67,7 +70,10 @@ foreach {side delay} {setup max hold min} {
       set total($group) 0.0
       set failing($group) 0
     }
-    set worst($group) [expr {min($worst($group), $slack)}]
+    if {$slack <= $worst($group)} {
+      set worst($group) $slack
+      set worst_end($group) $path_end
+    }
     if {$slack < 0} {
       set total($group) [expr {$total($group) + $slack}]
       incr failing($group)
@@ -85,10 +91,14 @@ foreach {side delay} {setup max hold min} {
     }
     puts [format "%-6s %-12s %9.3f %11.3f %8d %8d" $side $group $worst($group) $total($group) $failing($group) $count]
   }
+  foreach group [lsort [array names worst_end]] {
+    set path_end $worst_end($group)
+    puts [format "worst %s %s: %s to %s" $side $group [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+  }
 
   # Worst paths across a partition boundary, in either direction
   set boundary [get_pins -quiet [lmap instance $instances {string cat $instance /*}]]
-  set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1]
+  set crossing [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
   puts "worst $side paths across a partition boundary"
   foreach path_end $crossing {
     set start_pin [[[$path_end path] start_path] pin]

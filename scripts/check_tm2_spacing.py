@@ -4,6 +4,7 @@ import argparse
 import sys
 
 import klayout.db as kdb
+import klayout.rdb as rdb
 
 SPACE_UM = 5.0
 WIDE_UM = 5.0
@@ -88,7 +89,7 @@ def main():
         worst = distance if worst is None else min(worst, distance)
 
     if arguments.markers:
-        report = kdb.ReportDatabase("TopMetal2 wide-line spacing")
+        report = rdb.ReportDatabase("TopMetal2 wide-line spacing")
         category = report.create_category("TM2.bR")
         cell = report.create_cell(top_name)
         report.create_items(cell.rdb_id(), category.rdb_id(), kdb.CplxTrans(dbu), pairs)

@@ -115,10 +115,12 @@ foreach net $trunks {
   }
 }
 
-# Wire segments. Vias and the router's patches at them are part of a via
-# stack, not segments; a patch off Metal4 and Metal5 is counted, not faulted.
+# Wire segments. Vias, the router's patches at them and offsets between two
+# vias shorter than the layer's width are part of a via stack, not segments.
 set segments 0
 set patches_off 0
+set offsets 0
+set longest 0
 set unrouted {}
 array set layer_length {}
 foreach net $trunks {
@@ -132,6 +134,8 @@ foreach net $trunks {
   $decoder begin $wire
   set point {}
   set ruled 0
+  set pieces {}
+  array unset vias
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
@@ -147,6 +151,7 @@ foreach net $trunks {
         set ruled 1
       }
       6 - 7 {
+        set vias($point) 1
         set layer [$decoder getLayer]
       }
       8 {
@@ -157,32 +162,44 @@ foreach net $trunks {
       4 - 5 {
         set next [lrange [$decoder getPoint] 0 1]
         if {[llength $point] && $next ne $point} {
-          incr segments
-          set name [$layer getName]
-          set width [$layer getWidth]
-          if {$ruled && $rule ne "NULL"} {
-            set layer_rule [$rule getLayerRule $layer]
-            if {$layer_rule ne "NULL"} {
-              set width [$layer_rule getWidth]
-            }
-          }
-          lassign $point x0 y0
-          lassign $next x1 y1
-          set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-          set layer_length($name) [expr {[info exists layer_length($name)] ? $layer_length($name) + $length : $length}]
-          set where "([microns $x0] [microns $y0]) to ([microns $x1] [microns $y1]), [microns $length] um"
-          if {$rule ne "NULL" && !$ruled} {
-            append where ", tapered"
-          }
-          if {$name ni $trunk_layers} {
-            lappend faults [list [$net getName] layer $name [microns $width] $where "segment off Metal4 and Metal5"]
-          } elseif {$width < $width_factor * [$layer getWidth]} {
-            lappend faults [list [$net getName] width $name [microns $width] $where \
-              "width under [microns [expr {$width_factor * [$layer getWidth]}]] um"]
-          }
+          lappend pieces [list $layer $ruled $point $next]
         }
         set point $next
       }
+    }
+  }
+
+  foreach piece $pieces {
+    lassign $piece layer ruled point next
+    set name [$layer getName]
+    set width [$layer getWidth]
+    if {$ruled && $rule ne "NULL"} {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        set width [$layer_rule getWidth]
+      }
+    }
+    lassign $point x0 y0
+    lassign $next x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length < [$layer getWidth] && [info exists vias($point)] && [info exists vias($next)]} {
+      incr offsets
+      continue
+    }
+    incr segments
+    set layer_length($name) [expr {[info exists layer_length($name)] ? $layer_length($name) + $length : $length}]
+    set where "([microns $x0] [microns $y0]) to ([microns $x1] [microns $y1]), [microns $length] um"
+    if {$rule ne "NULL" && !$ruled} {
+      append where ", tapered"
+    }
+    if {$name ni $trunk_layers || $width < $width_factor * [$layer getWidth]} {
+      set longest [expr {max($longest, $length)}]
+    }
+    if {$name ni $trunk_layers} {
+      lappend faults [list [$net getName] layer $name [microns $width] $where "segment off Metal4 and Metal5"]
+    } elseif {$width < $width_factor * [$layer getWidth]} {
+      lappend faults [list [$net getName] width $name [microns $width] $where \
+        "width under [microns [expr {$width_factor * [$layer getWidth]}]] um"]
     }
   }
 }
@@ -191,7 +208,7 @@ foreach net $unrouted {
 }
 
 # Report
-puts "trunk segments $segments, patches off Metal4 and Metal5 at via stacks $patches_off"
+puts "trunk segments $segments; in via stacks off Metal4 and Metal5: patches $patches_off, offsets $offsets"
 foreach name [lsort [array names layer_length]] {
   puts [format "trunk wire on %-10s %10.1f um" $name [expr {$layer_length($name) / double($dbu)}]]
 }
@@ -204,7 +221,7 @@ array set by_kind {}
 foreach fault $faults {
   incr by_kind([lindex $fault 1])
 }
-puts "faults by kind: [array get by_kind]"
+puts "faults by kind: [array get by_kind], longest faulted segment [microns $longest] um"
 if {[llength $trunks] == 0} {
   check_fail "no trunk nets, so no clock tree to judge"
 }

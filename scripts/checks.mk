@@ -166,4 +166,4 @@ check-flat-case: $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) $(foreach level,$(C
 	    $(PNR) -exit scripts/check_flat_timing.tcl > $(CHECK_DIR)/flat_case.log 2>&1; then \
 	  echo "flat timing passed heavily loaded boundary nets"; exit 1; fi
 	@grep -E "^FAIL " $(CHECK_DIR)/flat_case.log
-	@grep -A1 "^worst setup paths across" $(CHECK_DIR)/flat_case.log | grep -qE "^ +-[0-9]"
+	@grep -A1 "^worst setup paths across" $(CHECK_DIR)/flat_case.log | grep -qE "^ +-[0-9.]+ +clk_core +u_track[0-3]/u_llr_fifo"
