@@ -86,7 +86,8 @@
       "+test=reset_rfbus",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
-      "+test=format"
+      "+test=format",
+      "+test=backlog"
     ],
     "timescale": "1ns/1ps"
   },
