@@ -11,7 +11,7 @@ set spacing_factor 2.0
 check_guard inputs {
   read_kit_lefs
   read_kit_liberty slow
-  read_def [check_file $::env(CHECK_DEF)]
+  read_def [check_file [check_env CHECK_DEF]]
   set_sdc_mode func
   read_check_sdc
 }
@@ -33,7 +33,7 @@ proc lib_cell {master} {
 }
 
 # Load kinds: a buffer or inverter input, or a partition's clock pin, is a
-# trunk load; anything else on a clock net is a sink
+# trunk load. Antenna diodes are counted apart, and anything else is a sink.
 proc load_kind {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -221,7 +221,7 @@ array set by_kind {}
 foreach fault $faults {
   incr by_kind([lindex $fault 1])
 }
-puts "faults by kind: [array get by_kind], longest faulted segment [microns $longest] um"
+puts "faults by kind: [expr {[array size by_kind] ? [array get by_kind] : "none"}], longest faulted segment [microns $longest] um"
 if {[llength $trunks] == 0} {
   check_fail "no trunk nets, so no clock tree to judge"
 }
