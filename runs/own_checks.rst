@@ -283,6 +283,66 @@ gave +0.488 ns setup on ``clk_core``
 and -0.681 ns hold at the slow corner (hold was not yet repaired), and fails by
 design, since there is no tree to judge.
 
+Second run on the rebuilt levels
+--------------------------------
+
+Both levels were routed again while we worked, the partition with its trunk
+pins redrawn as via stacks. Because the flow rewrote ``build/`` during the
+first attempt, we copied the partition's database, netlist, abstract and views
+(01:50 UTC) and the top's database, netlist and GDS (01:48 UTC) into
+``build/checks/snapshot`` and ran ``make checks
+CHECK_BUILD=build/checks/snapshot`` with the scripts of commit c71fb52. Note that this top was routed against the
+partition's views of 01:44 UTC, one partition build earlier.
+
+.. list-table:: First and second run
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Worst clock slew, ste_track / ste_top, slow (ns)
+     - 0.208 / 0.428
+     - 0.208 / 0.428
+   * - Trunk faults, ste_track
+     - 543
+     - 0
+   * - Trunk faults, ste_top (longest, um)
+     - 625 (17.43)
+     - 11 (0.96)
+   * - TopMetal2 violations
+     - 0
+     - 0
+   * - Partition utilization
+     - 53.9%
+     - 54.5%
+   * - Flat setup WNS, func, slow: clk_core / scan_en bound (ns)
+     - -0.670 / -0.598
+     - -0.036 / -0.607
+   * - Flat setup failing endpoints, func, slow
+     - 1,875
+     - 1,953
+   * - Flat hold WNS, func, fast (ns)
+     - -0.030 (2 failing)
+     - -0.000 (1 failing, under 1 ps)
+   * - clk_core skew over all registers, slow / fast (ns)
+     - 0.787 / 0.313
+     - 0.807 / 0.323
+
+The partition's trunk report is now clean. The top's 11 faults are again the
+router's pin access, among them the four wires into the partitions'
+``clk_core`` pins, drawn at default width on Metal5::
+
+   clk_core_u_track05393  width  Metal5  0.200  (1004.840 1548.960) to (1005.740 1548.960), 0.900 um, tapered
+
+The worst ``clk_core`` setup path at the slow corner now runs from a boundary
+bank's data output (``u_estimator.u_store.g_boundary[0].u_boundary.u_macro/A_DOUT[30]``)
+to ``u_estimator.u_store.g_read[4].captured[30]``, and the ``scan_en`` bound
+into the partitions is unchanged at about -0.6 ns. The hold miss at the fast
+corner runs from ``u_estimator.u_scheduler.word[1]`` to the scan input of
+``u_estimator.u_store.g_read[1].captured[8]``. Every level passes clock slew,
+TopMetal2 spacing, utilization and channels, and the trunk report and flat
+timing still fail at the top.
+
 Planted faults
 --------------
 
