@@ -162,3 +162,20 @@ ste_track-placed-check-case: build/ste_track/5_scan_stitch.odb $(FLOW_LONGLIFE)
 # ste_top: its clock tree stage also reads the top's own trunk procedures
 # and places the diodes on the partitions' edges before global routing
 build/ste_top/7_clock_tree.odb: flow/top/clock_trunks.tcl flow/top/edge_antennas.tcl
+
+# Congestion of the bus corridor after global routing, for the run record
+runs/ste_top_corridor.png: flow/top/corridor_picture.tcl flow/top/settings.tcl build/ste_top/8_global_route.odb
+	@mkdir -p runs
+	$(ste_top_ENV) FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1100 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/top/corridor_picture.tcl \
+	  > build/ste_top/logs/corridor_picture.log 2>&1 || { tail -20 build/ste_top/logs/corridor_picture.log; exit 1; }
+ste_top-corridor: runs/ste_top_corridor.png
+.PHONY: ste_top-corridor
+
+# Feed points of the top's supplies, both ends of each TopMetal2 strap, as
+# rows for the sign-off configuration's [power] table
+build/ste_top/reports/power_sources.toml: flow/top/power_sources.tcl build/ste_top/final.odb
+	$(ste_top_ENV) $(PNR) -exit flow/top/power_sources.tcl > build/ste_top/logs/power_sources.log 2>&1 \
+	  || { tail -20 build/ste_top/logs/power_sources.log; exit 1; }
+ste_top-power-sources: build/ste_top/reports/power_sources.toml
+	@cat $<
+.PHONY: ste_top-power-sources

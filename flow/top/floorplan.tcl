@@ -134,10 +134,16 @@ set east_members [fence bus_east $bus_stage_east [expr {$column_east - $bus_regi
 place_pin -pin_name $clock_port -layer $clock_pin_layer \
   -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 place_pin -pin_name clk_rfbus -layer Metal5 -location [list 0 $centre_y] -force_to_die_boundary
+
+# The clk_axi port's net is a clock trunk too, so its pin is on Metal4 like
+# clk_core's, above the AXI registers in the column's west quarter
+place_pin -pin_name clk_axi -layer $clock_pin_layer \
+  -location [list [snap [expr {$column_west + ($column_east - $column_west) / 4}] $track_pitch_x] $height] -force_to_die_boundary
+
 set gap_low  [expr {$south_y + $partition_height}]
 set gap_high [expr {$north_y}]
 foreach {pattern side} $pin_sides {
-  if {$pattern in [list $clock_port clk_rfbus]} {
+  if {$pattern in [list $clock_port clk_axi clk_rfbus]} {
     continue
   }
   switch $side {

@@ -70,6 +70,8 @@ set metal_top1_pitch    60.48
 # TopMetal2 stays at 5 um or less, so its wide-line spacing rule never applies
 set metal_top2_width    4.00
 set metal_top2_pitch    40.00
+# The chip's ring feeds both ends of every TopMetal2 strap
+set feed_layer          TopMetal2
 
 # Scan: the top's own chains on scan_in and scan_out 79 to 64
 set scan_chains         16
@@ -86,7 +88,8 @@ set test_mode_port      test_mode
 set first_stages        {first_stage stages[0]}
 
 # Placement
-set output_port_buffer  ""
+set output_port_buffer  sg13g2_buf_4
+set input_port_buffer   sg13g2_buf_4
 set place_density       0.55
 
 # Global route of the placed design: Metal2 keeps room for pin access
@@ -100,3 +103,48 @@ set route_adjustments {
 # Reports: keep-out around every macro and partition
 set macro_halo_x        $sram_halo
 set macro_halo_y        $sram_halo
+
+# Clock trees. Trunk nets (those that drive a clock buffer, inverter or
+# partition clock pin) are on Metal4 and Metal5 at twice minimum width and
+# spacing. The Liberty fanout limit of 8 binds the tree too, and the builder
+# aims at 0.25 ns so that routed clock pins stay under the 0.5 ns limit.
+set clock_ports            {clk_core clk_axi clk_rfbus}
+set trunk_layers           {Metal4 Metal5}
+set trunk_cell             sg13g2_buf_16
+set trunk_port_offset      20.0
+set trunk_edge_offset      10.0
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_buffer      sg13g2_buf_8
+set clock_cluster_size     8
+set clock_cluster_diameter 100
+set clock_max_slew         0.25
+set clock_max_skew         0.15
+
+# Balance of the partitions against the column and of clk_axi against
+# clk_core, in steps of one small buffer
+set balance_cell           sg13g2_buf_1
+set balance_step           0.100
+set balance_limit          32
+
+# Repair after the tree, setup at slow and hold at slow and fast
+set repair_corners         {slow fast}
+set setup_margin           0.05
+set hold_margin            0.10
+
+# Rounds of trunk pins redrawn as via stacks and the router's repair around
+# them, and rounds of moves for cells whose pins still need a jog
+set trunk_rounds           4
+set trunk_moves            3
+
+# Antennas, on the partitions' edges and after global route
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         10
+
+# Finish
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_pattern           sg13g2_fill_*
+
+# Corridor congestion picture: the middle of the die, a bank's height above
+# and below the corridor
+set corridor_picture_span   0.30
+set corridor_picture_margin 80.0

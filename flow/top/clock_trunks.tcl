@@ -1,0 +1,207 @@
+# Trunk and leaf handling of the top's clock nets
+
+proc microns_of {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc port_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return $box
+    }
+  }
+  error "port $name has no pin shape"
+}
+
+proc port_x {name} {
+  set box [port_box $name]
+  return [microns_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc port_y {name} {
+  set box [port_box $name]
+  return [microns_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_location {inst_name pin_name} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  return [list [microns_of [expr {([$box xMin] + [$box xMax]) / 2}]] [microns_of [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc partition_pins {side} {
+  set pins {}
+  foreach {name corner orient} $::partitions {
+    if {[string match *_$side $corner]} {
+      lappend pins [[[ord::get_db_block] findInst $name] findITerm clk_core]
+    }
+  }
+  return $pins
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc sinks_of {net} {
+  return [lindex [clock_loads $net] 1]
+}
+
+proc sinks_within {net low high} {
+  set found {}
+  foreach iterm [sinks_of $net] {
+    lassign [pin_location [[$iterm getInst] getName] [[$iterm getMTerm] getName]] x y
+    if {$y >= $low && $y < $high} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc sinks_matching {net pattern} {
+  set found {}
+  foreach iterm [sinks_of $net] {
+    if {[string match $pattern [string map {\\ ""} [[$iterm getInst] getName]]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location [[$iterm getInst] getName] [[$iterm getMTerm] getName]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc db_inst {sta_inst} {
+  return [[ord::get_db_block] findInst [get_full_name $sta_inst]]
+}
+
+# A buffer after a net's driver, taking every load
+proc trunk_buffer {net cell location name} {
+  return [db_inst [insert_buffer -buffer_cell $cell -net [$net getName] -location $location -buffer_name $name -net_name $name]]
+}
+
+# A buffer in front of some loads of a net
+proc branch_buffer {cell location iterms name} {
+  set pins [get_pins [lmap iterm $iterms {iterm_name $iterm}]]
+  return [db_inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]]
+}
+
+# Sinks on a net that also drives trunk loads move behind a leaf buffer
+proc split_mixed_nets {ports cell} {
+  set count 0
+  foreach net [clock_network $ports] {
+    lassign [clock_loads $net] trunk sinks
+    if {[llength $sinks] > 0 && [llength $trunk] > 0} {
+      branch_buffer $cell [centroid $sinks] $sinks leaf_[$net getName]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Arrival of a pin's rising clock edge at one corner, midway between early and late
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  foreach line [split $text \n] {
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no rising clock arrival at $pin"
+}
+
+# Insertion delay of a partition's own tree behind its clock pin, midway
+# between the early and late values of its Liberty view at the pin's slew
+proc partition_latency {liberty slew} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \u007b\\s*values\\(\"(\[^\"\]+)\"\\)"
+    if {![regexp $pattern $text -> template values]} {
+      error "$liberty gives no ${kind}_clock_tree_path"
+    }
+    set values [split $values ,]
+    set index {0.0}
+    if {$template ne "scalar"} {
+      regexp "lu_table_template\\($template\\) \u007b\[^\u007d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
+      set index [split $index ,]
+    }
+    set latency [lindex $values end]
+    for {set i 0} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        if {$i == 0} {
+          set latency [lindex $values 0]
+        } else {
+          set low [lindex $index [expr {$i - 1}]]
+          set high [lindex $index $i]
+          set share [expr {($slew - $low) / ($high - $low)}]
+          set latency [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        }
+        break
+      }
+    }
+    set total [expr {$total + $latency}]
+  }
+  return [expr {$total / 2}]
+}
+
+# Cells, trunk nets, insertion delay and clock-pin slew of each clock
+proc clock_tree_report {ports} {
+  set lines {}
+  lappend lines [format "%-10s %6s %6s %6s %6s %9s %9s %9s" clock cells trunks leaves mixed slow_ns fast_ns slew_ns]
+  foreach port $ports {
+    set cells 0
+    set mixed 0
+    set trunks 0
+    set leaves 0
+    set slew 0.0
+    foreach net [clock_network [list $port]] {
+      lassign [clock_loads $net] trunk sinks
+      if {[llength $trunk] > 0 && [llength $sinks] > 0} {
+        incr mixed
+      }
+      if {[llength $trunk] > 0} {
+        incr trunks
+      } else {
+        incr leaves
+      }
+      set driver [net_driver $net]
+      if {$driver ne "" && [is_clock_buffer [[$driver getInst] getMaster]]} {
+        incr cells
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set slew [expr {max($slew, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+        }
+      }
+    }
+    lappend lines [format "%-10s %6d %6d %6d %6d %9.3f %9.3f %9.3f" $port $cells $trunks $leaves $mixed \
+      [mean_clock_arrival $port slow] [mean_clock_arrival $port fast] $slew]
+  }
+  lappend lines "" "partition clock pins (slow ns)"
+  foreach {name corner orient} $::partitions {
+    lappend lines [format "%-10s %9.3f" $name [clock_arrival $name/clk_core slow]]
+  }
+  foreach corner {slow fast} {
+    sta::with_output_to_variable skew {report_clock_skew -scenes $corner}
+    lappend lines "" "skew at $corner" $skew
+  }
+  return [join $lines \n]
+}
