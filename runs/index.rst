@@ -49,3 +49,23 @@ of the level's own logic.
      - 124 congested places
      - not run
      - n/a
+   * - :doc:`ste_track_route`
+     - 13e3fa4
+     - ste_track
+     - GDS and views
+     - +0.506
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 370,050
+   * - :doc:`ste_track_route`
+     - 8d2bc2d
+     - ste_track
+     - GDS and views
+     - +0.506
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 374,434

@@ -1,0 +1,16 @@
+name,figure,value
+ste_track,bench_kernel_cycles,88
+ste_track,bench_workload_from_ns,99067
+ste_track,bench_workload_to_ns,380656
+ste_track,cell_area_um2,374434
+ste_track,core_area_um2,1.00049e+06
+ste_track,die_area_um2,1.00802e+06
+ste_track,excepted_endpoints,0
+ste_track,exceptions,3
+ste_track,hold_slack_ns,0.091441
+ste_track,period_ns,8.333
+ste_track,power_mw,24.0085
+ste_track,setup_slack_ns,0.505564
+ste_track,synth_cells,16755
+ste_track,timed_endpoints,16828
+ste_track,wire_length_um,850543
