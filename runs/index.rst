@@ -56,7 +56,7 @@ of the level's own logic.
      - +0.506
      - 0
      - +0.026
-     - 0
+     - not kept
      - 0
      - 370,050
    * - :doc:`ste_track_route`
@@ -66,6 +66,6 @@ of the level's own logic.
      - +0.506
      - 0
      - +0.091
-     - 0
+     - 1 congested place
      - 0
      - 374,434
