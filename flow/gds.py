@@ -1,6 +1,7 @@
 """Stream a routed level's DEF to GDS with the layouts of its cells and macros."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -24,8 +25,8 @@ def main():
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    options.lefdef_config.map_file = args.map
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.map_file = os.path.abspath(args.map)
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -34,12 +35,17 @@ def main():
     if top is None:
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
-    # Cells and macros from their own GDS: clear the LEF views first
+    # Cells and macros from their own GDS. The LEF views are emptied and left
+    # as ghost cells, which a GDS fills; a cell that an earlier GDS filled (a
+    # standard cell inside a hardened partition) is not read twice.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+    cells_options = db.LoadLayoutOptions()
+    cells_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, cells_options)
 
     merged = db.Layout()
     merged.dbu = layout.dbu
