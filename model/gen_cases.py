@@ -287,6 +287,42 @@ def near_saturation(line):
     raise ValueError("no near-saturated search run for line %d" % line)
 
 
+def quiet_frame(rng):
+    """Frame of G = 1, K = 16 of weak echoes, samples near +-60, so that
+    Er < 2^15 and h = 0: c is the exact cross sum and every bit of it counts.
+    The post lines are displaced by -10 samples at the top of the line to +10
+    at the bottom, so the peaks of the kernels move through the centre row."""
+    kernels = 16
+    length = model.line_length(kernels)
+    tissue = Speckle(rng, length)
+
+    def weak(values):
+        return quantize([value / 24.0 for value in values])
+
+    def displacement(depth):
+        return -10.0 + 20.0 * depth / length
+
+    pre = {line: weak(tissue.beam(line)) for line in range(4)}
+    post = {line: weak(tissue.beam(line, displacement))
+            for line in range(-1, 5)}
+    return pre, post
+
+
+def offset_frame(rng):
+    """Frame of G = 1, K = 16 whose post lines are the pre lines moved down by
+    eight samples, so every kernel peaks at centre lag 24 (a = +8). Lag 24
+    opens the fourth output word of a kernel, where a partition's normalizer
+    waits while llr_ready holds two words back."""
+    kernels = 16
+    length = model.line_length(kernels)
+    tissue = Speckle(rng, length)
+    pre = {line: quantize(tissue.beam(line)) for line in range(4)}
+    post = {line: quantize([value + noise(rng, 8.0) for value in
+                            tissue.beam(line, lambda depth: 8.0)])
+            for line in range(-1, 5)}
+    return pre, post
+
+
 def short_frame(rng):
     return speckle_frame(rng, 1, 8, {})
 
@@ -302,6 +338,8 @@ CASES = [
     ("edges", 1004, [(1, 8, 1, 0, "edges")]),
     ("short", 1005, [(1, 8, 2, 1, "speckle")]),
     ("saturation", 1006, [(1, 16, 2, 1, "saturation")]),
+    ("quiet", 1007, [(1, 16, 2, 1, "quiet")]),
+    ("offset", 1008, [(1, 16, 2, 1, "offset")]),
 ]
 
 
@@ -316,6 +354,10 @@ def build_case(seed, frames):
             pre, post = edges_frame(rng)
         elif kind == "saturation":
             pre, post = saturation_frame()
+        elif kind == "quiet":
+            pre, post = quiet_frame(rng)
+        elif kind == "offset":
+            pre, post = offset_frame(rng)
         else:
             shifts = {}
             if groups > 1:
