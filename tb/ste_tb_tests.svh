@@ -149,17 +149,21 @@ task automatic test_workload();
     fail($sformatf("kernel_cycles %0d is over the limit of %0d", cycles_per_kernel, kernel_limit));
 endtask
 
-// frames of different sizes, the last at full scale, then the stream stops
+// frames of different sizes, one at full scale and one of weak echoes last,
+// then the stream stops
 task automatic test_frames();
   int first;
   int saturation_frame;
+  int quiet_frame;
   int frames[$];
   bit dropped;
 
   load_case("frames", first);
   load_case("saturation", saturation_frame);
+  load_case("quiet", quiet_frame);
   frames_of_case(first, frames);
   frames.push_back(saturation_frame);
+  frames.push_back(quiet_frame);
   axi_random_ready = 1'b1;
   start_up();
   enable_frames(first);
@@ -172,14 +176,21 @@ task automatic test_frames();
   check_counters();
 endtask
 
-// random DMA idle cycles and result backpressure
+// random DMA idle cycles and result backpressure, with a frame of weak
+// echoes and one whose peaks all lie at lag 24 last
 task automatic test_stalls();
   int first;
+  int quiet_frame;
+  int offset_frame;
   int frames[$];
   bit dropped;
 
   load_case("stalls", first);
+  load_case("quiet", quiet_frame);
+  load_case("offset", offset_frame);
   frames_of_case(first, frames);
+  frames.push_back(quiet_frame);
+  frames.push_back(offset_frame);
   dma_idle_percent = 20;
   dma_idle_burst = 12;
   dma_pause_permille = 10;
