@@ -105,6 +105,13 @@ added 580 hold buffers and brought it to 0.091 ns:
         to u_tile_buffer.u_reference_sram.u_macro/A_DIN[37]
    setup/func/slow_1p08V_125C 0.50556 ns (at least 0), llr_ready to u_llr_fifo.llr_valid$_DFF_P_/D
 
+After the second sign-off we found that the GDS merge read the bit cells that
+both SRAM layouts hold twice, adding their shapes to the same cells, and that
+the top's merge did the same to every standard cell inside the partition. The
+merge now reads each cell once. The new GDS of the partition has the same
+geometry on every metal and via layer (empty XOR), and ``drc``, ``lvs`` and
+``macros`` passed on it again.
+
 Results
 -------
 
