@@ -58,3 +58,20 @@ load_ff = 20.0
 [power]
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# The top carries 12-bit samples in 16-bit lanes and the partition reads only
+# the sample bits (interface specification, section Ports)
+[[allow]]
+what = "unread_input"
+names = ["rf_wr_data[12]", "rf_wr_data[13]", "rf_wr_data[14]", "rf_wr_data[15]",
+         "rf_wr_data[28]", "rf_wr_data[29]", "rf_wr_data[30]", "rf_wr_data[31]",
+         "rf_wr_data[44]", "rf_wr_data[45]", "rf_wr_data[46]", "rf_wr_data[47]",
+         "rf_wr_data[60]", "rf_wr_data[61]", "rf_wr_data[62]", "rf_wr_data[63]"]
+reason = "the upper four bits of each 16-bit sample lane carry no sample bits and are ignored"
+
+# Synthesis joins the output queue's last flags with its word count, which is
+# equal from reset on; the equivalence checker proves the routed netlist equal
+# to the RTL from reset (make eqcheck-track)
+[[retimed]]
+registers = ["u_llr_fifo.*"]
+reason = "the last flags of the output queue are merged with equal registers that hold the same values from reset on"
