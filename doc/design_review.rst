@@ -203,7 +203,7 @@ Runs
      - Exists
    * - Bench workload, frames, stalls, axi, reset runs, format
      - D1, D3, D4, D7, D10, R1, R2, R4
-     - Exists. All ten runs pass in the landing check at six lanes
+     - Exists. All eleven runs pass in the landing check at six lanes
        (``kernel_cycles`` 88, the limit at L = 6)
    * - Bench at L = 6 (every run) and at L = 8 and L = 10
        (``make bench-lanes``)

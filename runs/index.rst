@@ -69,3 +69,13 @@ of the level's own logic.
      - 1 congested place
      - 0
      - 374,434
+   * - :doc:`signoff_ste_track`
+     - 9c93e1d
+     - ste_track
+     - whole sign-off, SIGNOFF PASS
+     - +0.506
+     - 0
+     - +0.091
+     - 1 congested place
+     - 0
+     - 374,430
