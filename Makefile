@@ -106,7 +106,7 @@ early-top: $(EARLY_TOP)
 
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-function ste_track-placed-check ste_track-placed-check-case ste_track-place eqcheck-track early check-floorplan check-floorplan-case
 ci-model:
 	python3 model/test_model.py

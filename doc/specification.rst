@@ -423,6 +423,55 @@ four 512x64 and four 64x64 SRAMs, 1,023 um of macro height or 1,184 um with
 halos, out of 2.06 mm. The rest, about 0.8 mm2 with the corridor taken out,
 holds the top's 13,000 cells (about 270,000 um2).
 
+Sizes at RTL freeze
+~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outlines were recomputed from the measured cell area of the
+synthesized netlists (six lanes), as the floorplan scripts do on every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Partition cell area
+     - Synthesized cells with every flop at its scan flop's size, times 1.06
+       for placement repair
+     - 355,546 um2
+   * - Partition placement area
+     - 355,546 um2 at 52% utilization
+     - 683,742 um2
+   * - SRAMs with keep-outs inside the core
+     - 2 x (784.48 + 10.08) x (191.34 + 10.08 - 3.78) um, the SRAMs
+       overhanging the core by the margin row
+     - 314,074 um2
+   * - Partition width
+     - 784.48 + 10.08 + 200.16 um on the 0.48 um grid
+     - 995.04 um
+   * - Partition height
+     - (683,742 + 314,074) / 995.04 = 1,002.80 um, rounded up to 266 rows
+       (1,005.48 um), plus one margin row north and south
+     - 1,013.04 um
+   * - Height of the rows
+     - 2 x 1,013.04 + 59.64 + 2 x 10.08 um edge margin
+     - 2,105.88 um
+   * - Die width
+     - 1.5 x 2,105.88 um on the 0.48 um grid, more than the 3,035.20 um that
+       the partitions and the narrowest column need
+     - 3,158.88 um
+   * - Die height
+     - 3,158.88 / 1.5 on the 0.42 um grid
+     - 2,106.30 um (6.65 mm2)
+   * - Column
+     - What the partitions leave, 30.24 um from each partition
+     - 1,088.16 um
+
+The die is 4% larger than the first estimate because the partition carries
+more cell area than 16,000 cells of mean size. The routed partition came out
+at 54.5% by the same definition of utilization, because hold repair added
+about 1,300 buffers (:doc:`../runs/ste_track_route`).
+
 A partition's outline is a whole number of rows (3.78 um) and of Metal2 tracks
 (0.48 um), and every partition origin lies on the 0.48 x 0.42 um track grid, so
 that mirrored copies keep their pins on the top's tracks. Channels wider than
