@@ -59,11 +59,17 @@ foreach {side hub_x} [list west [expr {$column_west + $trunk_edge_offset}] east 
   }
 }
 
-# Column bands: north of the banks, the north and south stacks, south of the banks
+# Column bands: north of the banks, each stack's west and east halves, and
+# south of the banks. One buffer for a whole stack drove 346 fF.
 set band_buffers {}
-foreach {band low high} [list north $bank_top $die_height north_stack $centre_y $bank_top \
-  south_stack $bank_bottom $centre_y south 0.0 $bank_bottom] {
-  set sinks [sinks_within $centre_net $low $high]
+foreach {band low high west east} [list \
+  north            $bank_top    $die_height 0.0       $die_width \
+  north_stack_west $centre_y    $bank_top   0.0       $centre_x \
+  north_stack_east $centre_y    $bank_top   $centre_x $die_width \
+  south_stack_west $bank_bottom $centre_y   0.0       $centre_x \
+  south_stack_east $bank_bottom $centre_y   $centre_x $die_width \
+  south            0.0          $bank_bottom 0.0      $die_width] {
+  set sinks [sinks_within $centre_net $low $high $west $east]
   if {[llength $sinks] == 0} {
     continue
   }
@@ -178,7 +184,19 @@ foreach clock [all_clocks] {
 read_constraints
 estimate_parasitics -placement
 
-repair_design
+# test_mode crosses the die from the south edge to all four partitions, on
+# one net behind its port's buffer: a strong driver takes that net
+set test_buffer [[lindex [[$block findNet $test_mode_port] getITerms] 0] getInst]
+trunk_buffer [output_net $test_buffer] $test_mode_driver [pin_location [$test_buffer getName] X] test_mode_drive
+
+# Margins cover the sign-off's extraction, about 11% above the flow's at the
+# slow corner, and routes longer than their estimates; the repairs after
+# routing keep no margin. test_mode is held by case analysis in both modes,
+# and its net is left unrepaired under it, so the case is lifted here.
+unset_case_analysis [get_ports $test_mode_port]
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+set_case_analysis 0 [get_ports $test_mode_port]
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement

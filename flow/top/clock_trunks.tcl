@@ -53,11 +53,11 @@ proc sinks_of {net} {
   return [lindex [clock_loads $net] 1]
 }
 
-proc sinks_within {net low high} {
+proc sinks_within {net low high west east} {
   set found {}
   foreach iterm [sinks_of $net] {
     lassign [pin_location [[$iterm getInst] getName] [[$iterm getMTerm] getName]] x y
-    if {$y >= $low && $y < $high} {
+    if {$y >= $low && $y < $high && $x >= $west && $x < $east} {
       lappend found $iterm
     }
   }

@@ -130,6 +130,8 @@ set balance_limit          32
 set repair_corners         {slow fast}
 set setup_margin           0.05
 set hold_margin            0.10
+set design_margin          20
+set test_mode_driver       sg13g2_buf_16
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
