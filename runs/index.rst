@@ -79,3 +79,13 @@ of the level's own logic.
      - 1 congested place
      - 0
      - 374,430
+   * - :doc:`ste_top_route`
+     - c2e67b6
+     - ste_top
+     - GDS, sign-off slack and electrical
+     - +0.155
+     - 0
+     - +0.031
+     - 0 (100 gcell edges over the adjusted capacity)
+     - 0
+     - 327,301
