@@ -44,6 +44,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after the first global placement"
 
+# Register bits that the register map leaves reserved: bits 5 to 7 and 15 to
+# 31 belong to no field of any register, so the strobes of the upper two bytes
+# select nothing (interface specification, section Configuration registers)
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[15]",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+         "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+         "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "reserved bits of the configuration registers are ignored on writes"
+
+# The upper four bits of each 16-bit sample lane carry no sample bits
+# (interface specification, section Ports)
+[[allow]]
+what = "unread_input"
+names = ["rf_in_data[12]", "rf_in_data[13]", "rf_in_data[14]",
+         "rf_in_data[15]", "rf_in_data[28]", "rf_in_data[29]",
+         "rf_in_data[30]", "rf_in_data[31]", "rf_in_data[44]",
+         "rf_in_data[45]", "rf_in_data[46]", "rf_in_data[47]",
+         "rf_in_data[60]", "rf_in_data[61]", "rf_in_data[62]",
+         "rf_in_data[63]"]
+reason = "bits [16n+15:16n+12] of rf_in_data are ignored"
+
 # Power over the workload's steady state, between the first and last frame ends
 [power]
 from_ns = "workload_from_ns"
