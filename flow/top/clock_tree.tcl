@@ -197,6 +197,37 @@ unset_case_analysis [get_ports $test_mode_port]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports $test_mode_port]
 
+# Nets of test_mode's buffer tree and its inverted copies read as constants
+# in every mode, so no later repair looks at them: a weak driver of a wide
+# one gets a buffer behind it. An inverter's 900 um net read 1.41 ns of slew
+# at the sign-off, and buf_16 cells here kept the detailed route from closing.
+set pending [list [$block findNet $test_mode_port]]
+set seen {}
+set strengthened 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net in $seen} {
+    continue
+  }
+  lappend seen $net
+  set driver [net_driver $net]
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $weak_driver_cells} {
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) > $test_mode_reach} {
+      set strong [trunk_buffer $net $test_mode_branch_driver \
+        [pin_location [[$driver getInst] getName] [[$driver getMTerm] getName]] test_mode_drive]
+      set net [output_net $strong]
+      incr strengthened
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_buffer [[$iterm getInst] getMaster]]} {
+      lappend pending [output_net [$iterm getInst]]
+    }
+  }
+}
+puts "test_mode nets with a strong driver added: $strengthened"
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement

@@ -132,6 +132,9 @@ set setup_margin           0.05
 set hold_margin            0.10
 set design_margin          20
 set test_mode_driver       sg13g2_buf_16
+set test_mode_branch_driver sg13g2_buf_8
+set weak_driver_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}
+set test_mode_reach        600
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
