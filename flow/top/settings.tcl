@@ -131,6 +131,7 @@ set repair_corners         {slow fast}
 set setup_margin           0.05
 set hold_margin            0.10
 set design_margin          20
+set routed_design_margin   15
 set test_mode_driver       sg13g2_buf_16
 set test_mode_branch_driver sg13g2_buf_8
 set weak_driver_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}
