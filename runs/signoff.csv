@@ -1,4 +1,20 @@
 name,figure,value
+ste_top,bench_kernel_cycles,88
+ste_top,bench_workload_from_ns,99067
+ste_top,bench_workload_to_ns,380656
+ste_top,cell_area_um2,327860
+ste_top,core_area_um2,6.62701e+06
+ste_top,die_area_um2,6.65355e+06
+ste_top,excepted_endpoints,5604
+ste_top,exceptions,7
+ste_top,hold_slack_ns,0.012693
+ste_top,max_delays_ns,60.833
+ste_top,period_ns,8.333
+ste_top,power_mw,110.625
+ste_top,setup_slack_ns,0.046596
+ste_top,synth_cells,10172
+ste_top,timed_endpoints,16294
+ste_top,wire_length_um,2.17015e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
