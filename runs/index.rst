@@ -80,12 +80,12 @@ of the level's own logic.
      - 0
      - 374,430
    * - :doc:`ste_top_route`
-     - c2e67b6
+     - 034be4c
      - ste_top
-     - GDS, sign-off slack and electrical
-     - +0.155
+     - whole sign-off, SIGNOFF FAIL (one slew pin)
+     - +0.047
      - 0
-     - +0.031
-     - 0 (100 gcell edges over the adjusted capacity)
+     - +0.013
+     - 0 (153 gcell edges over the adjusted capacity)
      - 0
-     - 327,301
+     - 327,860

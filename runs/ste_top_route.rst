@@ -3,11 +3,12 @@ Top clock trees, routing and GDS
 
 This run took the top from its placement through the clock trees, global and
 detailed routing, fill and the merged GDS, on the routed partition's abstract
-and its three one-corner Liberty views. It was made from commit c2e67b6 with
-``make ste_top-place ste_top-gds ste_top-picture-routed ste_top-corridor``,
-four threads, and the early sign-off groups ``slack,electrical`` were run on
-each routed layout in between. Rebuilding from the placed database gives the
-same ``final.def`` to the byte.
+and its three one-corner Liberty views. The layout below was made from commit
+034be4c with ``make ste_top-place ste_top-gds ste_top-picture-routed
+ste_top-corridor``, four threads, in 3 min 49 s. The sign-off groups
+``slack,electrical`` were run on each routed layout in between, and the whole
+sign-off on the last one. Rebuilding from the same inputs gives the same
+``final.def`` to the byte.
 
 .. image:: ste_top_routed.png
    :width: 600
@@ -27,7 +28,7 @@ width and spacing). Sinks that the builder left on such a net move behind a
 leaf buffer of their own, 11 nets in this run.
 
 The partitions' registers see their pin's arrival plus the partition's own
-tree, 1.17 ns at the slow corner midway between the Liberty view's early and
+tree, 1.18 ns at the slow corner midway between the Liberty view's early and
 late values. The builder balanced the bands against the view's late value,
 so each hub then got three small buffers until the partitions met the
 column's mean arrival. clk_axi has a tree of its own from its port, and a
@@ -61,11 +62,12 @@ west edge, which drives one branch for each bus stage.
      - 0.094
 
 The partition clock pins arrive at 1.40 ns at the slow corner. On the routed
-and extracted database, the worst paths between clk_core and clk_axi have
-setup slack +0.27 ns (clk_axi to clk_core, launch 3.37 ns late, capture
-2.60 ns early, derates in) and hold slack +0.09 ns at the fast corner. The
-clock-slew check passes in both modes at all three corners, with 0.455 ns at
-worst (slow, a clk_core buffer input).
+layout the sign-off puts the mean arrival of clk_core at 3.050 ns (slow) and
+1.309 ns (fast), and of clk_axi at 2.929 and 1.198 ns, so the two trees meet
+within 0.12 ns at the registers that exchange data. Its clock skew is
+0.384 ns, port skew 0.195 ns and clock-pin slew 94 ps at the typical corner.
+The clock-slew check passes in both modes at all three corners, with
+0.466 ns at worst (slow, a clk_core buffer input).
 
 Results
 -------
@@ -82,33 +84,33 @@ Results
      - +0.488 (clk_core)
      - not timed
      - 89 congested places in a trial global route
-     - 9 s to here
+     - 8 s to here
    * - Clock trees and repair
-     - +0.294
-     - +0.235 / +0.100
+     - +0.283
+     - +0.234 / +0.100
      - 712 edge diodes placed
-     - 21 s
+     - 18 s
    * - Global route and repair
-     - +0.209
-     - +0.244 / +0.100
-     - 100 gcell edges over the adjusted capacity, none over the real one
-     - 22 s
+     - +0.167
+     - +0.230 / +0.100
+     - 154 gcell edges over the adjusted capacity, none over the real one
+     - 10 s
    * - Detailed route, repair on extracted wires
-     - +0.168
-     - +0.200 / +0.090
+     - +0.079
+     - +0.264 / +0.085
      - 0 router violations, 0 antenna violations
-     - 138 s
+     - 191 s
    * - Fill, netlist and merged GDS
      -
      -
      -
-     - 23 s
+     - 5 s
 
 Corridor congestion
 -------------------
 
-Of the 100 gcell edges that the global router filled past its adjusted
-capacity (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), 18 lie in the
+Of the 153 gcell edges that the global router left past its adjusted
+capacity (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), 12 lie in the
 bus corridor, each by one track, and every one of them still has free
 tracks. The picture shows the corridor with a bank above and below it, as
 the open router's congestion map of the same placed DEF after five rounds.
@@ -147,6 +149,16 @@ Sign-off between layouts
      - +0.031
      - 15 pins, worst 1.412 ns
      - none
+   * - Buffers in test_mode's inverted nets (6aa85d1)
+     - +0.047
+     - +0.013
+     - 12 pins, worst 1.032 ns
+     - none
+   * - 15% margin in the repair on extracted wires (034be4c)
+     - +0.047
+     - +0.013
+     - 1 pin, 1.006 ns
+     - none
 
 The first route missed setup on one path, where a 117 um net from the peak
 search ran 750 um round a skew bank and read 0.14 pF. The shared detailed
@@ -162,10 +174,37 @@ sg13g2_buf_16 behind the port buffer.
 
    fail slew/func/slow_1p08V_125C: 15 pins over; worst _08358_/B 1.412 ns (at most 1), _08685_/B1 1.412 ns (at most 1)
 
-The 15 pins left are an inverted copy of test_mode (an inv_1 in the corridor
-driving 900 um to the north band, 1.41 ns) and ten signal pins between 1.00
-and 1.10 ns. A strong buffer behind every weak driver in test_mode's tree
-fixed the first at placement, but its detailed route did not converge.
+The inverted copy of test_mode (an inv_1 in the corridor driving 900 um to
+the north band, 1.41 ns) got the same treatment: every weak driver in
+test_mode's tree with a net over 600 um now has a buf_8 behind it. A buf_16
+there kept the detailed route from closing. The last small misses came from
+the repair on extracted wires, which reads the slow corner about 11% below
+the sign-off's extraction. The shared detailed-route stage now takes a slew
+and load margin from the level's settings, 15% at the top, and one pin is
+left:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst load_slew3944/A 1.006 ns (at most 1)
+
+It is the input of a repair buffer whose 330 um net runs round a skew bank
+to the west strip, about 1 mm in all, and which the flow reads well under
+its margin.
+
+Whole sign-off
+--------------
+
+The whole run on 034be4c (18 min, recorded in ``runs/signoff.csv``) passes
+28 checks, DRC, LVS, antenna, routing, clocks, slack, levels and static drop
+among them. It fails electrical on the one slew pin above, and the kernel
+period goal stays open at 88 cycles. The drop is 1.32 mV (0.11%) against the
+2.0% share of the top, fed over the TopMetal2 pin shapes on the east and west
+edges. Power in the workload is 110.6 mW, 99.4 mW of it in the partitions
+and SRAMs.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ste_top (not signed off): 28 passed; failed: electrical; open: goals; not applicable: frozen, rebuilt, faults, record
 
 Trials that were not kept
 -------------------------
@@ -184,19 +223,30 @@ route stopped converging.
      - 436 gcell edges over the adjusted capacity
    * - 30% repair margin and a 500 um wire limit
      - detailed route left 562 violations
-   * - Strong buffers in test_mode's inverted nets
+   * - sg13g2_buf_16 in test_mode's inverted nets
      - detailed route left 521 violations after four trunk rounds
    * - Placement density 0.45
      - 14 congested places at placement, detailed route left 607 violations
+   * - scan_en tree rebuilt on Metal5 and TopMetal1
+     - flat timing of the scan_en exception 0.32 ns worse
+   * - 25% repair margin in the clock stage
+     - detailed route left 497 violations after four trunk rounds
 
 What is open
 ------------
 
-The trunk report finds 12 faults in 298 trunk nets, none longer than 0.9 um.
+The trunk report finds 11 faults in 298 trunk nets, none longer than 0.9 um.
 Four are the router's single-width taper into each partition's clock pin,
 which the partition's LEF draws 0.2 um tall, so a double-width wire cannot
-end on it. Five are 0.22 um tapers on one clock gate's output and three are
-short Metal3 jogs at cells that the trunk redraw left. The
-TopMetal2 spacing and partition channel checks pass. The whole sign-off of
-the top, flat timing and the static drop with the east and west feed points
-were not part of this run.
+end on it. Three are 0.22 um tapers on one clock gate's output and four are
+short Metal2 or Metal3 jogs at cells that the trunk redraw left. The
+TopMetal2 spacing, partition channel and clock-slew checks pass.
+
+Flat timing of both levels meets clk_core at the slow corner (+0.019 ns with
+this layout, 15,436 registers, 0.774 ns of skew over all of them) and hold at
+both corners (+0.012 ns fast). It fails the group of the test controls'
+exception (``set_max_delay -ignore_clock_latency`` of one clk_core period from
+clk_rfbus), by 0.890 ns at 5,805 scan enable pins inside the partitions. The
+partition's Liberty view keeps the credit of its own 1.2 ns clock tree in its
+setup arcs, so the sign-off, which times the top by that view, passes these
+paths. The bound and the view disagree, and that is left to the constraints.
