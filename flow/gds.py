@@ -63,7 +63,11 @@ def main():
     if empty or orphans:
         sys.exit(1)
 
-    merged.write(args.out)
+    # No time stamps in the library header, so a rebuild gives the same bytes
+    # and a level's sign-off still names the GDS that the level above reads
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds: wrote {args.out}, {merged.cells()} cells")
 
 
