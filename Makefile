@@ -141,11 +141,11 @@ bench-lanes:
 # its run), then the project's own simulations and layout checks on the final
 # netlists and databases. Every part runs; the target fails if any failed.
 signoff:
-	$(MAKE) ste_track-gds ste_track-views ste_top-eco
+	$(MAKE) ste_track-gds ste_track-views ste_top-gds
 	@status=0; \
 	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) || status=1; \
 	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) || status=1; \
-	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v SCAN_TOP_NETLIST=build/ste_top/eco.v || status=1; \
+	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v SCAN_TOP_NETLIST=build/ste_top/final.v || status=1; \
 	$(MAKE) xprop-sim xprop-sim-case || status=1; \
 	$(MAKE) checks checks-case || status=1; \
 	$(MAKE) bench-lanes || status=1; \

@@ -13,22 +13,19 @@ CHECK_LEVELS   := ste_track ste_top
 # Level folders with the routed databases; a copy can stand in while the flow rebuilds build/
 CHECK_BUILD    ?= build
 
-# Level inputs: routed DEF (the top's after its ECO), constraints, partition
-# abstract and views
-check_stem_ste_track  := final
-check_stem_ste_top    := eco
+# Level inputs: routed DEF, constraints, partition abstract and views
 check_level_ste_track := track
 check_level_ste_top   := top
 check_sdc_ste_track   := constraints/ste_track.sdc
 check_sdc_ste_top     := constraints/ste_top.sdc
 check_lefs_ste_top    := $(CHECK_BUILD)/ste_track/ste_track.lef
 check_views_ste_top   := $(CHECK_BUILD)/ste_track/ste_track
-check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(CHECK_BUILD)/$(1)/$(check_stem_$(1)).def \
+check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(CHECK_BUILD)/$(1)/final.def \
   CHECK_SDC=$(check_sdc_$(1)) CHECK_LEFS="$(check_lefs_$(1))" CHECK_PARTITION_VIEWS="$(check_views_$(1))"
 
-CHECK_TOP_NETLIST   ?= $(CHECK_BUILD)/ste_top/eco.v
+CHECK_TOP_NETLIST   ?= $(CHECK_BUILD)/ste_top/final.v
 CHECK_TRACK_NETLIST ?= $(CHECK_BUILD)/ste_track/final.v
-CHECK_TOP_GDS       ?= $(CHECK_BUILD)/ste_top/eco.gds
+CHECK_TOP_GDS       ?= $(CHECK_BUILD)/ste_top/final.gds
 
 # Each run writes a log that ends in its verdict. A failing run still leaves
 # its log, and the summary target fails on it.
@@ -44,17 +41,17 @@ checks-case: check-clock-slew-case check-trunks-case check-tm2-case check-partit
 
 # Extracted parasitics of each routed level, 11% either side of nominal at slow and fast
 define check_level
-$(CHECK_DIR)/$(1)/spef/slow.spef: scripts/check_extract.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/$(check_stem_$(1)).def
+$(CHECK_DIR)/$(1)/spef/slow.spef: scripts/check_extract.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
 	$(call check_env,$(1)) CHECK_SPEF_DIR=$$(@D) $$(CHECK_OPENROAD) -exit scripts/check_extract.tcl \
 	  > $(CHECK_DIR)/$(1)/extract.log 2>&1 || { tail -5 $(CHECK_DIR)/$(1)/extract.log; exit 1; }
 $(CHECK_DIR)/$(1)/spef/typ.spef $(CHECK_DIR)/$(1)/spef/fast.spef: $(CHECK_DIR)/$(1)/spef/slow.spef ;
 
-$(CHECK_DIR)/$(1)/trunks.log: scripts/check_trunks.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/$(check_stem_$(1)).def
+$(CHECK_DIR)/$(1)/trunks.log: scripts/check_trunks.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
 	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $$@ 2>&1
 
-$(CHECK_DIR)/$(1)/partitions.log: scripts/check_partitions.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/$(check_stem_$(1)).def
+$(CHECK_DIR)/$(1)/partitions.log: scripts/check_partitions.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
 	@mkdir -p $$(@D)
 	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $$@ 2>&1
 endef

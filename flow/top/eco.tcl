@@ -46,11 +46,6 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64
-
-# The router's repair moves trunk pins too: draw them again as via stacks
-set lowest_trunk [[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]]
-redraw_trunks $lowest_trunk $trunk_rounds $build_dir/reports/eco_trunk_drc.rpt
-
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
