@@ -179,15 +179,3 @@ build/ste_top/reports/power_sources.toml: flow/top/power_sources.tcl build/ste_t
 ste_top-power-sources: build/ste_top/reports/power_sources.toml
 	@cat $<
 .PHONY: ste_top-power-sources
-
-# ste_top: slew ECO on the routed database, its GDS beside the final one
-build/ste_top/eco.odb: flow/top/eco.tcl flow/top/settings.tcl flow/common.tcl flow/corners.tcl flow/trunk_access.tcl build/ste_top/final.odb $(TOP_SDC) $(FLOW_LONGLIFE)
-	$(ste_top_ENV) $(PNR) -exit flow/top/eco.tcl > build/ste_top/logs/eco.log 2>&1 || { tail -20 build/ste_top/logs/eco.log; exit 1; }
-build/ste_top/eco.def build/ste_top/eco.v: build/ste_top/eco.odb ;
-
-build/ste_top/eco.gds: flow/gds.py build/ste_top/eco.def $(TRACK_GDS)
-	$(GDS_TOOL) flow/gds.py --def build/ste_top/eco.def --top ste_top $(KIT_GDS_ARGS) \
-	  --lef $(TRACK_LEF) --gds $(TRACK_GDS) --out $@ \
-	  > build/ste_top/logs/eco_gds.log 2>&1 || { tail -20 build/ste_top/logs/eco_gds.log; exit 1; }
-ste_top-eco: build/ste_top/eco.gds
-.PHONY: ste_top-eco

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/ste_top/synth.v"
-def = "build/ste_top/eco.def"
-gds = "build/ste_top/eco.gds"
+def = "build/ste_top/final.def"
+gds = "build/ste_top/final.gds"
 
 [[mode]]
 name = "func"

@@ -154,10 +154,3 @@ set fill_pattern           sg13g2_fill_*
 # and below the corridor
 set corridor_picture_span   0.30
 set corridor_picture_margin 80.0
-
-# ECO on the routed top: drivers sized up in place. The buffer's 330 um net
-# runs about 1 mm round a skew bank, and its load pin read 1.006 ns of slew
-# at the slow corner in the sign-off (run record of the routed top).
-set eco_resizes {
-  load_slew7561 sg13g2_buf_4
-}
