@@ -217,18 +217,21 @@ Runs
      - D3
      - Exists. No unknown control output after the minimum resets, on RTL and
        synthesized netlists
-   * - Trunk report
+   * - Trunk report (``make check-trunks``)
      - D9, R5
-     - To be built, after clock tree synthesis
+     - Exists. The partition is clean (194 trunk nets). The top has 11
+       faults in 298 trunk nets, all short tapers and jogs at pins, none a
+       sink on a trunk net; listed as pending
    * - CI floorplan check
      - D6, D12
      - Exists (origins, chains and clock-gate test enables of the placed
        design)
    * - Top global route and congestion map
      - D11
-     - Congestion of a first global route exists in the placed report; the
-       routed top is still to be built
+     - Exists. No gcell edge over its real capacity, 12 of the 153 edges over
+       the adjusted capacity lie in the corridor (run record of the routed
+       top)
    * - Sign-off timing, structure, grid and macros checks
      - D13, D14, R3, R4
-     - Early sign-off on placed databases exists; full sign-off needs routed
-       databases
+     - Exists. Whole sign-off of both routed levels: the partition passes,
+       and the top passes slack, structure, grid and macros

@@ -89,3 +89,13 @@ of the level's own logic.
      - 0 (153 gcell edges over the adjusted capacity)
      - 0
      - 327,860
+   * - :doc:`signoff_ste_track`
+     - 2e3e69d
+     - ste_track
+     - whole sign-off, SIGNOFF PASS (GDS without time stamps)
+     - +0.506
+     - 0
+     - +0.091
+     - 1 congested place
+     - 0
+     - 374,430

@@ -3,7 +3,9 @@ Whole sign-off of the partition
 
 ``signoff run signoff/ste_track.toml -j 4`` on the routed partition of commit
 9c93e1d, built with ``make ste_track-gds ste_track-views``, ended in
-``SIGNOFF PASS`` after 14 minutes. The run before it (commit 8d2bc2d, see
+``SIGNOFF PASS`` after 14 minutes. It passed again, with the same figures, at
+commit 2e3e69d after the GDS merge stopped writing time stamps, so that the
+top's levels check names a GDS that a rebuild reproduces. The run before it (commit 8d2bc2d, see
 :doc:`ste_track_route`) had failed ``structure`` on the 16 ignored upper bits of
 the sample lanes in ``rf_wr_data`` and ``rtl`` on the output queue's last flags,
 which synthesis merges with equal registers. Both are now listed in the
