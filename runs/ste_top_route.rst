@@ -250,3 +250,34 @@ clk_rfbus), by 0.890 ns at 5,805 scan enable pins inside the partitions. The
 partition's Liberty view keeps the credit of its own 1.2 ns clock tree in its
 setup arcs, so the sign-off, which times the top by that view, passes these
 paths. The bound and the view disagree, and that is left to the constraints.
+
+Slew ECO tried and dropped
+--------------------------
+
+The last slew pin (``load_slew3944/A``, 1.006 ns) hangs on a 330 um net that a
+``sg13g2_buf_1`` (``load_slew7561``) drives about 1 mm round a skew bank. We
+tried an ECO stage on ``final.odb`` that sized the driver to
+``sg13g2_buf_4`` in place, held every other cell, rerouted the touched nets
+incrementally and put the fill back. The router left no violation, but its
+detailed route reran over the whole top and dropped the repair on extracted
+wires that the route stage makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``--only slack,electrical``)
+     - Routed top
+     - After the ECO
+   * - Setup WNS, slow (ns)
+     - +0.047
+     - -0.123 (``scan_en`` to scan-enable pins)
+   * - Slew pins over 1.0 ns, slow
+     - 1
+     - 21, worst 1.801 ns in shift
+   * - Trunk faults (project's report)
+     - 11
+     - 36, 7 after the trunk pins were redrawn
+
+The ECO was taken out again, and the routed top without it is the layout.
+A metal-only ECO that reroutes only the two nets, with every other wire held
+as the ECO notes of the sign-off's help describe, was not tried.
