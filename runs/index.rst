@@ -99,3 +99,13 @@ of the level's own logic.
      - 1 congested place
      - 0
      - 374,430
+   * - :doc:`signoff_ste_top`
+     - 2e3e69d
+     - ste_top
+     - whole sign-off, SIGNOFF OPEN (one slew pin, kernel-period goal)
+     - +0.047
+     - 0
+     - +0.013
+     - 0 (153 gcell edges over the adjusted capacity)
+     - 0
+     - 327,860
