@@ -1,7 +1,7 @@
 # Meshwork-STE build
 #   make longlife        long-life timing set-up from the installed kit
 #   make synth           synthesis of ste_track and ste_top
-#   make eqcheck-track   equivalence of ste_track's last CI netlist with its RTL
+#   make equiv-track   equivalence of ste_track's last CI netlist with its RTL
 #   make early           early sign-off of each level's constraints
 #   make ci              the landing check that .ci/run calls
 
@@ -37,13 +37,13 @@ TOP_RTL ?= $(or $(call design_files,designs/ste_top.json),$(RTL_FILES))
 
 # The last netlist of the CI flow (ste_track placed, with scan swapped and
 # stitched), or the synthesized netlist while there is no layout flow
-EQCHECK_TRACK_NETLIST ?= build/ste_track/synth.v
+EQUIV_TRACK_NETLIST ?= build/ste_track/synth.v
 
 # Early sign-off on the synthesized netlist, unless the flow names a placed DEF
 EARLY_TRACK ?= build/ste_track/synth.v
 EARLY_TOP ?= build/ste_top/synth.v
 
-.PHONY: all longlife synth synth-track synth-top eqcheck-track eqcheck-top early early-track early-top ci ci-model ci-function FORCE
+.PHONY: all longlife synth synth-track synth-top equiv-track equiv-top early early-track early-top ci ci-model ci-function FORCE
 .PHONY: clean versions
 all: synth
 
@@ -91,11 +91,11 @@ build/ste_top/synth.v: $(STAMPS)/synth-ste_top.sha256
 	@grep -E "FLOW-040|Warning" build/ste_top.synth.log || true
 
 # Equivalence with the RTL; scan is held off and its outputs left out
-eqcheck-track: build/ste_track/synth.v $(EQCHECK_TRACK_NETLIST)
-	$(EQUIV) ste_track $(EQCHECK_TRACK_NETLIST) build/ste_track/hints build/ste_track/eqcheck $(TRACK_RTL)
+equiv-track: build/ste_track/synth.v $(EQUIV_TRACK_NETLIST)
+	$(EQUIV) ste_track $(EQUIV_TRACK_NETLIST) build/ste_track/hints build/ste_track/equiv $(TRACK_RTL)
 
-eqcheck-top: build/ste_top/synth.v
-	$(EQUIV) ste_top build/ste_top/synth.v build/ste_top/hints build/ste_top/eqcheck $(TOP_RTL)
+equiv-top: build/ste_top/synth.v
+	$(EQUIV) ste_top build/ste_top/synth.v build/ste_top/hints build/ste_top/equiv $(TOP_RTL)
 
 # Early sign-off: constraints of every mode and corner, before routing
 early: early-track early-top
@@ -107,7 +107,7 @@ early-top: $(EARLY_TOP)
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-ci: ci-model ci-function ste_track-placed-check ste_track-placed-check-case ste_track-place eqcheck-track early check-floorplan check-floorplan-case
+ci: ci-model ci-function ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --out tests/cases --check
@@ -117,8 +117,8 @@ ci-function:
 
 clean::
 	rm -rf build/stamps build/constraints build/ste_track.synth.log build/ste_top.synth.log
-	rm -rf build/ste_track/synth* build/ste_track/stages build/ste_track/hints build/ste_track/eqcheck
-	rm -rf build/ste_top/synth* build/ste_top/stages build/ste_top/hints build/ste_top/eqcheck
+	rm -rf build/ste_track/synth* build/ste_track/stages build/ste_track/hints build/ste_track/equiv
+	rm -rf build/ste_top/synth* build/ste_top/stages build/ste_top/hints build/ste_top/equiv
 	rm -rf build/signoff-early-ste_track build/signoff-early-ste_top build/signoff-ci-ste_track build/signoff-ci-ste_top
 
 versions:

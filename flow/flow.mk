@@ -17,7 +17,7 @@ TRACK_LIB     := build/ste_track/ste_track_slow.lib
 TRACK_GDS     := build/ste_track/final.gds
 
 # Netlist with stitched scan for equivalence, placed DEFs for the early sign-off
-EQCHECK_TRACK_NETLIST := build/ste_track/5_scan_stitch.v
+EQUIV_TRACK_NETLIST := build/ste_track/5_scan_stitch.v
 EARLY_TRACK           := build/ste_track/6_detail_place.def
 EARLY_TOP             := build/ste_top/6_detail_place.def
 

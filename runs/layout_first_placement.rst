@@ -7,7 +7,7 @@ stitching and detailed placement. Both levels were then timed at the slow
 corner (1.08 V, 125 C) with the long-life set-up, scan flops and clock gates
 in, on ideal clocks. It was made from a clean copy of commit 306fae1 (six lag
 lanes) with ``make synth-track synth-top ste_track-place ste_top-place
-check-floorplan early eqcheck-track``, four threads.
+check-floorplan early equiv-track``, four threads.
 
 Results
 -------

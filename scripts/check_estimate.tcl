@@ -1,5 +1,5 @@
 # Netlist and placement-estimated parasitics of a placed level, for flat timing before routing
-# Usage: level environment of flow/flow.mk, CHECK_STAGE=6_detail_place CHECK_OUT=DIR; laypnr -exit scripts/check_estimate.tcl
+# Usage: level environment of flow/flow.mk, CHECK_STAGE=6_detail_place CHECK_OUT=DIR; $(PNR) -exit scripts/check_estimate.tcl
 
 set check_name estimate
 source [file join [file dirname [info script]] .. flow common.tcl]

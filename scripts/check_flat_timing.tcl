@@ -1,7 +1,7 @@
 # Flat timing of the top with its four partitions, at one corner and mode
 # Usage: CHECK_TOP_NETLIST=FILE CHECK_TRACK_NETLIST=FILE CHECK_TOP_SPEF=FILE CHECK_TRACK_SPEF=FILE
 #        CHECK_SDC=FILE CHECK_MODE=func|shift CHECK_CORNER=slow|fast [CHECK_PARASITICS=extracted|estimated]
-#        laypnr -exit scripts/check_flat_timing.tcl
+#        $(PNR) -exit scripts/check_flat_timing.tcl
 
 set check_name flat_timing
 source [file join [file dirname [info script]] check_common.tcl]

@@ -71,7 +71,7 @@ reason = "the upper four bits of each 16-bit sample lane carry no sample bits an
 
 # Synthesis joins the output queue's last flags with its word count, which is
 # equal from reset on; the equivalence checker proves the routed netlist equal
-# to the RTL from reset (make eqcheck-track)
+# to the RTL from reset (make equiv-track)
 [[retimed]]
 registers = ["u_llr_fifo.*"]
 reason = "the last flags of the output queue are merged with equal registers that hold the same values from reset on"
