@@ -3,7 +3,8 @@
 #   make views-update    the same, then the LEF and Liberty views copied to views/ for commit
 #   make views-scan-case the scan report must fail on a cut chain
 #   make trunk-report    clock trunks of both routed levels, net by net, in build/views/trunks
-#   make views-arcs      each level's Liberty arcs against flat timing, slow and fast
+#   make views-arcs      each level's Liberty arcs against flat timing, every port at slow and fast
+#   make views-arcs-case the arc comparison must fail on a view with short output times
 
 VIEWS_DIR       := build/views
 VIEWS_COMMITTED := views
@@ -22,8 +23,9 @@ views_sdc_ste_top        := $(TOP_SDC)
 views_libs_ste_track     :=
 views_libs_ste_top       := $(TRACK_LIB)
 
-# A level's copies of the layout flow's GDS and netlist, the extraction of
-# the layout checks, constraints of each mode, pins and scan chains
+# A level's copies of the layout flow's GDS and netlist, the sign-off's
+# extraction of each corner (from the layout checks' nominal one),
+# constraints of each mode, pins and scan chains
 define views_level
 $(VIEWS_DIR)/$(1)/$(1).gds: build/$(1)/final.gds
 	@mkdir -p $$(@D)
@@ -33,9 +35,9 @@ $(VIEWS_DIR)/$(1)/$(1).v: build/$(1)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(CHECK_DIR)/$(1)/spef/%.spef
+$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(CHECK_DIR)/$(1)/spef/typ.spef flow/views/corner_spef.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	tclsh flow/views/corner_spef.tcl $$< $$* $$@
 
 $(VIEWS_DIR)/$(1)/$(1)_%.sdc: flow/views/constraints.tcl flow/views/common.tcl build/$(1)/final.odb \
     $(views_sdc_$(1)) $(FLOW_LONGLIFE) $(views_libs_$(1))
@@ -63,28 +65,36 @@ VIEWS_COMMIT_FILES += $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEWS_CORNER
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 
-# The partition's abstract and timing views are the ones the top was built
-# with, written by the layout flow
+# The partition's abstract is the one the top was built with, written by the
+# layout flow. Its timing views are written again here, and the top's layout
+# keeps reading the flow's own.
 $(VIEWS_DIR)/ste_track/ste_track.lef: $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
 	tclsh flow/views/stamp.tcl $< $@ build/ste_track/final.odb
-$(VIEWS_DIR)/ste_track/ste_track_%.lib: build/ste_track/ste_track_%.lib flow/views/stamp.tcl flow/views/common.tcl
-	tclsh flow/views/stamp.tcl $< $@ build/ste_track/final.odb
 
-# The top's, one corner a session with the partition's view and the extracted
-# parasitics of that corner; the abstract is written with the slow view
-views_top_inputs = flow/views/timing_view.tcl flow/views/common.tcl build/ste_top/final.odb $(TOP_SDC) $(FLOW_LONGLIFE) \
-  build/ste_track/ste_track_$(1).lib $(CHECK_DIR)/ste_top/spef/$(1).spef
-views_top_run = @mkdir -p $(VIEWS_LOGS); \
-  $(ste_top_ENV) VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR)/ste_top VIEWS_SPEF=$(CHECK_DIR)/ste_top/spef/$(1).spef \
-  $(PNR) -exit flow/views/timing_view.tcl > $(VIEWS_LOGS)/ste_top_$(1).log 2>&1 \
-  || { tail -20 $(VIEWS_LOGS)/ste_top_$(1).log; exit 1; }
+$(VIEWS_DIR)/ste_top/ste_top.lef: flow/views/abstract_view.tcl flow/views/common.tcl build/ste_top/final.odb
+	@mkdir -p $(VIEWS_LOGS)
+	$(ste_top_ENV) VIEWS_OUT=$@ $(PNR) -exit flow/views/abstract_view.tcl > $(VIEWS_LOGS)/ste_top_lef.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/ste_top_lef.log; exit 1; }
 
-$(VIEWS_DIR)/ste_top/ste_top.lef $(VIEWS_DIR)/ste_top/ste_top_slow.lib &: $(call views_top_inputs,slow)
-	$(call views_top_run,slow)
-$(VIEWS_DIR)/ste_top/ste_top_typ.lib: $(call views_top_inputs,typ)
-	$(call views_top_run,typ)
-$(VIEWS_DIR)/ste_top/ste_top_fast.lib: $(call views_top_inputs,fast)
-	$(call views_top_run,fast)
+# Each level's timing views, one corner a session, from the level's netlists
+# with the sign-off's extraction of that corner (the top's with each
+# partition's). Delay arcs carry the long-life derates, and the guard makes
+# every delay and check 5 ps worse, above the table lookups' error against
+# flat timing (run record of the hand-off views).
+VIEWS_GUARD := 0.005
+views_timing_spefs_ste_top = $(foreach instance,u_track0 u_track1 u_track2 u_track3,$(instance) $(VIEWS_DIR)/ste_track/ste_track_$(2).spef)
+views_timing_inputs = flow/views/timing_view.tcl flow/views/common.tcl $(views_netlists_$(1)) $(views_sdc_$(1)) \
+  $(FLOW_LONGLIFE) $(VIEWS_DIR)/$(1)/$(1)_$(2).spef $(filter %.spef,$(views_timing_spefs_$(1)))
+views_timing_run = @mkdir -p $(VIEWS_LOGS); \
+  $($(1)_ENV) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" \
+  VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEWS_INSTANCE_SPEFS="$(views_timing_spefs_$(1))" \
+  VIEWS_LONGLIFE=$(FLOW_LONGLIFE) VIEWS_GUARD=$(VIEWS_GUARD) \
+  $(PNR) -exit flow/views/timing_view.tcl > $(VIEWS_LOGS)/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(VIEWS_LOGS)/$(1)_$(2).log; exit 1; }
+
+$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval \
+$(VIEWS_DIR)/$(level)/$(level)_$(corner).lib: $(call views_timing_inputs,$(level),$(corner)) ; \
+	$$(call views_timing_run,$(level),$(corner)))))
 
 # Trunk report: the trunk check's listing of both routed levels, net by net
 # and layer by layer. A level with faults still gets its report; the check
@@ -135,25 +145,31 @@ checks-case: views-scan-case
 .PHONY: views views-update views-scan-case
 
 
-# Each level's Liberty view against flat timing of one port of each
-# interface, at the slow and fast corners: the view alone under a wrapper,
-# then the level's netlists with the extracted parasitics of the same corner
+# Each level's Liberty view against flat timing of every port, at the slow
+# and fast corners: the view alone under a wrapper, then the level's netlists
+# with the sign-off's extraction of the same corner. Any optimistic figure
+# fails the level.
 VIEWS_ARCS := $(VIEWS_DIR)/arcs
-views_arc_netlists = VIEWS_TOP_NETLIST=build/ste_top/final.v VIEWS_TRACK_NETLIST=build/ste_track/final.v
-views_arc_spefs = VIEWS_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/$(1).spef VIEWS_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/$(1).spef
+views_arc_netlists = VIEWS_ste_top_NETLIST=build/ste_top/final.v VIEWS_ste_track_NETLIST=build/ste_track/final.v
+views_arc_spefs = VIEWS_TOP_SPEF=$(VIEWS_DIR)/ste_top/ste_top_$(1).spef VIEWS_TRACK_SPEF=$(VIEWS_DIR)/ste_track/ste_track_$(1).spef
 
 define views_arcs
-$(VIEWS_ARCS)/$(1)_model_$(2).txt: flow/views/compare_arcs.tcl flow/views/common.tcl $(VIEWS_DIR)/$(1)/$(1)_$(2).lib build/$(1)/final.v
+$(VIEWS_ARCS)/$(1)_model_$(2).txt: flow/views/compare_arcs.tcl flow/views/common.tcl $(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
+    build/$(1)/final.v $(VIEWS_DIR)/$(1)/$(1)_scan.txt $(FLOW_LONGLIFE)
 	@mkdir -p $$(@D)
 	VIEWS_LEVEL=$(1) VIEWS_SIDE=model VIEWS_CORNER=$(2) VIEWS_OUT=$$@ VIEWS_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
-	  VIEWS_TOP_NETLIST=build/$(1)/final.v $$(PNR) -exit flow/views/compare_arcs.tcl \
+	  VIEWS_TOP_NETLIST=build/$(1)/final.v VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt $$(PNR) -exit flow/views/compare_arcs.tcl \
 	  > $(VIEWS_ARCS)/$(1)_model_$(2).log 2>&1 || { tail -5 $(VIEWS_ARCS)/$(1)_model_$(2).log; exit 1; }
 
-$(VIEWS_ARCS)/$(1)_$(2).txt: $(VIEWS_ARCS)/$(1)_model_$(2).txt $(views_netlists_$(1)) $(FLOW_LONGLIFE) \
-    $(foreach level,$(filter ste_track $(1),$(VIEWS_LEVELS)),$(CHECK_DIR)/$(level)/spef/$(2).spef)
-	VIEWS_LEVEL=$(1) VIEWS_SIDE=flat VIEWS_CORNER=$(2) VIEWS_OUT=$(VIEWS_ARCS)/$(1)_flat_$(2).txt VIEWS_MODEL=$$< VIEWS_TABLE=$$@ \
+$(VIEWS_ARCS)/$(1)_$(2).txt: $(VIEWS_ARCS)/$(1)_model_$(2).txt $(views_netlists_$(1)) \
+    $(foreach level,$(filter ste_track $(1),$(VIEWS_LEVELS)),$(VIEWS_DIR)/$(level)/$(level)_$(2).spef)
+	@rm -f $$@
+	VIEWS_LEVEL=$(1) VIEWS_SIDE=flat VIEWS_CORNER=$(2) VIEWS_OUT=$(VIEWS_ARCS)/$(1)_flat_$(2).txt VIEWS_MODEL=$$< \
+	  VIEWS_TABLE=$$@.new VIEWS_PORT_TABLE=$(VIEWS_ARCS)/$(1)_$(2)_ports.txt VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt \
 	  $(views_arc_netlists) $(call views_arc_spefs,$(2)) $$(PNR) -exit flow/views/compare_arcs.tcl \
-	  > $(VIEWS_ARCS)/$(1)_flat_$(2).log 2>&1 || { tail -5 $(VIEWS_ARCS)/$(1)_flat_$(2).log; exit 1; }
+	  > $(VIEWS_ARCS)/$(1)_flat_$(2).log 2>&1 || { grep -E "^(fault|FAIL)" $(VIEWS_ARCS)/$(1)_flat_$(2).log | tail -5; \
+	  test -s $$@.new && tail -n +2 $$@.new; exit 1; }
+	@mv $$@.new $$@
 
 .SECONDARY: $(VIEWS_ARCS)/$(1)_model_$(2).txt
 VIEWS_ARC_TABLES += $(VIEWS_ARCS)/$(1)_$(2).txt
@@ -162,4 +178,21 @@ $(foreach level,ste_top ste_track,$(foreach corner,slow fast,$(eval $(call views
 
 views-arcs: $(VIEWS_ARC_TABLES)
 	@for table in $^; do echo "$$table"; tail -n +2 $$table | sed 's/^/  /'; done
-.PHONY: views-arcs
+
+# The comparison must fail on a view whose latest output times are 2% short
+VIEWS_ARCS_CASE := $(VIEWS_ARCS)/case
+views-arcs-case: $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_DIR)/ste_track/ste_track_slow.spef build/ste_track/final.v
+	@mkdir -p $(VIEWS_ARCS_CASE)
+	cp $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_ARCS_CASE)/ste_track_slow.lib
+	tclsh flow/views/scale_arcs.tcl $(VIEWS_ARCS_CASE)/ste_track_slow.lib 0.98
+	VIEWS_LEVEL=ste_track VIEWS_SIDE=model VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/model.txt \
+	  VIEWS_LIB=$(VIEWS_ARCS_CASE)/ste_track_slow.lib VIEWS_TOP_NETLIST=build/ste_track/final.v \
+	  VIEWS_SCAN=$(VIEWS_DIR)/ste_track/ste_track_scan.txt $(PNR) -exit flow/views/compare_arcs.tcl > $(VIEWS_ARCS_CASE)/model.log 2>&1
+	@if VIEWS_LEVEL=ste_track VIEWS_SIDE=flat VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/flat.txt \
+	    VIEWS_MODEL=$(VIEWS_ARCS_CASE)/model.txt VIEWS_TABLE=$(VIEWS_ARCS_CASE)/table.txt \
+	    VIEWS_PORT_TABLE=$(VIEWS_ARCS_CASE)/ports.txt VIEWS_SCAN=$(VIEWS_DIR)/ste_track/ste_track_scan.txt \
+	    $(views_arc_netlists) $(call views_arc_spefs,slow) $(PNR) -exit flow/views/compare_arcs.tcl \
+	    > $(VIEWS_ARCS_CASE)/flat.log 2>&1; then \
+	  echo "the arc comparison passed a view with short output times"; exit 1; fi
+	@grep -E "^FAIL arcs: .* [1-9][0-9]* optimistic" $(VIEWS_ARCS_CASE)/flat.log
+.PHONY: views-arcs views-arcs-case

@@ -26,3 +26,134 @@ proc views_env {name} {
   }
   return $::env($name)
 }
+
+# Long-life derates of the fragment, keyed early_cell, late_clock_net and so on
+proc longlife_derates {path} {
+  set handle [open $path r]
+  set derates {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_timing_derate\s+-(early|late)\s+(-clock\s+)?-(cell|net)_delay\s+([0-9.]+)\s*$} $line \
+        -> edge clock kind value]} {
+      set key [join [list $edge {*}[expr {$clock ne "" ? "clock" : ""}] $kind] _]
+      dict set derates $key $value
+    }
+  }
+  close $handle
+  foreach key {early_cell late_cell} {
+    if {![dict exists $derates $key]} {
+      error "$path sets no $key derate"
+    }
+  }
+  return $derates
+}
+
+# The view writer keeps the derates in the check arcs but writes the delay
+# arcs without them, and a chip derates the block's delay arcs as data cells.
+# The late arcs are scaled so that the chip's late cell derate gives the
+# largest late derate inside (the clock tree's), and the early arcs so that
+# its early cell derate gives the smallest early one.
+proc delay_arc_factors {derates} {
+  set late {}
+  set early {}
+  dict for {key value} $derates {
+    lappend [lindex [split $key _] 0] $value
+  }
+  return [list [expr {max(1.0, [tcl::mathfunc::max {*}$late] / [dict get $derates late_cell])}] \
+               [expr {min(1.0, [tcl::mathfunc::min {*}$early] / [dict get $derates early_cell])}]]
+}
+
+# Scale the delay tables of a Liberty view in place: of each pair of delay
+# arcs between the same pins, the later by late_factor and the earlier by
+# early_factor. The guard then makes the later arc, setup and hold longer
+# and the earlier arc shorter. Slews, pulse widths and the clock tree's
+# latency stay as written.
+proc scale_delay_arcs {path late_factor early_factor note {guard 0}} {
+  set handle [open $path r]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  # Timing groups with their pin, kind and first delay
+  set delays {}
+  set checks {}
+  set pin ""
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+      set pin $name
+    }
+    if {![regexp {^\s*timing\(\)\s*\{} $line]} {
+      continue
+    }
+    set depth 0
+    set first ""
+    set related ""
+    set type ""
+    for {set end $index} {$end < [llength $lines]} {incr end} {
+      set text [lindex $lines $end]
+      regexp {related_pin\s*:\s*"?([^";]+)"?} $text -> related
+      regexp {timing_type\s*:\s*(\w+)} $text -> type
+      if {$first eq "" && [regexp {^\s*cell_(rise|fall)\(} [lindex $lines $end-1]]} {
+        regexp {"([-0-9.eE]+)} $text -> first
+      }
+      incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+      if {$depth == 0} {
+        break
+      }
+    }
+    if {$type in {rising_edge falling_edge combinational combinational_rise combinational_fall}} {
+      if {$first eq ""} {
+        error "$path: delay arc of $pin from $related without a delay table"
+      }
+      dict lappend delays [list $pin $related $type] [list $index $end $first]
+    } elseif {[regexp {^(setup|hold)_(rising|falling)$} $type]} {
+      lappend checks [list $index $end {rise_constraint fall_constraint} 1.0 $guard]
+    }
+    set index $end
+  }
+  if {[dict size $delays] == 0} {
+    error "$path has no delay arcs"
+  }
+
+  # The later arc of each pair gets the late factor
+  set edits $checks
+  dict for {key pair} $delays {
+    if {[llength $pair] != 2} {
+      error "$path: [llength $pair] delay arcs for [join $key { }], not an early and a late one"
+    }
+    lassign [lsort -real -index 2 $pair] early late
+    lappend edits [list {*}[lrange $early 0 1] {cell_rise cell_fall} $early_factor [expr {-$guard}]]
+    lappend edits [list {*}[lrange $late 0 1] {cell_rise cell_fall} $late_factor $guard]
+  }
+
+  foreach edit $edits {
+    lassign $edit start end tables factor offset
+    set inside 0
+    set values 0
+    for {set index $start} {$index <= $end} {incr index} {
+      set line [lindex $lines $index]
+      if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} {
+        set inside [expr {$table in $tables}]
+      }
+      set values [expr {$inside && ($values || [regexp {^\s*values\(} $line])}]
+      if {$values} {
+        set parts [split $line \"]
+        for {set part 1} {$part < [llength $parts]} {incr part 2} {
+          lset parts $part [join [lmap value [split [lindex $parts $part] ,] {
+            format %.5f [expr {$value * $factor + $offset}]
+          }] ,]
+        }
+        lset lines $index [join $parts \"]
+        set values [expr {![regexp {\);} $line]}]
+      }
+    }
+  }
+
+  set lines [lmap line $lines {
+    regsub {^(\s*comment\s*:\s*)"[^"]*"} $line "\\1\"$note\""
+  }]
+  set handle [open $path.new w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  file rename -force $path.new $path
+  return [dict size $delays]
+}
