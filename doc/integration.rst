@@ -322,7 +322,7 @@ tightens the fragment, and no kit loosens it.
 Hand-off views
 --------------
 
-All views come from the routed databases that sign-off reads. ``make views``
+All views come from the routed layouts that sign-off reads. ``make views``
 builds them in about 30 s into ``build/views/ste_track`` and
 ``build/views/ste_top``, with a manifest that names each file, its hash, the
 databases and the commit. The top's views are listed below, and the
@@ -343,16 +343,19 @@ partition's are the same for ``ste_track``.
        the die, and the TopMetal2 supply straps as pins
    * - Liberty
      - ``ste_top_slow.lib``, ``ste_top_typ.lib``, ``ste_top_fast.lib``
-     - Timing view at each corner, written with that corner alone, with the
-       long-life derates, the partition's view of the same corner, the
-       extracted parasitics of the same corner and no port drivers
+     - Timing view at each corner, written with that corner alone from the
+       netlists and the SPEF view of the same corner (the top's read flat,
+       with each partition's), with the long-life derates and no port
+       drivers
    * - Netlist
      - ``ste_top.v``
      - Verilog netlist with scan, which instantiates ``ste_track`` from
        ``ste_track.v``
    * - SPEF
      - ``ste_top_slow.spef``, ``ste_top_typ.spef``, ``ste_top_fast.spef``
-     - Extracted parasitics, 11% above and below nominal at slow and fast
+     - Extracted parasitics as sign-off extracts them: nominal at typical,
+       capacitance 12% higher at slow and 12% lower at fast, resistance
+       nominal
    * - SDC
      - ``ste_top_func.sdc``, ``ste_top_shift.sdc``
      - The constraints of each mode as sign-off applies them, long-life
@@ -371,18 +374,53 @@ The Liberty views are written with ``test_mode`` held low and ``scan_en``
 free, so that they hold the scan ports' arcs at the functional periods. The
 view writer drops the path exceptions that name an endpoint or a capture
 clock, which at the top are the bounds on the test controls' paths into
-``clk_rfbus``. The check arcs at the inputs hold the long-life derates of the
-paths inside the block, but the delay arcs to the outputs carry none, and
-they are mostly the block's own clock tree. The chip must therefore derate
-the block's cell as a late clock path, with
-``set_timing_derate -late -cell_delay 1.133`` on the block's Liberty cell,
-next to its own long-life derates. So derated, the view's clock-to-output
-times are no shorter than flat timing of the same paths, and its setup and
-hold times at the inputs agree with flat timing within 52 ps (run record
+``clk_rfbus``.
+
+The chip reads the block's Liberty cell like any other cell, under its own
+long-life derates, and needs no derate of its own on it. The views carry
+the rest in their tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Written as
+     - Why
+   * - Setup and hold at the inputs
+     - Derated paths inside, plus 5 ps
+     - The view writer keeps the derates in its check arcs, and the chip
+       applies none to checks
+   * - Latest clock-to-output
+     - Delay without derates, times 1.133 / 1.100 (1.030), plus 5 ps
+     - The writer drops the derates from its delay arcs. The paths are
+       mostly the block's clock tree (late clock derate 1.133), and the chip
+       derates the block's arc as a data cell (1.100)
+   * - Earliest clock-to-output
+     - Delay without derates, times 0.950 / 0.950 (1.000), less 5 ps
+     - Every early derate is 0.950, the same as the chip's
+   * - Output slews, pulse widths, clock tree latency
+     - As the writer gives them
+     - Derates change delays only, and the latency serves the chip's tree
+       balance
+
+The factors are taken from the long-life fragment each time the views are
+built. The 5 ps guard covers the error of the tables' lookups, which was
+1.3 ps at most. With these tables, ``make views-arcs`` times every port of
+both levels at slow and fast, once through the view and once flat, and no
+figure of the view is optimistic. Setup and hold times read 3.7 to 7.8 ps
+above flat timing and the earliest clock-to-output times 4.7 to 9.3 ps
+below it. The latest clock-to-output times read 15 to 143 ps above it,
+because the clock tree's derate is taken over the whole path (run record
 *Hand-off views and the top's timing view against flat timing*,
-``make views-arcs``). The SDC views name registers inside the
-block as the reference of each budget, so they apply to the netlist, not to
-the Liberty view.
+``make views-arcs`` at 5c0b01a on the release layouts). The SDC views name
+registers inside the block as the reference of each budget, so they apply to
+the netlist, not to the Liberty view.
+
+The top's own layout and sign-off read the partition through the layout
+flow's views (``build/ste_track/ste_track_*.lib``), which are written on the
+flow's nominal extraction and carry no derates in their delay arcs. The
+hand-off views of ``ste_track`` are written separately, so that the top's
+clock balance and timing do not move with them.
 
 The LEF and Liberty views of both levels are also committed in ``views/``, and
 sign-off proves them equal to freshly built ones. After a layout change the

@@ -73,147 +73,197 @@ two faults:
 Timing view against flat timing
 -------------------------------
 
-``make views-arcs`` times one port of each interface twice at each corner.
-The first session times the level's Liberty view alone, linked under a
-wrapper with the level's ports, and the second the flat netlists with their
-extracted parasitics (the top's with its four partitions). Both sessions get
-the same clocks, a zero external delay on the port, the ``sg13g2_buf_4``
-driver or the 20 fF load, no uncertainty, ``test_mode`` held low and the
-long-life derates. An input's figure is its setup or hold time at the port
-against the clock port's edge, and an output's is its latest and earliest
-clock-to-output time. The view's check arcs already hold the derates of the
-paths inside it. Its clock-to-output arcs are mostly the clock tree inside,
-so the model session derates the view's cell by the late clock-path figure
-(1.133), as the integration notes ask the chip to do.
+The views used to be 52 ps optimistic at the top (setup of ``scan_en`` at
+slow) and up to 46 ps in the partition (hold at ``rf_wr_valid``), on one
+port of each interface, and the chip had to derate the block's cell as a late
+clock path. Three things caused it. The partition's views were the layout
+flow's own, written on its nominal extraction, and the top's on the layout
+checks' extraction (R and C 11% off nominal), while sign-off extracts once
+and scales only capacitance, by 1.12 at slow and 0.88 at fast. The view
+writer drops the derates from its delay arcs. And the top's view read each
+partition through the partition's view, which leaves out what happens at
+the partitions' edges.
 
-.. list-table:: The top's view against flat timing (ns, view / flat and view minus flat)
+Derates in the written arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote the partition's slow view twice in one scratch session on the
+nominal extraction, first with the long-life derates and then with every
+derate set back to 1.0 by ``set_timing_derate``. The check arcs moved and the delay
+arcs did not (first table entry, ns):
+
+.. list-table::
    :header-rows: 1
 
-   * - Port
-     - Figure
-     - Slow: view / flat
-     - Fast: view / flat
-   * - ``rf_in_valid``
-     - setup
-     - -0.716 / -0.716 (-0.000)
-     - -0.307 / -0.307 (-0.000)
-   * - ``rf_in_valid``
-     - hold
-     - 2.167 / 2.167 (+0.000)
-     - 0.927 / 0.927 (-0.000)
-   * - ``axi_wdata[0]``
-     - setup
-     - -1.090 / -1.090 (+0.000)
-     - -0.472 / -0.472 (+0.000)
-   * - ``axi_wdata[0]``
-     - hold
-     - 2.767 / 2.768 (-0.001)
-     - 1.138 / 1.138 (-0.000)
-   * - ``res_data[0]``
-     - clock-to-output, latest
-     - 4.805 / 4.753 (+0.052)
-     - 1.994 / 1.967 (+0.027)
-   * - ``res_data[0]``
-     - clock-to-output, earliest
-     - 3.930 / 3.930 (-0.000)
-     - 1.622 / 1.622 (+0.000)
-   * - ``rfbus_in[0]``
-     - setup
-     - 0.670 / 0.669 (+0.001)
-     - 0.160 / 0.160 (+0.000)
-   * - ``rfbus_in[0]``
-     - hold
-     - -0.147 / -0.146 (-0.001)
-     - 0.044 / 0.044 (-0.000)
-   * - ``rfbus_out[0]``
-     - clock-to-output, latest
-     - 2.737 / 2.674 (+0.063)
-     - 1.129 / 1.102 (+0.027)
-   * - ``rfbus_out[0]``
-     - clock-to-output, earliest
-     - 2.179 / 2.179 (-0.000)
-     - 0.898 / 0.898 (+0.000)
-   * - ``scan_en``
-     - setup
-     - 1.923 / 1.975 (-0.052)
-     - 0.769 / 0.778 (-0.009)
-   * - ``scan_en``
-     - hold
-     - 2.762 / 2.762 (+0.000)
-     - 1.148 / 1.148 (+0.000)
+   * - Arc
+     - With derates
+     - Derates at 1.0
+   * - ``llr_ready`` hold, rise
+     - 0.58638
+     - 0.34935
+   * - ``llr_ready`` setup, rise
+     - 0.77494
+     - 0.57746
+   * - ``llr_data[0]`` from ``clk_core``, rise, later arc
+     - 2.25159
+     - 2.25159
+   * - ``llr_data[0]`` from ``clk_core``, rise, earlier arc
+     - 2.19645
+     - 2.19645
 
-.. list-table:: The partition's view against its flat timing (ns, view / flat and view minus flat)
+Over the whole view every delay arc and the clock tree latency came out
+equal, and every setup, hold, pulse-width and period table changed. A second
+run showed which derate a chip puts on the block's delay arcs. With only
+the long-life fragment, the latest clock-to-output of ``llr_data[0]`` at slow
+read 2.618 ns through the old view, and 2.696 ns with the late derate of
+1.133 on the block's cell. The ratio is 1.030, or 1.133 / 1.100, so the timer
+derates a macro's clock-to-output arc as a data cell (1.100), although the
+paths inside are mostly clock tree (1.133).
+
+What the views do now
+~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes each corner's SPEF view from the layout checks'
+nominal extraction with the capacitance unit set to 1.12 (slow), 1 or 0.88
+(fast) (``flow/views/corner_spef.tcl``). All six files equal the sign-off's own
+parasitics of the release run (in ``build/signoff``) byte for byte, but for
+the date line. Each Liberty view is written in a session of its own from the
+level's netlists and the SPEF view of its corner, the top's flat with every
+partition's extraction (``flow/views/timing_view.tcl``). The layout flow's
+partition views, which the top's layout reads, are left as they were.
+
+After the writer, a generated step scales the delay tables with factors taken
+from the long-life fragment, and adds a guard of 5 ps (``VIEWS_GUARD`` in
+``flow/views.mk``):
+
+.. list-table::
    :header-rows: 1
 
-   * - Port
-     - Figure
-     - Slow: view / flat
-     - Fast: view / flat
-   * - ``rf_wr_valid``
-     - setup
-     - 0.856 / 0.839 (+0.017)
-     - 0.353 / 0.357 (-0.004)
-   * - ``rf_wr_valid``
-     - hold
-     - 0.862 / 0.908 (-0.046)
-     - 0.373 / 0.380 (-0.007)
-   * - ``llr_ready``
-     - setup
-     - 0.801 / 0.775 (+0.026)
-     - 0.329 / 0.324 (+0.005)
-   * - ``llr_ready``
-     - hold
-     - 0.631 / 0.642 (-0.011)
-     - 0.271 / 0.258 (+0.013)
-   * - ``llr_data[0]``
-     - clock-to-output, latest
-     - 2.696 / 2.703 (-0.007)
-     - 1.125 / 1.084 (+0.041)
-   * - ``llr_data[0]``
-     - clock-to-output, earliest
-     - 2.191 / 2.222 (-0.031)
-     - 0.910 / 0.888 (+0.022)
-   * - ``scan_en``
-     - setup
-     - 0.846 / 0.889 (-0.043)
-     - 0.368 / 0.370 (-0.002)
-   * - ``scan_en``
-     - hold
-     - 0.937 / 0.965 (-0.028)
-     - 0.399 / 0.399 (-0.000)
+   * - Arcs
+     - Factor
+     - Guard
+   * - Setup and hold
+     - 1 (derated by the writer)
+     - +5 ps
+   * - Later delay arc of each pair
+     - 1.133 / 1.100 = 1.030
+     - +5 ps
+   * - Earlier delay arc of each pair
+     - 0.950 / 0.950 = 1.000
+     - -5 ps
+   * - Slews, pulse widths, clock tree latency
+     - 1
+     - none
 
-A latest clock-to-output or a setup or hold time is optimistic where the view
-reads less than flat timing, and an earliest clock-to-output where it reads
-more. At the top, the view is optimistic only on the setup time of
-``scan_en``, by 52 ps at slow, whose worst paths end inside the partitions.
-The partition's view is optimistic by up to 46 ps on hold (``rf_wr_valid`` at
-slow), 43 ps on the setup time of ``scan_en``, and 22 ps on the earliest
-clock-to-output of ``llr_data[0]`` at fast. The partition's views are written
-on the flow's nominal extraction, while the flat run takes the sign-off's
-scaled capacitance (1.12 at slow, 0.88 at fast), which accounts for
-differences of this size.
+The late factor is the largest late derate inside the block over the chip's
+late cell derate, so it overstates paths with less clock tree in them. The
+Liberty's ``comment`` names the factors and the guard.
 
-The first comparison, at f82d419, gave the model session no derates, on the
-reading that the view already held them. Its clock-to-output times came out
-0.455 ns short of flat timing on ``res_data[0]`` at slow. The view writer
-derates the checks at the inputs but not the delay arcs to the outputs, so a
-delay arc is derated where the view is placed, as any cell is. With the cell
-derate of 1.10 on the view's cell the gap was still 76 ps at slow, because
-flat timing takes the clock derate of 1.133 on the launch tree inside. With
-the clock derate on the cell, as above, the view's clock-to-output times are
-no shorter than flat timing at the top.
+The comparison
+~~~~~~~~~~~~~~
 
-Note that the top's own sign-off reads the partitions through their views
-with the cell derate of 1.10, so it reads the partitions' ``llr_*`` outputs
-76 ps early at slow (the comparison with the cell derate above). The flat
-timing of both levels covers those paths.
+``make views-arcs`` now times every port bit of every interface: 637 ports
+at the top and 177 in the partition. Scan ports are timed on their chain's
+clock from the scan report. The clocks and ``test_mode``, which the views
+hold low, are left out. Each corner gets two sessions, the level's view
+alone under a wrapper with the level's ports, and the level's netlists flat
+with the SPEF views of the same corner. Both get the same clocks, a zero
+external delay on every port, the ``sg13g2_buf_4`` driver or the 20 fF load,
+no uncertainty, ``test_mode`` held low and the long-life fragment. The view's
+cell gets no derate of its own. A figure's margin is the view's less flat
+timing's for setup, hold and the latest output, and flat less the view for
+the earliest output, so a negative margin is optimistic and fails the level.
+Input bits that reach nothing (``rf_wr_data`` bits the partition does not
+use, for one) have no path on either side and are listed as such. A port
+with a path on one side only fails. ``make views-arcs-case`` scales the later
+delay arcs of the partition's slow view by 0.98, and the comparison fails
+with 83 optimistic figures, one for each output.
+
+.. code-block:: text
+
+   PASS arcs: 1274 figures at slow: 0 optimistic, 0 on one side only, 76 with no path on either (build/views/arcs/ste_top_slow.txt.new)
+   PASS arcs: 354 figures at slow: 0 optimistic, 0 on one side only, 32 with no path on either (build/views/arcs/ste_track_slow.txt.new)
+   slow   test              clk_core   hold                  1 scan_en           +0.0037    +0.0037
+   slow   pass-through_in   clk_rfbus  hold                131 rfbus_in[105]     +0.0040    +0.0050
+
+The attempts, by the worst margin over both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Top
+     - Partition
+   * - Before: the flow's and the checks' extraction, no derates in the
+       arcs, the chip's cell derate of 1.133
+     - -107.5 ps (``scan_in[13]`` setup, slow)
+     - -70.1 ps (``scan_in[13]`` setup, slow)
+   * - Sign-off's extraction, derates in the arcs, the top through the
+       partition's view
+     - -7.4 ps (``scan_in[54]`` setup, slow)
+     - -1.3 ps (``scan_en`` hold, slow)
+   * - The same, the top written flat
+     - -1.0 ps (``rfbus_in[105]`` hold, slow)
+     - -1.3 ps (``scan_en`` hold, slow)
+   * - The same, with the 5 ps guard
+     - +4.0 ps
+     - +3.7 ps
+
+The first row is the committed views of 09afe7b timed by the new comparison
+with the old cell derate, against the new flat side. Through the partition's
+view the top was off by up to 7.4 ps on the scan and ``scan_en`` paths into
+the partitions and out of them, where the partition's pins meet the top's
+wires. Written flat, the top's figures agree with flat timing within the
+tables' lookups, as the partition's do.
+
+Worst margin of each figure before and after (ps, ``make views-arcs`` at
+5c0b01a on the release layouts; before as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``ste_top``, slow
+     - -107.5 / +5.0
+     - -10.2 / +4.0
+     - +17.2 / +25.3
+     - -30.4 / +4.7
+   * - ``ste_top``, fast
+     - -11.2 / +5.0
+     - -40.5 / +4.5
+     - -5.8 / +14.6
+     - -38.6 / +4.7
+   * - ``ste_track``, slow
+     - -70.1 / +5.0
+     - -51.1 / +3.7
+     - -56.5 / +35.1
+     - +15.8 / +4.7
+   * - ``ste_track``, fast
+     - -19.1 / +5.0
+     - -20.4 / +4.3
+     - +24.6 / +19.3
+     - -46.4 / +4.7
+
+The price is pessimism on the latest outputs, up to 143 ps at slow on the
+top's ``scan_out[65]`` and 72 ps on ``res_data``, where the paths hold less
+clock tree than the factor assumes. The full tables, port by port, are
+``build/views/arcs/LEVEL_CORNER_ports.txt``. The committed LEF and Liberty
+views, regenerated by ``make views-update``, pass the sign-off's ``rebuilt``
+check at both levels (4 of 4 items each, ``signoff run signoff/ste_track.toml
+--only rebuilt`` and the same for ``ste_top``). Two builds gave the same
+bytes.
 
 Not checked
 -----------
 
-The tables above come from the layouts of commit 8ed244e. The comparison
-covers six ports of the top and four of the partition, not every port, and
-the typical corner was not compared. The top's SDC views, read back onto the
-routed top of 3dbc26f with the partition's slow view, gave the same worst
-slack as the constraints that they were written from, but no chip-level run
-has used them.
+The typical corner and ``shift`` mode were not compared, nor were
+``test_mode`` and the clock ports. The top's own layout and sign-off still
+read the partition through the layout flow's views, which are the "before"
+partition views above: on the nominal extraction and without derates in
+their delay arcs. The hand-off views were kept apart from them so that the
+top's clock balance and timing stay as they are. No chip-level run has used
+the SDC views.
