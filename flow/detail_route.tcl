@@ -21,6 +21,11 @@ if {[info exists routed_design_margin]} {
 }
 repair_on_routed_wires {*}$repair_args
 
+# Hold at the input ports in shift, where the level asks
+if {[info exists port_hold_cell]} {
+  source $flow_dir/$level/port_hold.tcl
+}
+
 # Trunk pins: via stacks in place of the router's jogs
 source $flow_dir/trunk_access.tcl
 set lowest_trunk [[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]]

@@ -152,6 +152,12 @@ set test_mode_branch_driver sg13g2_buf_8
 set weak_driver_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}
 set test_mode_reach        600
 
+# Hold at the input ports in shift, on the routed wires: a delay cell a round
+# before each port's way round the reset synchronizers
+set port_hold_cell              sg13g2_dlygate4sd3_1
+set port_hold_rounds            4
+set port_hold_partition_netlist build/ste_track/final.v
+
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
 set trunk_rounds           4
