@@ -106,6 +106,62 @@ proc entry_pin {port pins} {
   return ""
 }
 
+# A free stretch of row for a new cell, nearest the given point (um), so that
+# no routed neighbour has to move for it
+proc free_place {x y inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set reach [expr {round($::port_hold_reach * $dbu)}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set first [expr {max([$box xMin], $x - $reach)}]
+    set first [expr {[$box xMin] + (($first - [$box xMin] + $site - 1) / $site) * $site}]
+    for {set left $first} {$left + $width <= min([$box xMax], $x + $reach)} {incr left $site} {
+      set free 1
+      foreach other $taken {
+        lassign $other x1 y1 x2 y2
+        if {$x1 < $left + $width && $x2 > $left && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set distance [expr {abs($left + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free place for [$master getName] within $::port_hold_reach um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+  }
+  return [lrange $best 1 end]
+}
+
 # One delay cell a round before each entry pin, routed at once
 set lines {}
 foreach corner $repair_corners {
@@ -137,12 +193,15 @@ while {$rounds < $port_hold_rounds} {
   foreach entry [lsort [array names need]] {
     set at [string last / $entry]
     set location [pin_location [string range $entry 0 $at-1] [string range $entry $at+1 end]]
-    insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $entry] -location $location \
-      -buffer_name port_hold -net_name port_hold
+    set inst [db_inst [insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $entry] -location $location \
+      -buffer_name port_hold -net_name port_hold]]
+    lassign [free_place {*}$location $inst] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     dict incr padded $need($entry)
     incr cells
   }
-  detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/route_drc_ports.rpt
   extract_parasitics -for_timing

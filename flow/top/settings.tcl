@@ -156,6 +156,7 @@ set test_mode_reach        600
 # before each port's way round the reset synchronizers
 set port_hold_cell              sg13g2_dlygate4sd3_1
 set port_hold_rounds            4
+set port_hold_reach             20.0
 set port_hold_partition_netlist build/ste_track/final.v
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
