@@ -42,7 +42,7 @@ foreach cell [all_registers -clock [get_clocks $clock_port] -edge_triggered] {
 # against that earlier mean. The repair aims its margin past the earlier of
 # the two. A partition's registers see its pin's arrival plus its own tree,
 # from its view of the corner; no other clock reaches them.
-proc flat_offset {corner} {
+proc clock_means {corner} {
   global partitions clock_port partition_flops top_flops
   set view [string map [list _slow.lib _$corner.lib] [lindex $::env(FLOW_EXTRA_LIBS) 0]]
   set top_mean [mean_clock_arrival $clock_port $corner]
@@ -58,12 +58,12 @@ proc flat_offset {corner} {
 }
 
 foreach corner $repair_corners {
-  set means($corner) [flat_offset $corner]
+  set means($corner) [clock_means $corner]
   lassign $means($corner) top_mean flat_mean
   set offset($corner) [expr {max(0.0, $top_mean - $flat_mean)}]
 }
 
-# Ends under the aim, as {port end clock corner slack pins}, shift reading
+# Ends under the aim, as {port end clock corner slack aim pins}, shift reading
 proc short_ends {} {
   global hold_ports repair_corners hold_margin clock_port offset test_mode
   set_case_analysis 1 $test_mode
