@@ -35,7 +35,7 @@ KIT_GDS_ARGS = --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map
   --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 
 # level, flow folder, netlist, constraints, extra LEFs, extra Liberty, picture
-# width, clock tree script, extra GDS
+# width, clock tree script, extra GDS, extra inputs of the detailed route
 define layout_level
 $(1)_FLOW := $(2)
 $(1)_ENV = FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_NETLIST=$(3) FLOW_SDC="$(4)" \
@@ -50,7 +50,7 @@ $$(eval $$(call layout_stage,$(1),6_detail_place,flow/detail_place.tcl,build/$(1
 
 $$(eval $$(call layout_stage,$(1),7_clock_tree,$(8),build/$(1)/6_detail_place.odb flow/corners.tcl flow/clock_trunks.tcl $(4) $(FLOW_LONGLIFE)))
 $$(eval $$(call layout_stage,$(1),8_global_route,flow/global_route.tcl,build/$(1)/7_clock_tree.odb flow/corners.tcl $(4) $(FLOW_LONGLIFE)))
-$$(eval $$(call layout_stage,$(1),9_detail_route,flow/detail_route.tcl,build/$(1)/8_global_route.odb flow/corners.tcl flow/trunk_access.tcl $(4) $(FLOW_LONGLIFE)))
+$$(eval $$(call layout_stage,$(1),9_detail_route,flow/detail_route.tcl,build/$(1)/8_global_route.odb flow/corners.tcl flow/trunk_access.tcl $(4) $(FLOW_LONGLIFE) $(10)))
 $$(eval $$(call layout_stage,$(1),final,flow/finish.tcl,build/$(1)/9_detail_route.odb))
 
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
@@ -94,7 +94,9 @@ $(1)-check: build/$(1)/6_detail_place.def
 endef
 
 $(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,500,flow/cts.tcl,))
-$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS)))
+# The top's detailed route repairs hold at its input ports, which reads the
+# partition's flop count from its netlist
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS),flow/top/port_hold.tcl build/ste_track/final.v))
 
 # Abstract and timing views of the routed partition, one corner a session
 TRACK_VIEWS := build/ste_track/ste_track_typ.lib build/ste_track/ste_track_fast.lib
