@@ -25,6 +25,8 @@ repair_on_routed_wires {*}$repair_args
 source $flow_dir/trunk_access.tcl
 set lowest_trunk [[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]]
 set jogged [redraw_trunks $lowest_trunk $trunk_rounds $build_dir/reports/trunk_drc.rpt]
+set first_redrawn $trunk_pins_redrawn
+set first_jogged [llength $jogged]
 
 # A cell whose trunk pin still needs a jog has another net's wire on the
 # track over its pin. It moves one row from where it stood, into other
@@ -122,6 +124,8 @@ set violations [llength [check_route $build_dir/reports/route_drc_final.rpt]]
 extract_parasitics -for_timing
 set lines [slack_lines $repair_corners]
 lappend lines "" "router violations $violations" "antenna violations $antennas" \
+  "trunk pins redrawn as via stacks $first_redrawn, in the last redraw $trunk_pins_redrawn" \
+  "cells with a trunk pin that needed a jog $first_jogged" \
   "cell moves of a row for their trunk pins $moved_cells" \
   "trunk pins left as the router drew them, on cells [lmap inst $jogged {$inst getName}]"
 stage_report detail_route [join $lines \n]

@@ -296,9 +296,13 @@ proc redraw_trunks {lowest_trunk rounds report} {
   }
   set names [lmap net $nets {$net getName}]
 
+  set ::trunk_pins_redrawn 0
   for {set round 1} {$round <= $rounds} {incr round} {
     foreach net $nets {
-      redraw_access $net [wire_items [$net getWire]] $lowest_trunk {}
+      set redrawn [redraw_access $net [wire_items [$net getWire]] $lowest_trunk {}]
+      if {$round == 1} {
+        incr ::trunk_pins_redrawn [llength $redrawn]
+      }
     }
     set violations [check_route $report]
     puts "trunk round $round: [llength $violations] router violations"
