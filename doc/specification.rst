@@ -557,6 +557,19 @@ The trunk report counts a net that drives both a trunk load and a sink as a
 fault, as it does any trunk wire on another layer or below double width.
 Stacked vias down to a cell pin are not segments.
 
+Trunk wires keep their full width beside macros because no trunk drops from
+Metal5 to Metal4 close to a macro's edge. In the kit's technology LEF, Metal4
+is 0.20 um wide with 0.21 um spacing, or 0.24 um for wires of 0.39 um and more
+over a parallel run of 1 um, and Via4 is a 0.19 um cut with 0.05 um enclosure
+at its ends. A trunk wire on Metal4 is 0.40 um wide, so its double spacing is
+2 x 0.24 = 0.48 um, and its centre line must lie at least 0.48 + 0.20 =
+0.68 um from a macro's Metal4 obstruction. The Via4 pad of a drop is 0.29 um
+long and reaches 0.145 um from the cut's centre, which is within the wire's
+half width, so the wire sets the distance. The flow therefore blocks Via4 in a
+strip 0.68 um wide outside every macro edge (the SRAMs at both levels and the
+partitions at the top) once the clock tree is built. Clock cells stay further
+out anyway, because the rows are cut 10.08 um around every macro.
+
 The ``clk_core`` trunk runs from its port down the column to the die centre on
 Metal4 and branches on Metal5 to the four partition clock pins and the column's
 bands. The top's tree allows for the partition's own insertion delay from its

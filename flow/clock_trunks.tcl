@@ -97,3 +97,40 @@ proc trunk_nets {ports} {
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Cut obstructions in a strip outside every macro's edges: no trunk drops
+# from Metal5 to Metal4 where a double-width wire could not keep double
+# spacing to the macro
+proc keep_drops_off_macros {cut_layer width} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $cut_layer]
+  set strip [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set die   [$block getDieArea]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach side [list \
+      [list [expr {$x1 - $strip}] [expr {$y1 - $strip}] $x1 [expr {$y2 + $strip}]] \
+      [list $x2 [expr {$y1 - $strip}] [expr {$x2 + $strip}] [expr {$y2 + $strip}]] \
+      [list $x1 [expr {$y1 - $strip}] $x2 $y1] \
+      [list $x1 $y2 $x2 [expr {$y2 + $strip}]]] {
+      lassign $side low_x low_y high_x high_y
+      set low_x  [expr {max($low_x, [$die xMin])}]
+      set low_y  [expr {max($low_y, [$die yMin])}]
+      set high_x [expr {min($high_x, [$die xMax])}]
+      set high_y [expr {min($high_y, [$die yMax])}]
+      if {$high_x > $low_x && $high_y > $low_y} {
+        odb::dbObstruction_create $block $layer $low_x $low_y $high_x $high_y
+        incr strips
+      }
+    }
+  }
+  return $strips
+}

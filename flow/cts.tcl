@@ -73,4 +73,6 @@ sta::with_output_to_variable rules {
 lappend lines $rules
 stage_report cts [join $lines \n]
 
+keep_drops_off_macros $trunk_drop_layer $trunk_drop_strip
+
 save_stage 7_clock_tree

@@ -120,6 +120,10 @@ set clock_cluster_diameter 100
 set clock_max_slew         0.25
 set clock_max_skew         0.15
 
+# Trunk drops from Metal5 kept out of a strip along every macro edge
+set trunk_drop_layer       Via4
+set trunk_drop_strip       0.68
+
 # Balance of the partitions against the column and of clk_axi against
 # clk_core, in steps of one small buffer
 set balance_cell           sg13g2_buf_1

@@ -90,6 +90,10 @@ set clock_max_slew      0.25
 set clock_max_skew      0.15
 set trunk_layers        {Metal4 Metal5}
 
+# Trunk drops from Metal5 kept out of a strip along every macro edge
+set trunk_drop_layer    Via4
+set trunk_drop_strip    0.68
+
 # Repair after the tree, setup at slow and hold at slow and fast
 set repair_corners      {slow fast}
 set setup_margin        0.05
