@@ -9,8 +9,10 @@ read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 keep_nets_on_layers -layers [join $trunk_layers -] [trunk_rule_nets]
 
+# Trunks first, giving way last
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64
+  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64 \
+  -first_nets [lmap net [trunk_rule_nets] {get_full_name $net}]
 
 # Timing on extracted wires: hold into the SRAMs reads lower here than on
 # the global routes. A level may keep a margin on slew and load.
