@@ -134,3 +134,21 @@ proc keep_drops_off_macros {cut_layer width} {
   }
   return $strips
 }
+
+# Empty sites on both sides of the cells whose names match. The padding is not
+# kept in the design, so every stage that legalizes sets it again.
+proc pad_balance_buffers {patterns sites} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $names]} {
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+  }
+  return [llength $names]
+}

@@ -10,7 +10,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 estimate_parasitics -placement
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+clock_tree_synthesis -buf_list $clock_tree_buffers -sink_clustering_buffer $clock_buffers \
+  -sink_clustering_size $clock_cluster_size \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
 # Leaf buffers. The builder hangs clock gates and some registers on nets that

@@ -2,12 +2,16 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/clock_trunks.tcl
 load_stage_corners 8_global_route $repair_corners
 set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 keep_nets_on_layers -layers [join $trunk_layers -] [trunk_rule_nets]
+if {[info exists balance_buffers]} {
+  pad_balance_buffers $balance_buffers $balance_padding
+}
 
 # Trunks first, giving way last
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \

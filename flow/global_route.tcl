@@ -2,12 +2,16 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/clock_trunks.tcl
 load_stage_corners 7_clock_tree $repair_corners
 set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 keep_nets_on_layers -layers [join $trunk_layers -] [trunk_rule_nets]
+if {[info exists balance_buffers]} {
+  pad_balance_buffers $balance_buffers $balance_padding
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -103,7 +103,8 @@ set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 detailed_placement
 estimate_parasitics -placement
 
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+clock_tree_synthesis -buf_list $clock_tree_buffers -sink_clustering_buffer $clock_buffers \
+  -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew \
   -max_skew $clock_max_skew -apply_ndr none
 unset_dont_touch [lmap inst $trunk_cells {$inst getName}]
@@ -173,6 +174,7 @@ foreach net $trunks {
 }
 keep_nets_on_layers -layers [join $trunk_layers -] [lmap net $trunks {get_nets [$net getName]}]
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+pad_balance_buffers $balance_buffers $balance_padding
 detailed_placement
 
 # Port budgets now count from the registers' mean arrival. The -add_delay

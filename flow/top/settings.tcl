@@ -113,7 +113,10 @@ set trunk_layers           {Metal4 Metal5}
 set trunk_cell             sg13g2_buf_16
 set trunk_port_offset      20.0
 set trunk_edge_offset      10.0
+# sg13g2_buf_2 only drives sink clusters: inside the tree both its pins are
+# trunk pins, two tracks apart, too close for two double-width via stacks
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer      sg13g2_buf_8
 set clock_cluster_size     8
 set clock_cluster_diameter 100
@@ -129,6 +132,12 @@ set trunk_drop_strip       0.68
 set balance_cell           sg13g2_buf_1
 set balance_step           0.100
 set balance_limit          32
+
+# A chain of balance buffers stands in one place, and abutted cells had a
+# link joined on Metal2 and Metal3 below the trunk layers: each keeps two
+# empty sites on both sides
+set balance_buffers        {clk_core_wait* clk_core_delay_* clk_axi_delay*}
+set balance_padding        2
 
 # Extraction for the repair on routed wires, fitted to the sign-off's
 # extraction of the routed top: capacitance of each layer scaled to what the

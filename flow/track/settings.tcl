@@ -83,7 +83,10 @@ set macro_halo_y $sram_halo
 # 0.25 ns at the slow corner, which keeps register clock pins near 110 ps at
 # the typical one, under the sign-off's 150 ps there.
 set clock_ports         {clk_core}
+# sg13g2_buf_2 only drives sink clusters: inside the tree both its pins are
+# trunk pins, two tracks apart, too close for two double-width via stacks
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer   sg13g2_buf_4
 set clock_cluster_size  8
 set clock_max_slew      0.25
