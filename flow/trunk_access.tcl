@@ -150,6 +150,7 @@ proc redraw_access {net items lowest_trunk skip {widen 1}} {
     # Everything below the trunk layers that hangs on this pin's first via
     set group [dict create $this 1]
     set ends {}
+    set joined {}
     set vias [dict create]
     set pending [list "2 $px $py"]
     set seen [dict create]
@@ -181,11 +182,17 @@ proc redraw_access {net items lowest_trunk skip {widen 1}} {
             lappend pending "$level $x1 $y1" "$level $x2 $y2"
           }
           via {
-            set up [[lindex $next 1] getTopLayer]
-            if {[layer_index $up] > $level} {
+            set up   [layer_index [[lindex $next 1] getTopLayer]]
+            set down [layer_index [[lindex $next 1] getBottomLayer]]
+            if {$up > $level} {
               dict set group $other 1
-              dict set vias [layer_index $up] [lindex $next 1]
-              lappend pending "[layer_index $up] $x $y"
+              dict set vias $up [lindex $next 1]
+              lappend pending "$up $x $y"
+            } elseif {$down == 1} {
+              lappend joined [list $x $y]
+            } else {
+              dict set group $other 1
+              lappend pending "$down $x $y"
             }
           }
           patch {
@@ -194,7 +201,23 @@ proc redraw_access {net items lowest_trunk skip {widen 1}} {
         }
       }
     }
-    if {!$jog || ![llength $ends]} {
+    # Pins that the router joined below the trunk layers stay as routed
+    # together. Where the join reaches no trunk layer, each gets a stack and
+    # the first of them the trunk-layer wire to the other.
+    if {[llength [lmap point $joined {expr {$point in $skip ? $point : [continue]}}]]} {
+      continue
+    }
+    if {![llength $ends]} {
+      if {![llength $joined]} {
+        continue
+      }
+      foreach point $joined {
+        if {$point ni $redrawn} {
+          lappend ends $point
+        }
+      }
+    }
+    if {!$jog} {
       continue
     }
 
@@ -205,10 +228,13 @@ proc redraw_access {net items lowest_trunk skip {widen 1}} {
       }
     }
     for {set level 3} {$level <= $bottom} {incr level} {
-      if {![dict exists $vias $level]} {
+      if {[dict exists $vias $level]} {
+        lappend added [list via [dict get $vias $level] $px $py]
+      } elseif {[dict exists $::stack_vias $level]} {
+        lappend added [list via [dict get $::stack_vias $level] $px $py]
+      } else {
         error "no via up to routing level $level at [$net getName]"
       }
-      lappend added [list via [dict get $vias $level] $px $py]
     }
 
     # The pads of the stack meet the minimum area with a patch on each layer
@@ -295,6 +321,26 @@ proc redraw_trunks {lowest_trunk rounds report} {
     }
   }
   set names [lmap net $nets {$net getName}]
+
+  # The via most used up to each level below the trunk layers, for stacks
+  # whose pin had no such via
+  set count [dict create]
+  foreach net $nets {
+    foreach item [wire_items [$net getWire]] {
+      if {[lindex $item 0] eq "via"} {
+        dict incr count [list [layer_index [[lindex $item 1] getTopLayer]] [lindex $item 1]]
+      }
+    }
+  }
+  set ::stack_vias [dict create]
+  set most [dict create]
+  dict for {key uses} $count {
+    lassign $key level via
+    if {![dict exists $most $level] || $uses > [dict get $most $level]} {
+      dict set most $level $uses
+      dict set ::stack_vias $level $via
+    }
+  }
 
   set ::trunk_pins_redrawn 0
   for {set round 1} {$round <= $rounds} {incr round} {

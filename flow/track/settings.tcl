@@ -105,7 +105,7 @@ set hold_margin         0.10
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
 set trunk_rounds        4
-set trunk_moves         3
+set trunk_moves         6
 
 # Antenna repair on global routes
 set antenna_diode       sg13g2_antennanp
