@@ -570,6 +570,13 @@ strip 0.68 um wide outside every macro edge (the SRAMs at both levels and the
 partitions at the top) once the clock tree is built. Clock cells stay further
 out anyway, because the rows are cut 10.08 um around every macro.
 
+Both pins of a buffer inside the tree are trunk pins, each reached by a
+straight stack of vias up to Metal4. In ``sg13g2_buf_2`` the two pins lie two
+tracks apart, too close for two double-width stacks, so the tree is built from
+``sg13g2_buf_4`` and larger, and ``sg13g2_buf_2`` only drives sink clusters.
+The top's balance buffers, which form chains, keep two empty sites on each
+side so that no two of them abut.
+
 The ``clk_core`` trunk runs from its port down the column to the die centre on
 Metal4 and branches on Metal5 to the four partition clock pins and the column's
 bands. The top's tree allows for the partition's own insertion delay from its
