@@ -2,15 +2,21 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/clock_trunks.tcl
 load_stage_corners 8_global_route $repair_corners
 set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 keep_nets_on_layers -layers [join $trunk_layers -] [trunk_rule_nets]
+if {[info exists balance_buffers]} {
+  pad_balance_buffers $balance_buffers $balance_padding
+}
 
+# Trunks first, giving way last
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64
+  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64 \
+  -first_nets [lmap net [trunk_rule_nets] {get_full_name $net}]
 
 # Timing on extracted wires: hold into the SRAMs reads lower here than on
 # the global routes. A level may keep a margin on slew and load.
@@ -30,6 +36,8 @@ if {[info exists port_hold_cell]} {
 source $flow_dir/trunk_access.tcl
 set lowest_trunk [[[ord::get_db] getTech] findLayer [lindex $trunk_layers 0]]
 set jogged [redraw_trunks $lowest_trunk $trunk_rounds $build_dir/reports/trunk_drc.rpt]
+set first_redrawn $trunk_pins_redrawn
+set first_jogged [llength $jogged]
 
 # A cell whose trunk pin still needs a jog has another net's wire on the
 # track over its pin. It moves one row from where it stood, into other
@@ -127,6 +135,8 @@ set violations [llength [check_route $build_dir/reports/route_drc_final.rpt]]
 extract_parasitics -for_timing
 set lines [slack_lines $repair_corners]
 lappend lines "" "router violations $violations" "antenna violations $antennas" \
+  "trunk pins redrawn as via stacks $first_redrawn, in the last redraw $trunk_pins_redrawn" \
+  "cells with a trunk pin that needed a jog $first_jogged" \
   "cell moves of a row for their trunk pins $moved_cells" \
   "trunk pins left as the router drew them, on cells [lmap inst $jogged {$inst getName}]"
 stage_report detail_route [join $lines \n]

@@ -83,12 +83,19 @@ set macro_halo_y $sram_halo
 # 0.25 ns at the slow corner, which keeps register clock pins near 110 ps at
 # the typical one, under the sign-off's 150 ps there.
 set clock_ports         {clk_core}
+# sg13g2_buf_2 only drives sink clusters: inside the tree both its pins are
+# trunk pins, two tracks apart, too close for two double-width via stacks
 set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer   sg13g2_buf_4
 set clock_cluster_size  8
 set clock_max_slew      0.25
 set clock_max_skew      0.15
 set trunk_layers        {Metal4 Metal5}
+
+# Trunk drops from Metal5 kept out of a strip along every macro edge
+set trunk_drop_layer    Via4
+set trunk_drop_strip    0.68
 
 # Repair after the tree, setup at slow and hold at slow and fast
 set repair_corners      {slow fast}
@@ -98,7 +105,7 @@ set hold_margin         0.10
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
 set trunk_rounds        4
-set trunk_moves         3
+set trunk_moves         6
 
 # Antenna repair on global routes
 set antenna_diode       sg13g2_antennanp
