@@ -59,16 +59,23 @@ foreach {side hub_x} [list west [expr {$column_west + $trunk_edge_offset}] east 
   }
 }
 
-# Column bands: north of the banks, each stack's west and east halves, and
-# south of the banks. One buffer for a whole stack drove 346 fF.
+# Column bands: north of the banks, the inner and outer halves of each
+# stack's west and east sides, and south of the banks. One buffer for a whole
+# stack drove 346 fF, and one for each side of a stack up to 336 fF.
 set band_buffers {}
+set north_middle [expr {($centre_y + $bank_top) / 2}]
+set south_middle [expr {($bank_bottom + $centre_y) / 2}]
 foreach {band low high west east} [list \
-  north            $bank_top    $die_height 0.0       $die_width \
-  north_stack_west $centre_y    $bank_top   0.0       $centre_x \
-  north_stack_east $centre_y    $bank_top   $centre_x $die_width \
-  south_stack_west $bank_bottom $centre_y   0.0       $centre_x \
-  south_stack_east $bank_bottom $centre_y   $centre_x $die_width \
-  south            0.0          $bank_bottom 0.0      $die_width] {
+  north                  $bank_top     $die_height   0.0       $die_width \
+  north_stack_west_outer $north_middle $bank_top     0.0       $centre_x \
+  north_stack_west_inner $centre_y     $north_middle 0.0       $centre_x \
+  north_stack_east_outer $north_middle $bank_top     $centre_x $die_width \
+  north_stack_east_inner $centre_y     $north_middle $centre_x $die_width \
+  south_stack_west_inner $south_middle $centre_y     0.0       $centre_x \
+  south_stack_west_outer $bank_bottom  $south_middle 0.0       $centre_x \
+  south_stack_east_inner $south_middle $centre_y     $centre_x $die_width \
+  south_stack_east_outer $bank_bottom  $south_middle $centre_x $die_width \
+  south                  0.0           $bank_bottom  0.0       $die_width] {
   set sinks [sinks_within $centre_net $low $high $west $east]
   if {[llength $sinks] == 0} {
     continue
@@ -111,6 +118,13 @@ unset_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
 # No trunk net may drive a sink: those left on one move behind a leaf buffer
 puts "leaf buffers: [split_mixed_nets $clock_ports $clock_leaf_buffer]"
+detailed_placement
+estimate_parasitics -placement
+
+# The builder prices trunks at default width, and its widest nets came out
+# over the 0.3 pF limit once routed at double width (0.34 pF on global
+# routes for 0.24 pF here)
+puts "heavy trunks split: [split_heavy_trunks $clock_ports $trunk_load_limit $trunk_cells]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -205,3 +205,44 @@ proc clock_tree_report {ports} {
   }
   return [join $lines \n]
 }
+
+# Largest load of a net on the present estimates, pins and wire, in pF
+proc net_load {net} {
+  sta::with_output_to_variable text {report_net -digits 4 [$net getName]}
+  if {![regexp {Total capacitance:\s*[0-9.]+-([0-9.]+)} $text -> load] &&
+      ![regexp {Total capacitance:\s*([0-9.]+)} $text -> load]} {
+    error "no load for [$net getName]"
+  }
+  return $load
+}
+
+# Tree nets over the load limit on placement estimates: the loads are split
+# in two by position, each half behind a buffer of the driver's own cell at
+# its centre, so that every load keeps the same depth
+proc split_heavy_trunks {ports limit keep} {
+  set split 0
+  foreach net [clock_network $ports] {
+    lassign [clock_loads $net] trunk sinks
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength $sinks] || [llength $trunk] < 2 || [llength [$net getBTerms]]
+        || [$driver getInst] in $keep} {
+      continue
+    }
+    if {[net_load $net] <= $limit} {
+      continue
+    }
+    set points [lmap iterm $trunk {centroid [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set half [expr {[llength $order] / 2}]
+    set cell [[[$driver getInst] getMaster] getName]
+    foreach group [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+      set iterms [lmap index $group {lindex $trunk $index}]
+      branch_buffer $cell [centroid $iterms] $iterms split_[$net getName]
+    }
+    incr split
+  }
+  return $split
+}

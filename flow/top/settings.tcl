@@ -123,6 +123,10 @@ set clock_cluster_diameter 100
 set clock_max_slew         0.25
 set clock_max_skew         0.15
 
+# Load limit on tree nets at placement estimates, two thirds of the 0.3 pF
+# limit, since the builder prices trunks at default width
+set trunk_load_limit       0.20
+
 # Trunk drops from Metal5 kept out of a strip along every macro edge
 set trunk_drop_layer       Via4
 set trunk_drop_strip       0.68
