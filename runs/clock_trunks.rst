@@ -186,7 +186,11 @@ What is still open
 Hold is lower at both levels. On the partition the worst is a shift path at the
 fast corner (``g_lane[1].u_lane.product[18]`` into
 ``u_tile_buffer.queue_data[0][45]``, +0.101 ns), just above the flow's hold
-margin of 0.1 ns, where the release tree happened to leave 0.117 ns. On the top
+margin of 0.1 ns, where the release tree happened to leave 0.117 ns. We built
+the partition once more with ``sg13g2_buf_2`` back in its tree: it came out as
+the release partition (trunk report clean, setup +0.532 ns, hold +0.117 ns),
+but the top on it ended its detailed route with 388 router violations and two
+trunk faults, so that change was taken back. On the top
 it is the same input path as before, ``axi_aresetn`` into
 ``u_registers.frame_kernels_m1[5]`` in ``shift`` at the fast corner (+0.024
 against +0.037 ns), which the hold repair at the top's input ports is meant to
