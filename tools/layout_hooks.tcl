@@ -16,3 +16,8 @@ proc repair_on_routed_wires {args} {
 proc keep_nets_on_layers {args} {
   set_net_routing {*}$args
 }
+
+# Detailed route with the given nets routed first, giving way last
+proc detailed_route_nets_first {nets args} {
+  detailed_route {*}$args -first_nets $nets
+}
