@@ -14,9 +14,9 @@ if {[info exists balance_buffers]} {
 }
 
 # Trunks first, giving way last
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64 \
-  -first_nets [lmap net [trunk_rule_nets] {get_full_name $net}]
+detailed_route_nets_first [lmap net [trunk_rule_nets] {get_full_name $net}] \
+  -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64
 
 # Timing on extracted wires: hold into the SRAMs reads lower here than on
 # the global routes. A level may keep a margin on slew and load.

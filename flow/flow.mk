@@ -49,8 +49,8 @@ $$(eval $$(call layout_stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,build/$(1)/
 $$(eval $$(call layout_stage,$(1),6_detail_place,flow/detail_place.tcl,build/$(1)/5_scan_stitch.odb $(4) $(FLOW_LONGLIFE)))
 
 $$(eval $$(call layout_stage,$(1),7_clock_tree,$(8),build/$(1)/6_detail_place.odb flow/corners.tcl flow/clock_trunks.tcl $(4) $(FLOW_LONGLIFE)))
-$$(eval $$(call layout_stage,$(1),8_global_route,flow/global_route.tcl,build/$(1)/7_clock_tree.odb flow/corners.tcl $(4) $(FLOW_LONGLIFE)))
-$$(eval $$(call layout_stage,$(1),9_detail_route,flow/detail_route.tcl,build/$(1)/8_global_route.odb flow/corners.tcl flow/trunk_access.tcl $(4) $(FLOW_LONGLIFE) $(10)))
+$$(eval $$(call layout_stage,$(1),8_global_route,flow/global_route.tcl,build/$(1)/7_clock_tree.odb flow/corners.tcl flow/clock_trunks.tcl $(4) $(FLOW_LONGLIFE)))
+$$(eval $$(call layout_stage,$(1),9_detail_route,flow/detail_route.tcl,build/$(1)/8_global_route.odb flow/corners.tcl flow/clock_trunks.tcl flow/trunk_access.tcl $(4) $(FLOW_LONGLIFE) $(10)))
 $$(eval $$(call layout_stage,$(1),final,flow/finish.tcl,build/$(1)/9_detail_route.odb))
 
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;

@@ -355,7 +355,7 @@ proc redraw_trunks {lowest_trunk rounds report} {
     if {![llength $violations]} {
       break
     }
-    detailed_route -first_nets $names -output_drc $report
+    detailed_route_nets_first $names -output_drc $report
   }
 
   array set original {}

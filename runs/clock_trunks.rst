@@ -87,11 +87,11 @@ The jogs that remain come from other nets' wires over a pin (a long Metal3
 signal across a ``sg13g2_buf_4`` on the partition) or from the cell's own two
 stacks, which padding does not reach.
 
-The router can take the trunks first (``detailed_route -first_nets``). With
-that and the strip, the partition's route came out exactly as before (273
-pins redrawn, 26 cell moves), so the router seems to take its clock nets first
-already. We kept the option. The global router has no order of nets
-(``help global_route``).
+The router can take the trunks first (``detailed_route_nets_first``, a layout
+hook in tools/). With that and the strip, the partition's route came out
+exactly as before (273 pins redrawn, 26 cell moves), so the router seems to
+take its clock nets first already. We kept it. The global router has no order
+of nets.
 
 Load of the top's tree nets
 ---------------------------
