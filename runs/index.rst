@@ -199,3 +199,43 @@ of the level's own logic.
      - 0 (router violations)
      - 0
      - n/a
+   * - :doc:`views`
+     - 5c0b01a
+     - both
+     - hand-off views of the release layouts against flat timing, every port, slow and fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`flat_hold`
+     - b924dc7
+     - ste_top
+     - GDS, flat timing, sign-off slack and electrical
+     - +0.300
+     - 0
+     - +0.065
+     - 0 (router violations)
+     - not run
+     - n/a
+   * - :doc:`clock_trunks`
+     - 2506130
+     - ste_track
+     - GDS, trunk report, sign-off slack and electrical
+     - +0.576
+     - 0
+     - +0.101
+     - 0 (router violations)
+     - not run
+     - n/a
+   * - :doc:`clock_trunks`
+     - 2506130
+     - ste_top
+     - GDS, trunk report, sign-off slack and electrical
+     - +0.418
+     - 0
+     - +0.024
+     - 143 gcell edges over after repair; 0 router violations
+     - not run
+     - n/a
