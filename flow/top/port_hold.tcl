@@ -108,14 +108,17 @@ proc entry_pin {port pins} {
 
 # A free stretch of row for a new cell, nearest the given point (um), so that
 # no routed neighbour has to move for it
-proc free_place {x y inst} {
+proc free_place {x y inst {reach_um ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
   set master [$inst getMaster]
   set width [$master getWidth]
-  set reach [expr {round($::port_hold_reach * $dbu)}]
+  if {$reach_um eq ""} {
+    set reach_um $::port_hold_reach
+  }
+  set reach [expr {round($reach_um * $dbu)}]
   set taken {}
   foreach other [$block getInsts] {
     if {$other eq $inst} {
@@ -157,7 +160,7 @@ proc free_place {x y inst} {
     }
   }
   if {$best eq ""} {
-    error "no free place for [$master getName] within $::port_hold_reach um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    error "no free place for [$master getName] within $reach_um um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
   }
   return [lrange $best 1 end]
 }
@@ -207,8 +210,75 @@ while {$rounds < $port_hold_rounds} {
   extract_parasitics -for_timing
 }
 
+# Outputs in the functional reading: a delay cell between a port and its
+# buffer where the port's hold is under the same aim as the inputs'. Timed
+# flat, the reference register of the result ports sat 17 ps later than the
+# top's own at fast, and this session's single extraction, scaled for the slow
+# corner, reads hold at fast higher than the sign-off's, so the result ports
+# that passed the margin here came out at +0.007 ns flat.
+proc short_outputs {} {
+  global repair_corners hold_margin offset
+  set found {}
+  foreach corner $repair_corners {
+    set aim [expr {$hold_margin + $offset($corner)}]
+    foreach end [find_timing_paths -path_delay min -corner $corner -to [all_outputs] -slack_max $aim \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set port [get_full_name [$end pin]]
+      if {![dict exists $found $port] || [$end slack] * 1e9 < [dict get $found $port]} {
+        dict set found $port [expr {[$end slack] * 1e9}]
+      }
+    }
+  }
+  return $found
+}
+
+# A port whose setup can't take the delay cell keeps its hold as it is
+proc port_slack {port delay} {
+  set ends [find_timing_paths -path_delay $delay -to [get_ports $port]]
+  if {![llength $ends]} {
+    error "no $delay path to $port"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e9}]
+}
+set outputs_before {}
+set outputs_kept {}
+dict for {port slack} [short_outputs] {
+  if {[port_slack $port max] < $port_hold_setup_room} {
+    dict set outputs_kept $port $slack
+  } else {
+    dict set outputs_before $port $slack
+  }
+}
+if {[dict size $outputs_before]} {
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  dict for {port slack} $outputs_before {
+    set net [[$block findBTerm $port] getNet]
+    set driver [net_driver $net]
+    set location [pin_location [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    set inst [trunk_buffer $net $port_hold_cell $location port_hold]
+    lassign [free_place {*}$location $inst $port_hold_output_reach] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr cells
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/route_drc_ports.rpt
+  extract_parasitics -for_timing
+}
+set outputs_after [short_outputs]
+lappend lines "output ports under the aim: [expr {[dict size $outputs_before] + [dict size $outputs_kept]}] before, [dict size $outputs_kept] of them without room for a delay cell, [dict size $outputs_after] after"
+dict for {port slack} $outputs_kept {
+  lappend lines [format "%-12s hold %.3f ns, left for want of setup (%.3f ns)" $port $slack [port_slack $port max]]
+}
+dict for {port slack} $outputs_before {
+  lappend lines [format "%-12s hold %.3f ns, now %.3f ns; setup now %.3f ns" $port $slack \
+    [port_slack $port min] [port_slack $port max]]
+}
+
 # Slack of the ends that were short, and what is still under the aim
-lappend lines "cells $cells ($port_hold_cell) in $rounds rounds"
+lappend lines "cells $cells ($port_hold_cell), inputs in $rounds rounds"
 dict for {port count} $padded {
   lappend lines "  $port: $count"
 }

@@ -174,6 +174,8 @@ set test_mode_reach        600
 set port_hold_cell              sg13g2_dlygate4sd3_1
 set port_hold_rounds            4
 set port_hold_reach             20.0
+set port_hold_output_reach      80.0
+set port_hold_setup_room        1.0
 set port_hold_partition_netlist build/ste_track/final.v
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
