@@ -249,10 +249,67 @@ fault). The step's incremental route changes the wires that the trunk redraw
 then meets, so it made 76 cell moves instead of 85 and left two cells with
 the router's jogs instead of one. The report fails before and after.
 
-The layout makefile does not list the port hold script among the detail
-route stage's inputs, so an edit to that script alone does not rerun the
-stage. The partition's detail route stage now reads as out of date, because
-the hook went into the script that both levels share; it was held with
-``-o`` and not rebuilt, and its settings do not name ``port_hold_cell``.
-The flat check does not time the typical corner, and no whole sign-off was
-run.
+The layout makefile did not list the port hold script among the detail
+route stage's inputs at first; it does since bb8710b. The flat check does not
+time the typical corner.
+
+Output ports
+------------
+
+With the clock trunk changes of :doc:`clock_trunks` in the same layout
+(f2e2895), every flat check passed, but flat hold in ``func`` at the fast
+corner fell from +0.029 to +0.007 ns, on ``res_data[0]``. We timed that path
+flat and on the routed top alone with the partition's fast view, both on the
+project's fast extraction:
+
+.. list-table:: ``u_results.entry[0][0]`` to ``res_data[0]``, func, fast (ns)
+   :header-rows: 1
+
+   * - Session
+     - Data arrival
+     - Required (reference register, late, with uncertainty)
+     - Slack
+   * - flat
+     - 1.504
+     - 1.497 (``u_track0/u_llr_fifo.entry_data[0][53]``)
+     - +0.007
+   * - top alone
+     - 1.504
+     - 1.480
+     - +0.024
+
+For output ports the flat reference register sat 17 ps later than the top's
+own. The repair on routed wires had also left the result ports near +0.02 ns
+although its margin is 0.1 ns. The routed session times every corner on one
+extraction scaled for the slow corner, so it read the same port at +0.101 ns
+at fast, over the margin.
+
+The step now also takes every output port in the functional reading to the
+same aim as the inputs (the hold margin plus the shift between the two
+references, 0.257 ns at fast), with one delay cell between the port and its
+buffer. A port whose setup has less than 1 ns of room keeps its hold as it is.
+The first try had no such room and put a cell on ``rf_in_ready``, whose flat
+setup at slow then read -0.047 ns; with the room, ``rf_in_ready`` (setup
++0.502 ns, hold +0.210 ns in the flow's reading) is left as it was.
+
+.. list-table:: Layouts of f2e2895 and daf4134
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Output ports under the aim, cells added
+     - 100
+     - 99 cells, ``rf_in_ready`` left
+   * - Flat hold, func fast (ns)
+     - +0.007 (``res_data[0]``)
+     - +0.040 (an SRAM read enable)
+   * - Flat setup, func slow (ns)
+     - +0.238
+     - +0.238
+   * - Sign-off setup / hold, slack and electrical (ns)
+     - +0.418 / +0.044
+     - +0.418 / +0.044
+   * - Trunk report, top
+     - 0 faults
+     - 0 faults
