@@ -141,7 +141,7 @@ bench-lanes:
 # hand-off views, which the rebuilt check compares, the sign-off command at
 # each level (partition first, since the top's levels check reads its run),
 # then the project's own simulations and layout checks on the final netlists
-# and databases. Every part runs, every check even after another fails, and
+# and databases, and the views' arcs against flat timing. Every part runs, every check even after another fails, and
 # the target fails if any failed.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
@@ -153,6 +153,7 @@ signoff:
 	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v SCAN_TOP_NETLIST=build/ste_top/final.v || status=1; \
 	$(MAKE) xprop-sim xprop-sim-case || status=1; \
 	$(MAKE) -k checks checks-case || status=1; \
+	$(MAKE) views-arcs views-arcs-case || status=1; \
 	$(MAKE) bench-lanes || status=1; \
 	exit $$status
 .PHONY: signoff
