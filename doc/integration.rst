@@ -430,16 +430,14 @@ integrator rebuilds and stages them with ``make views-update``, then commits
 What is signed off
 ------------------
 
-Release 1.0 is commit d797ebe. One ``make signoff`` from a clean checkout
-ends ``SIGNOFF PASS`` at both ``ste_track`` and ``ste_top`` (setup +0.300 ns
-and hold +0.037 ns at the top, over every mode and corner). Two of the
-project's own checks still miss, so the block is not signed off as a whole.
-The top's trunk report finds two short faults in 313 trunk nets (a 0.22 um
-taper and a 0.84 um Metal2 jog), and flat timing of the top with its
-partitions misses hold in ``shift`` at the fast corner by up to 21 ps at two
-endpoints behind ``axi_aresetn`` and ``rst_core_n``. Both stand in the
-sign-off's pending list with their figures, and the release notes list the
-known limits.
+Release 1.1 is commit 54eba88. One ``make signoff`` from a clean checkout
+ends ``SIGNOFF PASS`` at both ``ste_track`` and ``ste_top`` (setup +0.418 ns
+and hold +0.044 ns at the top, +0.576 and +0.101 ns in the partition, over
+every mode and corner), and every one of the project's own checks passes in
+the same run, so the block is signed off as a whole. The trunk report is
+clean at both levels, and flat timing of the top with its four partitions
+passes ``func`` and ``shift`` at the slow and fast corners (worst hold
++0.040 ns at fast). The release notes list the known limits.
 
 Sign-off judges the views only by comparing the committed LEF and Liberty
 files with freshly built ones. The views' clock-to-output arcs, the SDC views

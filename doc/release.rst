@@ -1,5 +1,98 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Meshwork-STE is commit 54eba88. It holds the frozen RTL of
+commit 10dc533 with six lag lanes, the layouts of both levels as the flow
+builds them from that commit, the hand-off views and these notes. The block
+is signed off as a whole: one ``make signoff`` from a clean checkout gives
+``SIGNOFF PASS`` at both levels, and every one of the project's own checks
+passes in the same run. ``make signoff`` rebuilds and judges the release in
+about 45 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Size
+   * - ``ste_track``
+     - ``SIGNOFF PASS``
+     - +0.576 / +0.101
+     - 995.04 x 1,013.04 um, 16,755 synthesized and 21,296 placed cells
+   * - ``ste_top``
+     - ``SIGNOFF PASS``
+     - +0.418 / +0.044
+     - 3,158.88 x 2,106.30 um, 10,172 synthesized and 19,169 placed cells of
+       its own
+
+The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of 36aa0c5, whose layouts the release commit rebuilds byte for
+byte, and ``make signoff SIGNOFF_FLAGS=--release`` then ran on a clean
+checkout of 54eba88. Both runs are recorded in *Release 1.1 sign-off* and in
+the table of runs.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* Clock trunks. Via4 is kept out of a 0.68 um strip along every macro edge,
+  so no trunk drops to Metal4 where its double width can't keep double
+  spacing. The trees are built from ``sg13g2_buf_4`` and larger, with
+  ``sg13g2_buf_2`` only at the sink clusters, since both its pins are trunk
+  pins two tracks apart. The top's balance buffers keep two empty sites on
+  each side, each stack side of the top has an inner and an outer band
+  buffer, and tree nets over 0.2 pF are split. The detailed route takes the
+  trunks first, and the trunk redraw also mends pins that the router joined
+  below the trunk layers. The trunk report went from 2 faults to none at the
+  top and stays clean in the partition (run record *Clock trunks: clean at both levels*).
+* Port hold. The top's detailed route repairs hold at its input ports in
+  ``shift`` and at its output ports in ``func`` against the earlier of the
+  top's and the flat mean clock arrival: two delay cells on the reset ports
+  and 99 on outputs. Flat hold in ``shift`` at fast went from -0.021 ns to
+  +0.040 ns, and in ``func`` at fast from +0.029 to +0.040 ns (run record
+  *Hold at the reset ports in shift, flat and at the top*).
+* Hand-off views. Each corner's Liberty view is written on the sign-off's
+  extraction of that corner, with the long-life derates carried in its arcs
+  and a 5 ps guard, so the chip needs no derate of its own on the block's
+  cell. ``make views-arcs`` compares every port of both levels, scan ports
+  included, at slow and fast, and finds none optimistic; ``make signoff``
+  runs it (run record *Hand-off views and the top's timing view against flat timing*).
+* The layout tool's option for routing some nets first sits behind a layout
+  hook in ``tools/``, and the stages list the scripts that they source.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kernel period is 88 cycles at six lanes, 83 frames/s of 128 x 128
+  kernels, against 64 cycles at the planned eight lanes (specification,
+  section Size).
+* The partition still carries about 1,400 hold buffers. The reduction to 335
+  of the 1.0 notes is not in this release.
+* The partition's hold fell from +0.117 to +0.101 ns with the tree change. A
+  tree with ``sg13g2_buf_2`` back in the partition restored it, but the top
+  did not route on that partition (388 router violations).
+* The top's global route has more overflow than in 1.0 (143 gcell edges over
+  by 187 tracks after repair, against 131 by 150), west of the northern skew
+  bank by the corridor. The detailed route is clean.
+* ``rf_in_ready`` keeps +0.210 ns of hold in the flow's reading (flat hold
+  passes), because its setup has no room for a delay cell.
+* The latest clock-to-output arcs of the views are pessimistic by up to
+  143 ps (``scan_out[65]`` at slow), from one derate factor on whole paths.
+  The views are not compared at the typical corner, in ``shift``, or at
+  ``test_mode`` and the clock ports.
+* The project's flat and clock-slew checks scale resistance and capacitance
+  by 11% at slow and fast, while the sign-off scales capacitance only, by
+  12%. The sign-off reads the layout platform's copy of the standard-cell
+  Liberty (revision 0.1.3) and the flow and the project's checks the kit's
+  (0.1.4), in which early and late clock delays lie further apart.
+* Figures for the SRAMs rest on the kit's Liberty and LEF views of the
+  macros.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Meshwork-STE is commit d797ebe. It holds the frozen RTL of
 commit 10dc533 with six lag lanes, the layouts of both levels as the flow
@@ -9,7 +102,7 @@ about 45 minutes, and ``make views`` writes the hand-off views (see the
 integration notes, section Hand-off views).
 
 Sign-off state
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +127,7 @@ bars, with every main figure within the record's tolerance. The run records
 are *Release sign-off* and the table of runs.
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +158,7 @@ Because two own checks still miss, the block is not signed off as a whole,
 although the sign-off command passes at both levels.
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The kernel period is 88 cycles at six lanes, 83 frames/s of 128 x 128
   kernels, against 64 cycles at the planned eight lanes (specification,

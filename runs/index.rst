@@ -239,3 +239,23 @@ of the level's own logic.
      - 143 gcell edges over after repair; 0 router violations
      - not run
      - n/a
+   * - :doc:`release_1_1`
+     - 36aa0c5
+     - ste_track
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.576
+     - 0
+     - +0.101
+     - 0 (router violations)
+     - 0
+     - 376,610
+   * - :doc:`release_1_1`
+     - 36aa0c5
+     - ste_top
+     - make signoff from a clean checkout, SIGNOFF PASS; every own check passes
+     - +0.418
+     - 0
+     - +0.044
+     - 0 (router violations)
+     - 0
+     - 337,034
