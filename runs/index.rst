@@ -259,3 +259,13 @@ of the level's own logic.
      - 0 (router violations)
      - 0
      - 337,034
+   * - :doc:`release_1_1`
+     - 54eba88
+     - both
+     - make signoff with the release bars, SIGNOFF PASS at both levels; every own check passes
+     - +0.418 (top)
+     - 0
+     - +0.044 (top)
+     - 0 (router violations)
+     - 0
+     - n/a

@@ -145,4 +145,46 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
-commit is recorded below once it has run.
+commit 54eba88 took 35 minutes. It built the same ``final.def`` of each level
+as the recorded run, to the byte, and passed both levels under the release
+bars, with every recorded figure within the record's tolerance. Every one of
+the project's own checks passed in the same run, the views' arc comparison
+included, and every planted bad case failed.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_track: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, faults
+
+   SCAN PASS 16 chains, 1330 cycles of 40 ns
+   SCAN PASS 80 chains, 1330 cycles of 40 ns
+   XPROP PASS
+   XPROP PASS
+   PASS trunks: 193 trunk nets, 0 faults
+   PASS trunks: 347 trunk nets, 0 faults
+   PASS tm2_spacing: no place under 5.0 um beside the 0 wide parts
+   PASS partitions: partition utilization 54.9%
+   PASS flat_timing: 0 endpoints with negative slack (mode func, corner slow, extracted parasitics)
+   PASS flat_timing: 0 endpoints with negative slack (mode func, corner fast, extracted parasitics)
+   PASS flat_timing: 0 endpoints with negative slack (mode shift, corner slow, extracted parasitics)
+   PASS flat_timing: 0 endpoints with negative slack (mode shift, corner fast, extracted parasitics)
+   PASS ir: every rail within 3.0% of 1.2 V
+   PASS arcs: 1274 figures at slow: 0 optimistic, 0 on one side only, 76 with no path on either
+   PASS arcs: 354 figures at slow: 0 optimistic, 0 on one side only, 32 with no path on either
+   workload,lanes=8                           0.50 s  BENCH PASS
+   workload,lanes=10                          0.56 s  BENCH PASS
+
+A figure with no path on either side is an input bit that no register reads,
+so it has nothing to compare: 16 ``rf_wr_data`` bits of the partition, and at
+the top 16 ``rf_in_data`` bits, 20 ``axi_wdata`` bits and 2 ``axi_wstrb``
+bits, each with a setup and a hold figure.
+
+What was not run
+----------------
+
+The views are not compared at the typical corner, in ``shift``, or at
+``test_mode`` and the clock ports. The flat check does not time the typical
+corner. No run here judges the GDS as a macro inside a chip.
