@@ -94,6 +94,54 @@ proc serpentine {insts strip} {
   return $ordered
 }
 
+# Clock gate nearest a clock pin, or "" for a pin on the ungated clock
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_*  { return [$inst getName] }
+      sg13g2_buf_*    -
+      sg13g2_dlygate* -
+      sg13g2_inv_*    { set net [[$inst findITerm A] getNet] }
+      default         { break }
+    }
+  }
+  return ""
+}
+
+# The flops behind each clock gate in a serpentine of their own, the gates'
+# groups in the serpentine order of their centres
+proc serpentine_by_gate {insts strip} {
+  array set members {}
+  foreach inst $insts {
+    lappend members([clock_gate_of [$inst findITerm CLK]]) $inst
+  }
+  set keyed {}
+  foreach gate [array names members] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members($gate) {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members($gate)]
+    set x [expr {$sum_x / $count}]
+    set band [expr {int($sum_y / $count / $strip)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $gate]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set ordered [concat $ordered [serpentine $members([lindex $item 2]) $strip]]
+  }
+  return $ordered
+}
+
 proc output_net {inst} {
   set q   [$inst findITerm Q]
   set net [$q getNet]
@@ -144,8 +192,16 @@ proc drive_port {name net} {
 set strip [expr {30.0 * $dbu}]
 set index $scan_chain_offset
 set report {}
+# A level may keep each clock gate's flops together: a link from one gated
+# branch of the tree into another sees the skew between the branches, and
+# hold repair pads every such shift path
+set by_gate [expr {[info exists scan_order_by_gate] && $scan_order_by_gate}]
 foreach clock $clocks {
-  set ordered [serpentine $flops($clock) $strip]
+  if {$by_gate} {
+    set ordered [serpentine_by_gate $flops($clock) $strip]
+  } else {
+    set ordered [serpentine $flops($clock) $strip]
+  }
   set count   [llength $ordered]
   set start   0
   for {set chain 0} {$chain < $chains($clock)} {incr chain} {

@@ -61,6 +61,7 @@ set scan_chain_clocks   {clk_core 16}
 set scan_enable_port    scan_en
 set test_mode_port      test_mode
 set first_stages        {first_stage stages[0]}
+set scan_order_by_gate  1
 
 # Placement
 set output_port_buffer  sg13g2_buf_8
