@@ -114,30 +114,85 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
-# The flops behind each clock gate in a serpentine of their own, the gates'
-# groups in the serpentine order of their centres
-proc serpentine_by_gate {insts strip} {
+# Distance between two flops, in database units
+proc flop_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Nearest flop first from a starting point, then the path shortened by
+# reversing stretches of it wherever that saves wire
+proc short_path {insts x y} {
+  set path {}
+  set left $insts
+  while {[llength $left]} {
+    set best -1
+    set nearest 0
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set inst [lindex $left $nearest]
+    set left [lreplace $left $nearest $nearest]
+    lappend path $inst
+    lassign [$inst getLocation] x y
+  }
+
+  set count [llength $path]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set better 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set a [lindex $path $i]
+        set b [lindex $path [expr {$i + 1}]]
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {[flop_distance $a $c] + [flop_distance $b $d] < [flop_distance $a $b] + [flop_distance $c $d]} {
+          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
+          set better 1
+        }
+      }
+    }
+    if {!$better} {
+      break
+    }
+  }
+  return $path
+}
+
+# The flops behind each clock gate in a short path of their own, each gate's
+# group taken next whose nearest flop lies closest to where the last ended
+proc order_by_gate {insts} {
   array set members {}
   foreach inst $insts {
     lappend members([clock_gate_of [$inst findITerm CLK]]) $inst
   }
-  set keyed {}
-  foreach gate [array names members] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members($gate) {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $members($gate)]
-    set x [expr {$sum_x / $count}]
-    set band [expr {int($sum_y / $count / $strip)}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $gate]
-  }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    set ordered [concat $ordered [serpentine $members([lindex $item 2]) $strip]]
+  set x 0
+  set y 0
+  while {[array size members]} {
+    set best -1
+    foreach gate [array names members] {
+      foreach inst $members($gate) {
+        lassign [$inst getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set next $gate
+        }
+      }
+    }
+    set path [short_path $members($next) $x $y]
+    unset members($next)
+    set ordered [concat $ordered $path]
+    lassign [[lindex $path end] getLocation] x y
   }
   return $ordered
 }
@@ -198,7 +253,7 @@ set report {}
 set by_gate [expr {[info exists scan_order_by_gate] && $scan_order_by_gate}]
 foreach clock $clocks {
   if {$by_gate} {
-    set ordered [serpentine_by_gate $flops($clock) $strip]
+    set ordered [order_by_gate $flops($clock)]
   } else {
     set ordered [serpentine $flops($clock) $strip]
   }
