@@ -11,6 +11,9 @@ TOP_NETLIST   ?= build/ste_top/synth.v
 TRACK_SDC     ?= constraints/ste_track.sdc
 TOP_SDC       ?= constraints/ste_top.sdc
 
+# The partition's layout adds its repair's hold margins to the constraints
+TRACK_FLOW_SDC := $(TRACK_SDC) flow/track/hold_margins.sdc
+
 # The top places each partition from its routed abstract and slow-corner timing view
 TRACK_LEF     := build/ste_track/ste_track.lef
 TRACK_LIB     := build/ste_track/ste_track_slow.lib
@@ -93,7 +96,7 @@ $(1)-check: build/$(1)/6_detail_place.def
 .PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-clock-tree $(1)-global-route $(1)-route $(1)-gds $(1)-picture-routed
 endef
 
-$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_SDC),,,500,flow/cts.tcl,))
+$(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_FLOW_SDC),,,500,flow/cts.tcl,))
 # The top's detailed route repairs hold at its input ports, which reads the
 # partition's flop count from its netlist
 $(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS),flow/top/port_hold.tcl build/ste_track/final.v))

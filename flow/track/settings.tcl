@@ -98,10 +98,13 @@ set trunk_layers        {Metal4 Metal5}
 set trunk_drop_layer    Via4
 set trunk_drop_strip    0.68
 
-# Repair after the tree, setup at slow and hold at slow and fast
+# Repair after the tree, setup at slow and hold at slow and fast. Only the
+# SRAMs' inputs keep 0.1 ns of hold in hand (the flow's own constraints carry
+# it), and every other endpoint the smaller margin.
 set repair_corners      {slow fast}
 set setup_margin        0.05
-set hold_margin         0.10
+set hold_margin         0.05
+set sram_hold_margin    0.10
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
