@@ -107,9 +107,11 @@ set hold_margin         0.05
 set sram_hold_margin    0.10
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
-# them, and rounds of moves for cells whose pins still need a jog
+# them, rounds of moves for cells whose pins still need a jog, and rounds
+# of the finish's repair of the tapers that the redraw keeps
 set trunk_rounds        4
 set trunk_moves         6
+set trunk_taper_repair  3
 
 # Antenna repair on global routes
 set antenna_diode       sg13g2_antennanp
