@@ -21,3 +21,14 @@ proc keep_nets_on_layers {args} {
 proc detailed_route_nets_first {nets args} {
   detailed_route {*}$args -first_nets $nets
 }
+
+# Hold repair that pads only the ends under the margin: the router's repair
+# otherwise also keeps slack in hand past the margin at ends that meet it
+proc repair_hold_at_margin {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Repair on the routed wires, with hold padded only at ends under the margin
+proc repair_on_routed_wires_at_margin {args} {
+  repair_routed_timing {*}$args -hold_args {-hold_missed_only}
+}
