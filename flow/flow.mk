@@ -74,6 +74,17 @@ runs/$(1)_placed.png: flow/picture.tcl build/$(1)/6_detail_place.odb
 	$$($(1)_ENV) FLOW_PICTURE=$$@ FLOW_PICTURE_WIDTH=$(7) QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) flow/picture.tcl \
 	  > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 
+# Standard-cell area by what the layout added to the netlist, and the clock
+# tree's insertion delay and skew by branch, at slow and fast
+build/$(1)/reports/area_final.txt: flow/report_area.tcl build/$(1)/final.odb
+	$$($(1)_ENV) $$(PNR) -exit flow/report_area.tcl > build/$(1)/logs/area.log 2>&1 || { tail -20 build/$(1)/logs/area.log; exit 1; }
+build/$(1)/reports/clock_tree_final_%.txt: flow/report_clock_tree.tcl flow/clock_trunks.tcl build/$(1)/final.odb
+	$$($(1)_ENV) FLOW_CORNER=$$* $$(PNR) -exit flow/report_clock_tree.tcl > build/$(1)/logs/clock_tree_$$*.log 2>&1 || { tail -20 build/$(1)/logs/clock_tree_$$*.log; exit 1; }
+$(1)-area: build/$(1)/reports/area_final.txt
+	@cat $$<
+$(1)-clock-report: build/$(1)/reports/clock_tree_final_slow.txt build/$(1)/reports/clock_tree_final_fast.txt
+	@head -7 $$^
+
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-place: build/$(1)/reports/placed_timing.txt
 	@cat $$<
@@ -93,7 +104,7 @@ runs/$(1)_routed.png: flow/picture.tcl build/$(1)/final.def
 $(1)-picture-routed: runs/$(1)_routed.png
 $(1)-check: build/$(1)/6_detail_place.def
 	CHECK_LEVEL=$(2) CHECK_DEF=$$< CHECK_LEFS="$(5)" $$(PNR) -exit scripts/check_floorplan.tcl
-.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-clock-tree $(1)-global-route $(1)-route $(1)-gds $(1)-picture-routed
+.PHONY: $(1)-area $(1)-clock-report $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-clock-tree $(1)-global-route $(1)-route $(1)-gds $(1)-picture-routed
 endef
 
 $(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_FLOW_SDC),,,500,flow/cts.tcl,))
@@ -121,6 +132,23 @@ build/ste_track/reports/hold_buffers_final.txt: flow/report_hold_buffers.tcl bui
 ste_track-hold-buffers: build/ste_track/reports/hold_buffers_final.txt
 	@cat $<
 .PHONY: ste_track-hold-buffers
+
+# Hold at every endpoint of the routed partition at the fast corner, as the
+# repair reads it and on the sign-off's extraction and Liberty, by endpoint
+# class. The sign-off's parasitics must be of this final.odb (a run of the
+# groups slack and electrical after the route, written with --out).
+HOLD_CORRELATE_SPEF ?= build/signoff-so-track/parasitics
+build/ste_track/hold_correlation/table.txt: flow/correlate_hold.tcl flow/common.tcl build/ste_track/final.odb
+	@rm -rf $(@D)
+	$(ste_track_ENV) FLOW_CORRELATE_OUT=$(@D) FLOW_CORRELATE_SPEF=$(HOLD_CORRELATE_SPEF) FLOW_CORRELATE_READING=flow \
+	  $(PNR) -exit flow/correlate_hold.tcl > build/ste_track/logs/hold_correlation.log 2>&1 \
+	  || { tail -20 build/ste_track/logs/hold_correlation.log; exit 1; }
+	$(ste_track_ENV) FLOW_CORRELATE_OUT=$(@D) FLOW_CORRELATE_SPEF=$(HOLD_CORRELATE_SPEF) FLOW_CORRELATE_READING=signoff \
+	  $(PNR) -exit flow/correlate_hold.tcl >> build/ste_track/logs/hold_correlation.log 2>&1 \
+	  || { tail -20 build/ste_track/logs/hold_correlation.log; exit 1; }
+ste_track-hold-correlation: build/ste_track/hold_correlation/table.txt
+	@cat $<
+.PHONY: ste_track-hold-correlation
 
 # The top's sign-off reads the partition at every corner
 build/ste_top/6_detail_place.odb: $(TRACK_VIEWS)

@@ -9,10 +9,12 @@ read_constraints
 use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Class of an endpoint pin: an SRAM input, a flop's scan input, or other
-proc endpoint_class {pin} {
-  if {[get_property $pin is_port]} {
-    return other
+# Class of a hold path: one that starts or ends at a port, one into an SRAM
+# input, one into a flop's scan input, or other
+proc path_class {path} {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property [get_property $path startpoint] is_port]} {
+    return port
   }
   set cell [get_property [get_property $pin instance] ref_name]
   if {[string match RM_IHPSG13_* $cell]} {
@@ -24,9 +26,9 @@ proc endpoint_class {pin} {
   return other
 }
 
-# Each buffer counts for the endpoint of the worst hold path through it, at
-# the fast corner, where hold binds
-array set count {sram 0 scan 0 other 0}
+# Each buffer counts for the worst hold path through it, at the fast corner,
+# where hold binds
+array set count {port 0 sram 0 scan 0 other 0}
 array set slack {}
 set buffers 0
 foreach inst [get_cells hold*] {
@@ -36,7 +38,7 @@ foreach inst [get_cells hold*] {
     incr count(other)
     continue
   }
-  set class [endpoint_class [get_property $path endpoint]]
+  set class [path_class $path]
   incr count($class)
   set value [get_property $path slack]
   if {![info exists slack($class)] || $value < $slack($class)} {
@@ -45,7 +47,7 @@ foreach inst [get_cells hold*] {
 }
 
 set lines [list "hold buffers $buffers in $stage, by the endpoint of the worst hold path through each (fast corner)"]
-foreach {class label} {scan "scan Q to SI" sram "SRAM inputs" other "other endpoints"} {
+foreach {class label} {scan "scan Q to SI" sram "SRAM inputs" port "ports" other "other endpoints"} {
   set worst [expr {[info exists slack($class)] ? [format %.3f $slack($class)] : "n/a"}]
   lappend lines [format "%-16s %5d  worst hold slack through them %s ns" $label $count($class) $worst]
 }
