@@ -29,6 +29,19 @@ foreach net [clock_network $clock_ports] {
 }
 detailed_placement
 
+# Branches behind different clock gates balanced against each other, where
+# the level asks for it
+set balance_line "clock branches not balanced"
+if {[info exists clock_balance_cell]} {
+  estimate_parasitics -placement
+  lassign [balance_clock_branches $clock_ports $clock_balance_cell $clock_balance_corner $clock_balance_threshold $clock_balance_rounds] \
+    balanced spread_before spread_after left
+  set balance_line [format "clock branches balanced at %s: %d buffers, spread of branch means %.3f -> %.3f ns, %d branches still early" \
+    $clock_balance_corner $balanced $spread_before $spread_after $left]
+  puts $balance_line
+  detailed_placement
+}
+
 # Trunks at twice the width and spacing of their layers
 set trunk_span [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] :]
 create_ndr -name clock_trunk -width [list $trunk_span *2] -spacing [list $trunk_span *2]
@@ -45,7 +58,11 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  repair_hold_at_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 
@@ -63,7 +80,7 @@ if {[llength $mixed]} {
 
 estimate_parasitics -placement
 set lines [slack_lines $repair_corners]
-lappend lines "" "leaf buffers added $leaf_buffers, trunk nets [llength $trunks]"
+lappend lines "" "leaf buffers added $leaf_buffers, trunk nets [llength $trunks]" $balance_line
 sta::with_output_to_variable skew {
   report_clock_skew -digits 3
 }

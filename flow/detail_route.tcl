@@ -25,7 +25,11 @@ set repair_args [list -setup_margin $setup_margin -hold_margin $hold_margin]
 if {[info exists routed_design_margin]} {
   lappend repair_args -design_args [list -slew_margin $routed_design_margin -cap_margin $routed_design_margin]
 }
-repair_on_routed_wires {*}$repair_args
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  repair_on_routed_wires_at_margin {*}$repair_args
+} else {
+  repair_on_routed_wires {*}$repair_args
+}
 
 # Hold at the input ports in shift, where the level asks
 if {[info exists port_hold_cell]} {

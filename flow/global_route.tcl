@@ -23,7 +23,11 @@ set before [slack_lines $repair_corners]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  repair_hold_at_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 

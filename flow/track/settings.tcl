@@ -68,6 +68,10 @@ set output_port_buffer  sg13g2_buf_8
 set input_port_buffer   sg13g2_buf_4
 set place_density       0.62
 
+# Constant SRAM inputs share a tie cell per run of adjacent pins
+set block_tie_loads     8
+set block_tie_span      25.0
+
 # Global route of the placed design: Metal2 keeps room for pin access
 set route_adjustments {
   Metal2 0.65
@@ -92,19 +96,34 @@ set clock_leaf_buffer   sg13g2_buf_4
 set clock_cluster_size  8
 set clock_max_slew      0.25
 set clock_max_skew      0.15
+
+# The builder balances each clock gate's subtree on its own. Branches are
+# balanced again at the fast corner, where hold binds: a buffer after a
+# branch's root net delays it by about 0.06 ns there, and nets with at least
+# the threshold of room get one, round by round.
+set clock_balance_cell      sg13g2_buf_4
+set clock_balance_corner    fast
+set clock_balance_threshold 0.035
+set clock_balance_rounds    8
 set trunk_layers        {Metal4 Metal5}
 
 # Trunk drops from Metal5 kept out of a strip along every macro edge
 set trunk_drop_layer    Via4
 set trunk_drop_strip    0.68
 
-# Repair after the tree, setup at slow and hold at slow and fast. Only the
-# SRAMs' inputs keep 0.1 ns of hold in hand (the flow's own constraints carry
-# it), and every other endpoint the smaller margin.
+# Repair after the tree, setup at slow and hold at slow and fast. Hold
+# margins by endpoint class, derived in the specification (section on hold
+# margins): the sign-off's hold of 0.101 ns plus the most that the sign-off
+# reads below the flow at that class's ends. The flow's constraints carry
+# the flops' and SRAMs' share on their clock pins.
 set repair_corners      {slow fast}
 set setup_margin        0.05
-set hold_margin         0.05
-set sram_hold_margin    0.10
+set hold_margin         0.110
+set flop_hold_margin    0.135
+set sram_hold_margin    0.130
+# Hold repair pads only the ends under their margin, and keeps nothing in
+# hand past it at ends that meet it
+set hold_missed_only    1
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, rounds of moves for cells whose pins still need a jog, and rounds
