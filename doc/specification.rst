@@ -586,6 +586,19 @@ registers that exchange data. ``clk_rfbus`` runs on Metal5 along the west
 channel to the bus stages. Clock nets are held to 0.5 ns of slew and signal nets
 to 1.0 ns, and the tree is built to meet the clock limit at the slow corner.
 
+Inside the partition the tree builder balances each clock gate's subtree on
+its own, and on the release 1.1 layout the mean arrivals of the 60 branches
+(59 gates and the ungated flops) lay 0.48 ns apart at the slow corner and
+0.20 ns at the fast one. After the tree is built, the flow measures each
+branch's mean arrival at the fast corner, where hold binds, and takes the
+latest as the aim. Every clock net whose branches below it all lie at least
+0.035 ns before the aim, while its parent's do not, gets one ``sg13g2_buf_4``
+after its driver, round by round. A delay that many branches share thus
+costs one buffer high in the tree. The SRAMs' clock pins are left as they are,
+since their inputs need the larger hold margin. The slow-to-fast ratio of the
+branches' arrivals is 2.36 to 2.41 on every branch, so a tree balanced at the
+fast corner is balanced at the slow one too.
+
 Every register group with an enable is behind ``ste_clock_gate``
 (``sg13g2_slgcp_1``, test enable from ``scan_en`` or ``test_mode``). Synthesis
 may infer more gates, but only ``sg13g2_slgcp_1``, never ``sg13g2_lgcp_1``, and
@@ -645,6 +658,54 @@ clock paths. Setup uncertainty is 3% of each period and hold uncertainty
 Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty in, must be no worse than -0.42 ns (5% of the core period) before
 routing starts.
+
+Hold margins
+~~~~~~~~~~~~
+
+The partition's hold repair keeps a margin by endpoint class, so that the
+sign-off reads at least 0.101 ns of hold, the release 1.1 figure. The flow
+times hold on its own extraction with the kit's Liberty, and the sign-off on
+its own extraction with the platform's copy. ``make
+ste_track-hold-correlation`` times every endpoint both ways at the fast
+corner. The ends that decide a margin are those the repair leaves near it
+(flow hold within 0.03 ns of the margin), and the table gives the most that the
+sign-off reads below the flow at those ends on two routed layouts. A class's
+margin is 0.101 ns plus the larger of the two, rounded up to 5 ps.
+
+.. list-table:: Sign-off hold below the flow's at the deciding ends, fast corner
+   :header-rows: 1
+
+   * - Endpoint class
+     - Margin 0.105 ns everywhere
+     - Margins below
+     - Margin
+   * - Flop data input
+     - 0.032
+     - -0.001
+     - 0.135
+   * - Flop scan input
+     - 0.016
+     - 0.009
+     - 0.135 (shares the flops' clock pin)
+   * - Flop, path from an input port
+     - -0.022
+     - 0.018
+     - 0.135 (shares the flops' clock pin)
+   * - SRAM input
+     - 0.026
+     - -0.008
+     - 0.130
+   * - Output port
+     - 0.007
+     - no end within 0.03 ns
+     - 0.110
+
+The repair itself aims at 0.110 ns everywhere. A layout-only constraint file
+raises the hold uncertainty on the flops' and SRAMs' clock pins by the rest of
+their class's margin, and the views are written without it. The repair pads
+only the ends under their margin. By default it also keeps slack in hand past
+the margin at ends that meet it, which took 542 buffers for 4 ends under the
+margin on one routed layout.
 
 Size
 ----

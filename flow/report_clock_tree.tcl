@@ -1,5 +1,6 @@
 # Clock tree of a level at one corner: insertion delay and skew at the
-# register and SRAM clock pins, by the clock gate that each pin sits behind
+# register clock pins, by the clock gate that each pin sits behind, and the
+# SRAM clock pins against the registers' mean
 #
 # FLOW_STAGE names the saved stage (default final); FLOW_CORNER the corner
 # (default slow). Wires are extracted as the flow's repair on routed wires
@@ -75,10 +76,10 @@ proc stats {values} {
 }
 
 array set group_arrivals {}
-array set group_kind {}
 set all {}
 set depths {}
 set unreadable {}
+set sram_pins {}
 set gates 0
 foreach net [clock_network $clock_ports] {
   lassign [clock_loads $net] trunk sinks
@@ -97,13 +98,14 @@ foreach net [clock_network $clock_ports] {
       lappend unreadable $name
       continue
     }
+    if {[string match RM_IHPSG13_* [$master getName]]} {
+      lappend sram_pins [list $name $arrival]
+      continue
+    }
     lassign [gate_of $iterm] gate depth
     lappend group_arrivals($gate) $arrival
     lappend all $arrival
     lappend depths $depth
-    if {[string match RM_IHPSG13_* [$master getName]]} {
-      set group_kind($gate) sram
-    }
   }
 }
 if {[llength $all] == 0} {
@@ -117,10 +119,14 @@ lassign [stats $all] count low mean high
 lassign [stats $depths] - depth_low depth_mean depth_high
 set lines {}
 lappend lines "clock tree of $top_module, $stage, $corner corner, wires from $wires"
-lappend lines [format "clock pins %d (registers and SRAMs), clock gates %d" $count $gates]
+lappend lines [format "register clock pins %d, clock gates %d, SRAM clock pins %d" $count $gates [llength $sram_pins]]
 lappend lines [format "insertion delay  min %.3f  mean %.3f  max %.3f ns" $low $mean $high]
 lappend lines [format "skew (max - min) %.3f ns" [expr {$high - $low}]]
 lappend lines [format "buffers and inverters from gate or port to pin: %d to %d, mean %.1f" $depth_low $depth_high $depth_mean]
+foreach pin $sram_pins {
+  lassign $pin name arrival
+  lappend lines [format "SRAM %s at %.3f ns, %+.3f ns from the registers' mean" $name $arrival [expr {$arrival - $mean}]]
+}
 
 # Gated branches against each other: each branch's mean arrival, and the
 # spread of those means
