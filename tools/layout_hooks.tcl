@@ -32,3 +32,9 @@ proc repair_hold_at_margin {margin} {
 proc repair_on_routed_wires_at_margin {args} {
   repair_routed_timing {*}$args -hold_args {-hold_missed_only}
 }
+
+# Setup margin on the paths that start at the given cells or pins, in the
+# layout's own timing only
+proc setup_margin_from {objects margin} {
+  set_path_margin -setup -from $objects $margin
+}
