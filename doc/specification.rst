@@ -530,7 +530,11 @@ signals stay on Metal1 to Metal5.
 
 The top has Metal1 rails in the column, Metal5 straps over its SRAMs, TopMetal1
 straps outside the partitions, and TopMetal2 straps across the whole die that
-join the partitions' TopMetal1 pins. TopMetal2 carries power only. Where a
+join the partitions' TopMetal1 pins. The top's signals cross its SRAMs on Metal5
+and TopMetal1 only, and at the partition's strap pitch (22.68 um) four 2.2 um
+Metal5 straps over each 64x64 skew bank took about 18% of its Metal5 tracks.
+The top's SRAM straps are therefore 45.36 um apart, one or two for each supply
+band of a bank. TopMetal2 carries power only. Where a
 TopMetal2 line is wider than 5 um and runs beside another for more than 50 um,
 the two are kept at least 5 um apart, in straps and rings alike. The top is fed
 at both ends of every TopMetal2 strap, on the east and west die edges, as the

@@ -11,8 +11,9 @@ TOP_NETLIST   ?= build/ste_top/synth.v
 TRACK_SDC     ?= constraints/ste_track.sdc
 TOP_SDC       ?= constraints/ste_top.sdc
 
-# The partition's layout adds its repair's hold margins to the constraints
+# The layouts add their repairs' own margins to the constraints
 TRACK_FLOW_SDC := $(TRACK_SDC) flow/track/hold_margins.sdc
+TOP_FLOW_SDC   := $(TOP_SDC) flow/top/read_margins.sdc
 
 # The top places each partition from its routed abstract and slow-corner timing view
 TRACK_LEF     := build/ste_track/ste_track.lef
@@ -110,7 +111,7 @@ endef
 $(eval $(call layout_level,ste_track,track,$(TRACK_NETLIST),$(TRACK_FLOW_SDC),,,500,flow/cts.tcl,))
 # The top's detailed route repairs hold at its input ports, which reads the
 # partition's flop count from its netlist
-$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS),flow/top/port_hold.tcl build/ste_track/final.v))
+$(eval $(call layout_level,ste_top,top,$(TOP_NETLIST),$(TOP_FLOW_SDC),$(TRACK_LEF),$(TRACK_LIB),1100,flow/top/clock_tree.tcl,$(TRACK_GDS),flow/top/port_hold.tcl build/ste_track/final.v))
 
 # Abstract and timing views of the routed partition, one corner a session
 TRACK_VIEWS := build/ste_track/ste_track_typ.lib build/ste_track/ste_track_fast.lib

@@ -64,7 +64,8 @@ set pin_layers_by_side {
 # Power grid
 set rail_width          0.44
 set sram_strap_width    2.20
-set sram_strap_pitch    22.68
+# Twice the partition's pitch: the column's signals cross the banks on Metal5
+set sram_strap_pitch    45.36
 set metal_top1_width    4.00
 set metal_top1_pitch    60.48
 # TopMetal2 stays at 5 um or less, so its wide-line spacing rule never applies
@@ -90,7 +91,10 @@ set first_stages        {first_stage stages[0]}
 # Placement
 set output_port_buffer  sg13g2_buf_4
 set input_port_buffer   sg13g2_buf_4
-set place_density       0.55
+# The column's rows are about a quarter full. At 0.55 the placer packed the
+# scheduler's logic for a boundary bank's pins into the mouth of that bank's
+# channel, where global routing overflowed most.
+set place_density       0.45
 
 # Global route of the placed design: Metal2 keeps room for pin access
 set route_adjustments {
@@ -161,6 +165,8 @@ set routed_cap_scale {
 # Repair after the tree, setup at slow and hold at slow and fast
 set repair_corners         {slow fast}
 set setup_margin           0.05
+# Extra setup in hand on SRAM read paths (flow/top/read_margins.sdc)
+set sram_read_margin       0.30
 set hold_margin            0.10
 set design_margin          20
 set routed_design_margin   3

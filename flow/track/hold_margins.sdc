@@ -5,8 +5,8 @@
 # carry the rest of their class's margin as hold uncertainty, so that the
 # margin stays out of every other check. The margins are derived in the
 # specification (section on hold margins) from the sign-off's reading against
-# the flow's. Views are written without this file.
-if {![info exists ::env(SDC_FOR_VIEWS)]} {
+# the flow's. Views and the hand-off constraints are written without it.
+if {![info exists ::env(SDC_FOR_VIEWS)] && ![info exists ::env(VIEWS_MODE)]} {
     set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
     set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == A_CLK"]
     set flop_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
