@@ -3,6 +3,8 @@
 #   make checks-case     each check must fail on its planted fault
 #   make check-flat-placed   flat timing of the placed databases, before routing
 #   make report-boundary     slack through the partitions' ports, by their view and flat
+#   make report-power        power by cell group of both levels, functional and scan shift
+#   make report-power-case   the power report must refuse a table cut short
 
 CHECK_DIR      := build/checks
 CHECK_OPENROAD ?= openroad -no_init -no_splash -threads $(or $(TOOL_THREADS),4)
@@ -228,3 +230,53 @@ check-ir-case: $(CHECK_BUILD)/ste_top/final.def $(CHECK_BUILD)/ste_track/final.d
 	  echo "the drop check passed both levels fed at one point"; exit 1; fi
 	@grep -E "^FAIL " $(CHECK_DIR)/ir_case.log
 	@grep -qE "^VDD +sum +[0-9.]+ +([3-9]|[1-9][0-9])\.[0-9]+%" $(CHECK_DIR)/ir_case.log
+
+# Power by cell group at the typical corner, in the sign-off's workload table
+# and in a scan shift session on the sign-off's extraction. The top's report
+# adds the partition's, so the partition runs first.
+POWER_DIR        := build/power
+POWER_REPORT_DIR := build/reports
+POWER_TRACK_SPEF ?= $(CHECK_BUILD)/signoff/ste_track/parasitics/typ_1p20V_25C.spef
+POWER_TOP_SPEF   ?= $(CHECK_BUILD)/signoff/ste_top/parasitics/typ_1p20V_25C.spef
+power_spef_ste_track  := $(POWER_TRACK_SPEF)
+power_spef_ste_top    := $(POWER_TOP_SPEF)
+power_table_ste_track := $(CHECK_TRACK_POWER)
+power_table_ste_top   := $(CHECK_TOP_POWER)
+power_partition_ste_top := --partition-functional $(CHECK_TRACK_POWER) --partition-session $(POWER_DIR)/ste_track
+power_partition_inputs_ste_top := $(CHECK_TRACK_POWER) $(POWER_DIR)/ste_track/shift.tsv
+
+# Content stamps rather than times, since a run on another cache may read
+# files older than the last results
+define power_level
+build/stamps/power-$(1).sha256: STAMP_TEXT = $(CHECK_BUILD) $(power_spef_$(1))
+build/stamps/power-$(1).sha256: scripts/report_power.tcl scripts/check_common.tcl build/constraints/longlife.sdc \
+    $(CHECK_BUILD)/$(1)/final.def $(power_spef_$(1)) $(check_sdc_$(1)) $(check_lefs_$(1))
+
+$(POWER_DIR)/$(1)/shift.tsv: build/stamps/power-$(1).sha256
+	@mkdir -p $$(@D)
+	$(call check_env,$(1)) CHECK_SPEF=$(power_spef_$(1)) CHECK_POWER_DIR=$$(@D) \
+	  $$(CHECK_OPENROAD) -exit scripts/report_power.tcl > $$(@D)/session.log 2>&1 || { tail -5 $$(@D)/session.log; exit 1; }
+
+build/stamps/power-report-$(1).sha256: STAMP_TEXT = $(power_table_$(1)) $(power_partition_$(1))
+build/stamps/power-report-$(1).sha256: scripts/report_power.py $(POWER_DIR)/$(1)/shift.tsv $(power_table_$(1)) \
+    $(power_partition_inputs_$(1))
+
+$(POWER_REPORT_DIR)/power_$(1).txt: build/stamps/power-report-$(1).sha256
+	$$(CHECK_PYTHON) scripts/report_power.py --functional $(power_table_$(1)) --session $(POWER_DIR)/$(1) \
+	  $(power_partition_$(1)) --out $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call power_level,$(level))))
+
+.PHONY: report-power report-power-case
+report-power: $(foreach level,$(CHECK_LEVELS),$(POWER_REPORT_DIR)/power_$(level).txt)
+	@cat $^
+
+# A table cut off in the middle of a line
+report-power-case: $(POWER_DIR)/ste_track/shift.tsv $(CHECK_TRACK_POWER)
+	@mkdir -p $(CHECK_DIR)/power_case
+	@head -n 20000 $(CHECK_TRACK_POWER) | head -c -30 > $(CHECK_DIR)/power_case/instances.tsv
+	@if $(CHECK_PYTHON) scripts/report_power.py --functional $(CHECK_DIR)/power_case/instances.tsv \
+	    --session $(POWER_DIR)/ste_track --out $(CHECK_DIR)/power_case/power.txt > $(CHECK_DIR)/power_case.log 2>&1; then \
+	  echo "the power report read a truncated table"; exit 1; fi
+	@grep -E "^FAIL power: .*instances.tsv:20000: " $(CHECK_DIR)/power_case.log
+	@test ! -e $(CHECK_DIR)/power_case/power.txt
