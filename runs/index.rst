@@ -269,3 +269,13 @@ of the level's own logic.
      - 0 (router violations)
      - 0
      - n/a
+   * - :doc:`power`
+     - b31c6bb
+     - both
+     - power by cell group at typ, func from the sign-off's table and scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
