@@ -214,7 +214,8 @@ def main(args):
                          " partition's func total comes from its own testbench, not from its place in the top.")
     duties = [float(value.split()[1]) for value in summary.get("sram_enable_duty", [])]
     if duties:
-        spread = f"{min(duties):.2f}" if max(duties) - min(duties) < 0.005 else f"{min(duties):.2f} to {max(duties):.2f}"
+        low, high = f"{min(duties):.2f}", f"{max(duties):.2f}"
+        spread = low if low == high else f"{low} to {high}"
         lines.append(f"In shift the SRAMs' enables (A_MEN) are high for {spread} of the"
                      " time as the tool propagates them from the shifting registers, and the SRAMs' shift power"
                      " follows from that.")
