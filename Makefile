@@ -154,6 +154,7 @@ signoff:
 	$(MAKE) xprop-sim xprop-sim-case || status=1; \
 	$(MAKE) -k checks checks-case || status=1; \
 	$(MAKE) views-arcs views-arcs-case || status=1; \
+	$(MAKE) report-power report-power-case || status=1; \
 	$(MAKE) bench-lanes || status=1; \
 	exit $$status
 .PHONY: signoff
