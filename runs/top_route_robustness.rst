@@ -107,6 +107,16 @@ Trials
      - 56 edges, 57 tracks
      - clean
      - not run
+   * - Density 0.45, straps, SRAM read margin (adopted)
+     - new
+     - 49 edges, 50 tracks
+     - clean
+     - +0.378 / +0.070
+   * - Density 0.45, straps, SRAM read margin (adopted)
+     - release 1.1
+     - 49 edges, 50 tracks
+     - clean
+     - +0.448 / +0.077
 
 Moving the banks against one side of the column, as tried before for the
 other side, crowded the single strip. Soft blockages over the channels pushed
@@ -126,3 +136,21 @@ reads. A first version put that margin on the capture registers' clock pins as
 setup uncertainty. It gave +0.393 ns of setup at sign-off, but it also held
 back hold repair on a scan input of one capture register, which then missed
 hold by 1.5 ps (``scan_in[72]`` into ``g_read[2].captured[30]``).
+
+The adopted top was built at four threads in the release worktree as well, and
+its ``final.def`` and the partition's came out byte for byte the same as the
+six- and eight-thread builds. The trial on the release 1.1 partition copied
+that partition's recorded build in and rebuilt only the top.
+
+What is still open
+------------------
+
+The global route still overflows after repair, at 49 gcell edges by 50
+tracks on both partitions (143 by 187 in release 1.1), at the same channel
+mouths, so the aim of no overflow is not met and is listed in
+``signoff/pending``. The detailed route now closes on both partitions, but
+its first round still starts from about 4,600 violations over the banks. The
+worst setup path is still one read of boundary bank 3 (+0.378 ns), 10 ps above
+the release 1.1 figure less 0.05 ns. The clock tree's placement of the SRAM
+clock pins against their capture registers, which sets that path, was not
+changed. The whole sign-off of the adopted top is in the release 1.2 record.
