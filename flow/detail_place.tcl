@@ -80,7 +80,7 @@ proc share_block_ties {max_loads span} {
     foreach run $runs {
       set name "block_tie_$made"
       set tie  [odb::dbInst_create $block $master $name]
-      set tied [odb::dbNet_create $block $name]
+      set tied [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach pin $run {
@@ -93,7 +93,7 @@ proc share_block_ties {max_loads span} {
       [$tie findITerm $output] connect $tied
       $tie setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
       $tie setPlacementStatus PLACED
-      set_dont_touch [get_nets $name]
+      set_dont_touch [get_nets ${name}_net]
       incr made
     }
     # The old tie keeps its other loads; one with none left goes
