@@ -2,30 +2,30 @@ name,figure,value
 ste_top,bench_kernel_cycles,88
 ste_top,bench_workload_from_ns,99067
 ste_top,bench_workload_to_ns,380656
-ste_top,cell_area_um2,337034
+ste_top,cell_area_um2,328568
 ste_top,core_area_um2,6.62701e+06
 ste_top,die_area_um2,6.65355e+06
 ste_top,excepted_endpoints,0
 ste_top,exceptions,3
-ste_top,hold_slack_ns,0.044375
+ste_top,hold_slack_ns,0.070026
 ste_top,period_ns,8.333
-ste_top,power_mw,110.901
-ste_top,setup_slack_ns,0.418315
+ste_top,power_mw,111.31
+ste_top,setup_slack_ns,0.378255
 ste_top,synth_cells,10172
 ste_top,timed_endpoints,16254
-ste_top,wire_length_um,2.19087e+06
+ste_top,wire_length_um,2.15633e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
-ste_track,cell_area_um2,376610
+ste_track,cell_area_um2,365785
 ste_track,core_area_um2,1.00049e+06
 ste_track,die_area_um2,1.00802e+06
 ste_track,excepted_endpoints,0
 ste_track,exceptions,3
-ste_track,hold_slack_ns,0.101432
+ste_track,hold_slack_ns,0.122104
 ste_track,period_ns,8.333
-ste_track,power_mw,23.9928
-ste_track,setup_slack_ns,0.576019
+ste_track,power_mw,24.0405
+ste_track,setup_slack_ns,0.65835
 ste_track,synth_cells,16755
 ste_track,timed_endpoints,16776
-ste_track,wire_length_um,855046
+ste_track,wire_length_um,848443
