@@ -430,14 +430,14 @@ integrator rebuilds and stages them with ``make views-update``, then commits
 What is signed off
 ------------------
 
-Release 1.1 is commit 54eba88. One ``make signoff`` from a clean checkout
-ends ``SIGNOFF PASS`` at both ``ste_track`` and ``ste_top`` (setup +0.418 ns
-and hold +0.044 ns at the top, +0.576 and +0.101 ns in the partition, over
+Release 1.2 is commit eb7542e. One ``make signoff`` from a clean checkout
+ends ``SIGNOFF PASS`` at both ``ste_track`` and ``ste_top`` (setup +0.378 ns
+and hold +0.070 ns at the top, +0.658 and +0.122 ns in the partition, over
 every mode and corner), and every one of the project's own checks passes in
 the same run, so the block is signed off as a whole. The trunk report is
 clean at both levels, and flat timing of the top with its four partitions
 passes ``func`` and ``shift`` at the slow and fast corners (worst hold
-+0.040 ns at fast). The release notes list the known limits.
++0.032 ns at fast). The release notes list the known limits.
 
 Sign-off judges the views only by comparing the committed LEF and Liberty
 files with freshly built ones. The views' clock-to-output arcs, the SDC views

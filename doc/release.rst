@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Meshwork-STE is commit eb7542e. It holds the frozen RTL of
+commit 10dc533 and the testbench of release 1.1, both unchanged, with the
+partition's area and hold recovery and a top that routes on either partition.
+One ``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` at both
+levels, and every one of the project's own checks passes in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Size
+   * - ``ste_track``
+     - ``SIGNOFF PASS``
+     - +0.658 / +0.122
+     - 995.04 x 1,013.04 um, 16,755 synthesized and 19,946 placed cells,
+       365,785 um2 of cells
+   * - ``ste_top``
+     - ``SIGNOFF PASS``
+     - +0.378 / +0.070
+     - 3,158.88 x 2,106.30 um, 10,172 synthesized and 18,683 placed cells of
+       its own
+
+The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of be76fc1, whose layouts the release commit rebuilds byte for byte,
+and ``make signoff SIGNOFF_FLAGS=--release`` then ran on a clean checkout of
+the release commit (run record *Release 1.2 sign-off*).
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* Partition hold buffers. The scan chains run through each clock gate's
+  flops in turn, the tree's gated branches are balanced against each other at
+  the fast corner after the tree is built, the hold repair keeps a margin by
+  endpoint class derived from the sign-off's reading (specification, section
+  Hold margins), and it pads only ends under their margin. Hold buffers fell
+  from 1,320 to 384 and the sign-off's hold rose from +0.101 to +0.122 ns (run
+  record *Partition recovery*).
+* Partition area. The SRAMs' constant inputs share tie cells, 102 for 451
+  pins. With the hold buffers, the placed cell area fell from 376,610 to
+  365,785 um2 and the utilization from 54.9% to 53.3%.
+* Top route. The top's Metal5 straps over its SRAMs are twice as far apart,
+  its placement density is 0.45, and the layout keeps 0.30 ns more setup on
+  paths from the SRAMs. The top now routes clean on the new partition and on
+  the release 1.1 one, and its global route overflow after repair fell from
+  143 to 49 gcell edges (run record *Top route on a changed partition*).
+* Reports. ``make signoff`` writes the power of both levels by cell group in
+  ``func`` and in ``shift`` at 25 MHz, and new targets report area by what the
+  layout adds, the clock tree by branch, and hold at every endpoint as the flow
+  and the sign-off read it.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's utilization is 53.3%, over the 53% aim of this release
+  (``signoff/pending``, row ``partition_utilization``).
+* The top's global route still overflows after repair at 49 gcell edges by 50
+  tracks (``signoff/pending``, row ``top_global_route_overflow``). Its
+  detailed route starts from about 4,600 violations over the banks and
+  closes.
+* The partition's SRAM clock pins are left out of the branch balancing and
+  lie 0.49 ns before the registers' mean at the slow corner.
+* The top's worst setup path is a read of boundary bank 3, set by where the
+  tree clocks that SRAM against its capture registers.
+* The shift power figures rest on random scan data and leave out the top's
+  nets driven by the partitions; in ``shift`` the top's SRAMs are enabled
+  about 62% of the time as the scan data propagates to their enables.
+* The limits of release 1.1 on the kernel period, the views' latest
+  clock-to-output arcs and the checks' extraction and Liberty still hold.
+
 Release 1.1
 -----------
 

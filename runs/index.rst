@@ -279,3 +279,43 @@ of the level's own logic.
      - n/a
      - n/a
      - n/a
+   * - :doc:`partition_recovery`
+     - f18eda6
+     - ste_track
+     - GDS and views, slack and electrical; 384 hold buffers, utilization 53.3%
+     - +0.658
+     - 0
+     - +0.122
+     - not kept
+     - 0 (router violations)
+     - 365,785
+   * - :doc:`top_route_robustness`
+     - f18eda6
+     - ste_top
+     - detailed route on the recovered partition (release 1.1 flow), 357 router violations
+     - n/a
+     - n/a
+     - n/a
+     - 113 gcell edges over by 123 tracks
+     - 357 (router violations)
+     - n/a
+   * - :doc:`top_route_robustness`
+     - 4c36cfc
+     - ste_top
+     - GDS, slack and electrical on the recovered partition; also clean on the release 1.1 partition
+     - +0.378
+     - 0
+     - +0.070
+     - 49 gcell edges over by 50 tracks
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_2`
+     - be76fc1
+     - both
+     - make signoff with --record, SIGNOFF PASS at both levels; every own check passes
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 49 gcell edges over by 50 tracks (top)
+     - 0 (router violations)
+     - 365,785 (partition)
