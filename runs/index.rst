@@ -319,3 +319,13 @@ of the level's own logic.
      - 49 gcell edges over by 50 tracks (top)
      - 0 (router violations)
      - 365,785 (partition)
+   * - :doc:`release_1_2`
+     - eb7542e
+     - both
+     - make signoff with the release bars, SIGNOFF PASS at both levels; every own check passes
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 49 gcell edges over by 50 tracks (top)
+     - 0 (router violations)
+     - 365,785 (partition)

@@ -159,5 +159,19 @@ sets.
 Release run
 -----------
 
-The run with the release bars on a clean checkout of eb7542e is recorded
-below once it has finished.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of eb7542e took
+28 minutes. Both levels passed under the release bars, every main figure
+within the record's tolerance, and the layouts of both levels came out byte
+for byte the same as in the recorded run. Every one of the project's own
+checks passed again, the views' arc comparison and the power reports
+included, and every planted case failed.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_track: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, faults
+
+CI (``.ci/run`` with an empty home folder on a clean clone of the release
+documents, 9b47129) passed in 7 minutes.
