@@ -30,6 +30,13 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 TRACK_RTL ?= $(or $(call design_files,designs/ste_track.json),$(filter-out rtl/ste_top.sv,$(RTL_FILES)))
 TOP_RTL ?= $(or $(call design_files,designs/ste_top.json),$(RTL_FILES))
 
+# Final layout of each level. Release 1.3's top is release 1.2's routed top
+# after ECO 1; FINAL_ste_top=build/ste_top SIGNOFF_ste_top=ste_top gives
+# release 1.2's own.
+FINAL_ste_track ?= build/ste_track
+FINAL_ste_top   ?= build/ste_top_eco1
+SIGNOFF_ste_top ?= ste_top_eco1
+
 # Physical stages
 -include flow/flow.mk
 -include tools/sim.mk
@@ -44,7 +51,7 @@ EQUIV_TRACK_NETLIST ?= build/ste_track/synth.v
 EARLY_TRACK ?= build/ste_track/synth.v
 EARLY_TOP ?= build/ste_top/synth.v
 
-.PHONY: all longlife synth synth-track synth-top equiv-track equiv-top early early-track early-top ci ci-model ci-function FORCE
+.PHONY: all longlife synth synth-track synth-top equiv-track equiv-top early early-track early-top ci ci-model ci-function ci-eco1 FORCE
 .PHONY: clean versions
 all: synth
 
@@ -108,13 +115,21 @@ early-top: $(EARLY_TOP)
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-ci: ci-model ci-function ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case
+ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --out tests/cases --check
 ci-function:
 	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_track
 	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top
+
+# ECO 1: the patched model's tests and cases, function of the patched RTL and
+# its early sign-off on the patched synthesis
+ci-eco1: eco1-source $(ECO1_DIR)/ste_top/synth.v
+	python3 $(ECO1_SRC)/model/test_model.py
+	python3 $(ECO1_SRC)/model/gen_cases.py --out tests/cases --check
+	signoff run signoff/ste_top_eco1.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top_eco1
+	signoff run signoff/ste_top_eco1.toml -j $(TOOL_THREADS) --early $(ECO1_DIR)/ste_top/synth.v --out build/signoff-early-ste_top_eco1
 
 clean::
 	rm -rf build/stamps build/constraints build/ste_track.synth.log build/ste_top.synth.log
@@ -145,16 +160,22 @@ bench-lanes:
 # the target fails if any failed.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(FINAL_ste_top)/final.v SCAN_TOP_REPORT=$(FINAL_ste_top)/reports/scan_chains.txt
+SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_ste_top)),XPROP_TOP_NETLIST=$(FINAL_ste_top)/final.v \
+  XPROP_RTL="$(ECO1_RTL)" XPROP_CASE_FILE=$(ECO1_SRC)/rtl/ste_axi_registers.sv XPROP_BENCH=$(ECO1_SRC)/tb/ste_xprop_tb.sv)
 signoff:
-	$(MAKE) ste_track-gds ste_track-views ste_top-gds views
+	$(MAKE) ste_track-gds ste_track-views $(FINAL_ste_top)/final.gds views
 	@status=0; \
 	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v SCAN_TOP_NETLIST=build/ste_top/final.v || status=1; \
-	$(MAKE) xprop-sim xprop-sim-case || status=1; \
+	signoff run signoff/$(SIGNOFF_ste_top).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v $(SIGNOFF_SIM_TOP) || status=1; \
+	$(MAKE) xprop-sim xprop-sim-case $(SIGNOFF_XPROP_TOP) || status=1; \
 	$(MAKE) -k checks checks-case || status=1; \
 	$(MAKE) views-arcs views-arcs-case || status=1; \
 	$(MAKE) report-power report-power-case || status=1; \
 	$(MAKE) bench-lanes || status=1; \
 	exit $$status
 .PHONY: signoff
+
+# ECO 1 on the routed top
+-include flow/eco/eco.mk

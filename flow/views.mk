@@ -16,8 +16,8 @@ VIEWS_LOGS      := $(VIEWS_DIR)/logs
 # The specification's chain limit (section Scan)
 VIEWS_CHAIN_LIMIT := 250
 
-views_netlists_ste_track := build/ste_track/final.v
-views_netlists_ste_top   := build/ste_track/final.v build/ste_top/final.v
+views_netlists_ste_track := $(FINAL_ste_track)/final.v
+views_netlists_ste_top   := $(FINAL_ste_track)/final.v $(FINAL_ste_top)/final.v
 views_sdc_ste_track      := $(TRACK_SDC)
 views_sdc_ste_top        := $(TOP_SDC)
 views_libs_ste_track     :=
@@ -27,11 +27,11 @@ views_libs_ste_top       := $(TRACK_LIB)
 # extraction of each corner (from the layout checks' nominal one),
 # constraints of each mode, pins and scan chains
 define views_level
-$(VIEWS_DIR)/$(1)/$(1).gds: build/$(1)/final.gds
+$(VIEWS_DIR)/$(1)/$(1).gds: $(FINAL_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1).v: build/$(1)/final.v
+$(VIEWS_DIR)/$(1)/$(1).v: $(FINAL_$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -39,15 +39,15 @@ $(VIEWS_DIR)/$(1)/$(1)_%.spef: $(CHECK_DIR)/$(1)/spef/typ.spef flow/views/corner
 	@mkdir -p $$(@D)
 	tclsh flow/views/corner_spef.tcl $$< $$* $$@
 
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: flow/views/constraints.tcl flow/views/common.tcl build/$(1)/final.odb \
+$(VIEWS_DIR)/$(1)/$(1)_%.sdc: flow/views/constraints.tcl flow/views/common.tcl $(FINAL_$(1))/final.odb \
     $(views_sdc_$(1)) $(FLOW_LONGLIFE) $(views_libs_$(1))
 	@mkdir -p $(VIEWS_LOGS)
-	$$($(1)_ENV) VIEWS_MODE=$$* VIEWS_OUT=$$@ $$(PNR) -exit flow/views/constraints.tcl \
+	$$($(1)_ENV) FLOW_BUILD=$(FINAL_$(1)) VIEWS_MODE=$$* VIEWS_OUT=$$@ $$(PNR) -exit flow/views/constraints.tcl \
 	  > $(VIEWS_LOGS)/$(1)_sdc_$$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(1)_sdc_$$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(1)/$(1)_pins.txt: flow/views/pins.tcl flow/views/common.tcl build/$(1)/final.odb
+$(VIEWS_DIR)/$(1)/$(1)_pins.txt: flow/views/pins.tcl flow/views/common.tcl $(FINAL_$(1))/final.odb
 	@mkdir -p $(VIEWS_LOGS) $$(@D)
-	$$($(1)_ENV) VIEWS_OUT=$$@ $$(PNR) -exit flow/views/pins.tcl \
+	$$($(1)_ENV) FLOW_BUILD=$(FINAL_$(1)) VIEWS_OUT=$$@ $$(PNR) -exit flow/views/pins.tcl \
 	  > $(VIEWS_LOGS)/$(1)_pins.log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(1)_pins.log; exit 1; }
 
 $(VIEWS_DIR)/$(1)/$(1)_scan.txt: flow/views/scan_report.tcl flow/views/common.tcl $(views_netlists_$(1))
@@ -69,11 +69,11 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 # layout flow. Its timing views are written again here, and the top's layout
 # keeps reading the flow's own.
 $(VIEWS_DIR)/ste_track/ste_track.lef: $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
-	tclsh flow/views/stamp.tcl $< $@ build/ste_track/final.odb
+	tclsh flow/views/stamp.tcl $< $@ $(FINAL_ste_track)/final.odb
 
-$(VIEWS_DIR)/ste_top/ste_top.lef: flow/views/abstract_view.tcl flow/views/common.tcl build/ste_top/final.odb
+$(VIEWS_DIR)/ste_top/ste_top.lef: flow/views/abstract_view.tcl flow/views/common.tcl $(FINAL_ste_top)/final.odb
 	@mkdir -p $(VIEWS_LOGS)
-	$(ste_top_ENV) VIEWS_OUT=$@ $(PNR) -exit flow/views/abstract_view.tcl > $(VIEWS_LOGS)/ste_top_lef.log 2>&1 \
+	$(ste_top_ENV) FLOW_BUILD=$(FINAL_ste_top) VIEWS_OUT=$@ $(PNR) -exit flow/views/abstract_view.tcl > $(VIEWS_LOGS)/ste_top_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/ste_top_lef.log; exit 1; }
 
 # Each level's timing views, one corner a session, from the level's netlists
@@ -86,7 +86,7 @@ views_timing_spefs_ste_top = $(foreach instance,u_track0 u_track1 u_track2 u_tra
 views_timing_inputs = flow/views/timing_view.tcl flow/views/common.tcl $(views_netlists_$(1)) $(views_sdc_$(1)) \
   $(FLOW_LONGLIFE) $(VIEWS_DIR)/$(1)/$(1)_$(2).spef $(filter %.spef,$(views_timing_spefs_$(1)))
 views_timing_run = @mkdir -p $(VIEWS_LOGS); \
-  $($(1)_ENV) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" \
+  $($(1)_ENV) FLOW_BUILD=$(FINAL_$(1)) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" \
   VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEWS_INSTANCE_SPEFS="$(views_timing_spefs_$(1))" \
   VIEWS_LONGLIFE=$(FLOW_LONGLIFE) VIEWS_GUARD=$(VIEWS_GUARD) \
   $(PNR) -exit flow/views/timing_view.tcl > $(VIEWS_LOGS)/$(1)_$(2).log 2>&1 \
@@ -100,11 +100,14 @@ $(VIEWS_DIR)/$(level)/$(level)_$(corner).lib: $(call views_timing_inputs,$(level
 # and layer by layer. A level with faults still gets its report; the check
 # itself is make check-trunks.
 VIEWS_TRUNKS := $(VIEWS_DIR)/trunks
-$(VIEWS_TRUNKS)/%.txt: scripts/check_trunks.tcl scripts/check_common.tcl $(CHECK_BUILD)/%/final.def
-	@mkdir -p $(@D)
-	@rm -f $@
-	$(call check_env,$*) CHECK_TRUNK_LISTING=$@ $(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $(VIEWS_TRUNKS)/$*.log 2>&1 || true
-	@test -s $@ || { tail -5 $(VIEWS_TRUNKS)/$*.log; echo "no trunk report for $*"; exit 1; }
+define views_trunks
+$(VIEWS_TRUNKS)/$(1).txt: scripts/check_trunks.tcl scripts/check_common.tcl $(FINAL_$(1))/final.def
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	$$(call check_env,$(1)) CHECK_TRUNK_LISTING=$$@ $$(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $(VIEWS_TRUNKS)/$(1).log 2>&1 || true
+	@test -s $$@ || { tail -5 $(VIEWS_TRUNKS)/$(1).log; echo "no trunk report for $(1)"; exit 1; }
+endef
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_trunks,$(level))))
 
 VIEWS_TRUNK_FILES := $(foreach level,$(VIEWS_LEVELS),$(VIEWS_TRUNKS)/$(level).txt)
 trunk-report: $(VIEWS_TRUNK_FILES)
@@ -113,7 +116,7 @@ trunk-report: $(VIEWS_TRUNK_FILES)
 .PHONY: trunk-report
 
 # The manifest is rewritten on every run, since the commit may change alone
-VIEWS_DATABASES := $(foreach level,$(VIEWS_LEVELS),build/$(level)/final.odb build/$(level)/final.def)
+VIEWS_DATABASES := $(foreach level,$(VIEWS_LEVELS),$(FINAL_$(level))/final.odb $(FINAL_$(level))/final.def)
 $(VIEWS_DIR)/manifest.txt: flow/views/manifest.tcl $(VIEWS_FILES) $(VIEWS_TRUNK_FILES) FORCE
 	@tclsh flow/views/manifest.tcl $@ $(shell git rev-parse --short HEAD) $(VIEWS_DATABASES) -- $(VIEWS_FILES) $(VIEWS_TRUNK_FILES)
 
@@ -128,9 +131,9 @@ views-update: views
 	@git status --short $(VIEWS_COMMITTED)
 
 # The report must stop at chain 3 when its tenth flop loses its scan input
-views-scan-case: build/ste_track/final.v
+views-scan-case: $(FINAL_ste_track)/final.v
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_DIR)/case
-	@if VIEWS_EDIT=tests/cases/scan_open_chain.tcl VIEWS_TOP=ste_track VIEWS_NETLISTS=build/ste_track/final.v \
+	@if VIEWS_EDIT=tests/cases/scan_open_chain.tcl VIEWS_TOP=ste_track VIEWS_NETLISTS=$(FINAL_ste_track)/final.v \
 	    VIEWS_CHAIN_LIMIT=$(VIEWS_CHAIN_LIMIT) VIEWS_OUT=$(VIEWS_DIR)/case/ste_track_scan.txt \
 	    $(PNR) -exit flow/views/scan_report.tcl > $(VIEWS_LOGS)/scan_case.log 2>&1; then \
 	  echo "the scan report passed a chain cut ahead of its tenth flop"; exit 1; fi
@@ -150,15 +153,15 @@ checks-case: views-scan-case
 # with the sign-off's extraction of the same corner. Any optimistic figure
 # fails the level.
 VIEWS_ARCS := $(VIEWS_DIR)/arcs
-views_arc_netlists = VIEWS_ste_top_NETLIST=build/ste_top/final.v VIEWS_ste_track_NETLIST=build/ste_track/final.v
+views_arc_netlists = VIEWS_ste_top_NETLIST=$(FINAL_ste_top)/final.v VIEWS_ste_track_NETLIST=$(FINAL_ste_track)/final.v
 views_arc_spefs = VIEWS_TOP_SPEF=$(VIEWS_DIR)/ste_top/ste_top_$(1).spef VIEWS_TRACK_SPEF=$(VIEWS_DIR)/ste_track/ste_track_$(1).spef
 
 define views_arcs
 $(VIEWS_ARCS)/$(1)_model_$(2).txt: flow/views/compare_arcs.tcl flow/views/common.tcl $(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
-    build/$(1)/final.v $(VIEWS_DIR)/$(1)/$(1)_scan.txt $(FLOW_LONGLIFE)
+    $(FINAL_$(1))/final.v $(VIEWS_DIR)/$(1)/$(1)_scan.txt $(FLOW_LONGLIFE)
 	@mkdir -p $$(@D)
 	VIEWS_LEVEL=$(1) VIEWS_SIDE=model VIEWS_CORNER=$(2) VIEWS_OUT=$$@ VIEWS_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
-	  VIEWS_TOP_NETLIST=build/$(1)/final.v VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt $$(PNR) -exit flow/views/compare_arcs.tcl \
+	  VIEWS_TOP_NETLIST=$(FINAL_$(1))/final.v VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt $$(PNR) -exit flow/views/compare_arcs.tcl \
 	  > $(VIEWS_ARCS)/$(1)_model_$(2).log 2>&1 || { tail -5 $(VIEWS_ARCS)/$(1)_model_$(2).log; exit 1; }
 
 $(VIEWS_ARCS)/$(1)_$(2).txt: $(VIEWS_ARCS)/$(1)_model_$(2).txt $(views_netlists_$(1)) \
@@ -181,12 +184,12 @@ views-arcs: $(VIEWS_ARC_TABLES)
 
 # The comparison must fail on a view whose latest output times are 2% short
 VIEWS_ARCS_CASE := $(VIEWS_ARCS)/case
-views-arcs-case: $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_DIR)/ste_track/ste_track_slow.spef build/ste_track/final.v
+views-arcs-case: $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_DIR)/ste_track/ste_track_slow.spef $(FINAL_ste_track)/final.v
 	@mkdir -p $(VIEWS_ARCS_CASE)
 	cp $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_ARCS_CASE)/ste_track_slow.lib
 	tclsh flow/views/scale_arcs.tcl $(VIEWS_ARCS_CASE)/ste_track_slow.lib 0.98
 	VIEWS_LEVEL=ste_track VIEWS_SIDE=model VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/model.txt \
-	  VIEWS_LIB=$(VIEWS_ARCS_CASE)/ste_track_slow.lib VIEWS_TOP_NETLIST=build/ste_track/final.v \
+	  VIEWS_LIB=$(VIEWS_ARCS_CASE)/ste_track_slow.lib VIEWS_TOP_NETLIST=$(FINAL_ste_track)/final.v \
 	  VIEWS_SCAN=$(VIEWS_DIR)/ste_track/ste_track_scan.txt $(PNR) -exit flow/views/compare_arcs.tcl > $(VIEWS_ARCS_CASE)/model.log 2>&1
 	@if VIEWS_LEVEL=ste_track VIEWS_SIDE=flat VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/flat.txt \
 	    VIEWS_MODEL=$(VIEWS_ARCS_CASE)/model.txt VIEWS_TABLE=$(VIEWS_ARCS_CASE)/table.txt \

@@ -23,12 +23,12 @@ check_sdc_ste_track   := constraints/ste_track.sdc
 check_sdc_ste_top     := constraints/ste_top.sdc
 check_lefs_ste_top    := $(CHECK_BUILD)/ste_track/ste_track.lef
 check_views_ste_top   := $(CHECK_BUILD)/ste_track/ste_track
-check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(CHECK_BUILD)/$(1)/final.def \
+check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(FINAL_$(1))/final.def \
   CHECK_SDC=$(check_sdc_$(1)) CHECK_LEFS="$(check_lefs_$(1))" CHECK_PARTITION_VIEWS="$(check_views_$(1))"
 
-CHECK_TOP_NETLIST   ?= $(CHECK_BUILD)/ste_top/final.v
-CHECK_TRACK_NETLIST ?= $(CHECK_BUILD)/ste_track/final.v
-CHECK_TOP_GDS       ?= $(CHECK_BUILD)/ste_top/final.gds
+CHECK_TOP_NETLIST   ?= $(FINAL_ste_top)/final.v
+CHECK_TRACK_NETLIST ?= $(FINAL_ste_track)/final.v
+CHECK_TOP_GDS       ?= $(FINAL_ste_top)/final.gds
 
 # Each run writes a log that ends in its verdict. A failing run still leaves
 # its log, and the summary target fails on it.
@@ -44,17 +44,17 @@ checks-case: check-clock-slew-case check-trunks-case check-tm2-case check-partit
 
 # Extracted parasitics of each routed level, 11% either side of nominal at slow and fast
 define check_level
-$(CHECK_DIR)/$(1)/spef/slow.spef: scripts/check_extract.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
+$(CHECK_DIR)/$(1)/spef/slow.spef: scripts/check_extract.tcl scripts/check_common.tcl $(FINAL_$(1))/final.def
 	@mkdir -p $$(@D)
 	$(call check_env,$(1)) CHECK_SPEF_DIR=$$(@D) $$(CHECK_OPENROAD) -exit scripts/check_extract.tcl \
 	  > $(CHECK_DIR)/$(1)/extract.log 2>&1 || { tail -5 $(CHECK_DIR)/$(1)/extract.log; exit 1; }
 $(CHECK_DIR)/$(1)/spef/typ.spef $(CHECK_DIR)/$(1)/spef/fast.spef: $(CHECK_DIR)/$(1)/spef/slow.spef ;
 
-$(CHECK_DIR)/$(1)/trunks.log: scripts/check_trunks.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
+$(CHECK_DIR)/$(1)/trunks.log: scripts/check_trunks.tcl scripts/check_common.tcl $(FINAL_$(1))/final.def
 	@mkdir -p $$(@D)
 	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_trunks.tcl > $$@ 2>&1
 
-$(CHECK_DIR)/$(1)/partitions.log: scripts/check_partitions.tcl scripts/check_common.tcl $(CHECK_BUILD)/$(1)/final.def
+$(CHECK_DIR)/$(1)/partitions.log: scripts/check_partitions.tcl scripts/check_common.tcl $(FINAL_$(1))/final.def
 	@mkdir -p $$(@D)
 	-$(call check_env,$(1)) $$(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $$@ 2>&1
 endef
@@ -147,16 +147,16 @@ check-flat-placed: $(CHECK_PLACED_LOGS)
 # at the ends of its TopMetal2 straps and writes each partition copy's feeds,
 # where those straps cross its TopMetal1 pins; the partition's run adds the two.
 CHECK_IR_DIR      := $(CHECK_DIR)/ir
-CHECK_TOP_POWER   ?= $(CHECK_BUILD)/signoff/ste_top/power/instances.tsv
+CHECK_TOP_POWER   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_ste_top)/power/instances.tsv
 CHECK_TRACK_POWER ?= $(CHECK_BUILD)/signoff/ste_track/power/instances.tsv
 check_ir_top   = $(call check_env,ste_top) CHECK_POWER=$(CHECK_TOP_POWER) CHECK_PARTITION_POWER=$(CHECK_TRACK_POWER)
 check_ir_track = $(call check_env,ste_track) CHECK_POWER=$(CHECK_TRACK_POWER)
 
-$(CHECK_IR_DIR)/top.log: scripts/check_ir.tcl scripts/check_common.tcl $(CHECK_BUILD)/ste_top/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
+$(CHECK_IR_DIR)/top.log: scripts/check_ir.tcl scripts/check_common.tcl $(FINAL_ste_top)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
 	@mkdir -p $(@D)
 	-$(check_ir_top) CHECK_IR_DIR=$(@D) $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $@ 2>&1
 
-$(CHECK_IR_DIR)/track.log: $(CHECK_IR_DIR)/top.log $(CHECK_BUILD)/ste_track/final.def
+$(CHECK_IR_DIR)/track.log: $(CHECK_IR_DIR)/top.log $(FINAL_ste_track)/final.def
 	-$(check_ir_track) CHECK_IR_DIR=$(@D) $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $@ 2>&1
 
 check-ir: $(CHECK_IR_DIR)/top.log $(CHECK_IR_DIR)/track.log
@@ -220,7 +220,7 @@ check-flat-case: $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) $(foreach level,$(C
 	@grep -A1 "^worst setup paths across" $(CHECK_DIR)/flat_case.log | grep -qE "^ +-[0-9.]+ +clk_core +u_track[0-3]/u_llr_fifo"
 
 # Both levels fed at a single point near their lower-left corner
-check-ir-case: $(CHECK_BUILD)/ste_top/final.def $(CHECK_BUILD)/ste_track/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
+check-ir-case: $(FINAL_ste_top)/final.def $(FINAL_ste_track)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
 	@mkdir -p $(CHECK_DIR)/ir_case
 	@$(check_ir_top) CHECK_IR_DIR=$(CHECK_DIR)/ir_case CHECK_EDIT=tests/cases/ir_single_feed.tcl \
 	  $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $(CHECK_DIR)/ir_case_top.log 2>&1 || { tail -5 $(CHECK_DIR)/ir_case_top.log; exit 1; }
@@ -237,7 +237,7 @@ check-ir-case: $(CHECK_BUILD)/ste_top/final.def $(CHECK_BUILD)/ste_track/final.d
 POWER_DIR        := build/power
 POWER_REPORT_DIR := build/reports
 POWER_TRACK_SPEF ?= $(CHECK_BUILD)/signoff/ste_track/parasitics/typ_1p20V_25C.spef
-POWER_TOP_SPEF   ?= $(CHECK_BUILD)/signoff/ste_top/parasitics/typ_1p20V_25C.spef
+POWER_TOP_SPEF   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_ste_top)/parasitics/typ_1p20V_25C.spef
 power_spef_ste_track  := $(POWER_TRACK_SPEF)
 power_spef_ste_top    := $(POWER_TOP_SPEF)
 power_table_ste_track := $(CHECK_TRACK_POWER)
@@ -250,7 +250,7 @@ power_partition_inputs_ste_top := $(CHECK_TRACK_POWER) $(POWER_DIR)/ste_track/sh
 define power_level
 build/stamps/power-$(1).sha256: STAMP_TEXT = $(CHECK_BUILD) $(power_spef_$(1))
 build/stamps/power-$(1).sha256: scripts/report_power.tcl scripts/check_common.tcl build/constraints/longlife.sdc \
-    $(CHECK_BUILD)/$(1)/final.def $(power_spef_$(1)) $(check_sdc_$(1)) $(check_lefs_$(1))
+    $(FINAL_$(1))/final.def $(power_spef_$(1)) $(check_sdc_$(1)) $(check_lefs_$(1))
 
 $(POWER_DIR)/$(1)/shift.tsv: build/stamps/power-$(1).sha256
 	@mkdir -p $$(@D)

@@ -1,0 +1,22 @@
+# ECO fill and the final database, DEF and netlist
+
+source [file join [file dirname [info script]] .. common.tcl]
+load_stage 2_route
+set block [ord::get_db_block]
+
+# Plain fill only, as in the flow: the kit's decap cells break Metal1 spacing
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match $fill_pattern [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+stage_report eco_finish "fill cells $fillers"
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
