@@ -162,7 +162,7 @@ bench-lanes:
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(FINAL_ste_top)/final.v SCAN_TOP_REPORT=$(FINAL_ste_top)/reports/scan_chains.txt
 SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_ste_top)),XPROP_TOP_NETLIST=$(FINAL_ste_top)/final.v \
-  XPROP_RTL="$(ECO1_RTL)" XPROP_CASE_FILE=$(ECO1_SRC)/rtl/ste_axi_registers.sv XPROP_BENCH=$(ECO1_SRC)/tb/ste_xprop_tb.sv)
+  XPROP_RTL="$(ECO1_RTL)" XPROP_CASE_FILE=$(ECO1_SRC)/rtl/ste_axi_registers.sv)
 signoff:
 	$(MAKE) ste_track-gds ste_track-views $(FINAL_ste_top)/final.gds views
 	@status=0; \
@@ -174,6 +174,7 @@ signoff:
 	$(MAKE) views-arcs views-arcs-case || status=1; \
 	$(MAKE) report-power report-power-case || status=1; \
 	$(MAKE) bench-lanes || status=1; \
+	$(if $(filter build/ste_top_eco1,$(FINAL_ste_top)),$(MAKE) eco1-congestion eco1-congestion-case || status=1;) \
 	exit $$status
 .PHONY: signoff
 

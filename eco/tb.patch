@@ -271,7 +271,7 @@ diff -ruN a/tb/ste_tb_core.svh b/tb/ste_tb_core.svh
            head_received = 0;
 diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
 --- a/tb/ste_tb_tests.svh	2026-12-25 20:41:04.891559133 +0000
-+++ b/tb/ste_tb_tests.svh	2026-12-25 21:08:28.226619727 +0000
++++ b/tb/ste_tb_tests.svh	2026-12-25 22:09:29.599150640 +0000
 @@ -150,17 +150,20 @@
  endtask
  
@@ -323,7 +323,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
    logic [1:0] response;
    bit done;
 -  logic [11:0] unmapped [6];
-+  logic [11:0] unmapped [7];
++  logic [11:0] unmapped [11];
 +  int same_before;
 +  int old_value;
 +  int new_value;
@@ -331,7 +331,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
    load_case("short", short_frame);
    load_case("edges", edges_frame);
-@@ -228,9 +250,15 @@
+@@ -228,9 +250,16 @@
    expect_register(AddressWeights, WeightsReset);
    expect_register(AddressStatus, 32'h0);
    expect_register(AddressResults, 32'h0);
@@ -344,11 +344,28 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
    // unmapped addresses read 0, ignore writes and answer SLVERR
 -  unmapped = '{12'h018, 12'h01C, 12'h040, 12'h400, 12'h800, 12'hFFC};
-+  unmapped = '{12'h01C, 12'h01A, 12'h020, 12'h040, 12'h400, 12'h800, 12'hFFC};
++  unmapped = '{12'h01C, 12'h01A, 12'h020, 12'h040, 12'h400, 12'h800, 12'hFFC,
++               12'h804, 12'h028, 12'h00E, 12'h038};
    foreach (unmapped[i]) begin
      axi_read(unmapped[i], data, response, done);
      if (!done || response !== SlaveError || data !== 32'h0)
-@@ -242,6 +270,7 @@
+@@ -238,10 +267,23 @@
+     axi_write(unmapped[i], 32'hFFFFFFFF, 4'hF, Together, 0, response, done);
+     if (!done || response !== SlaveError)
+       fail($sformatf("write of unmapped %h: done %b, bresp %b", unmapped[i], done, response));
++
++    // An address that waits for its data is decoded as it arrives, and one
++    // that meets its data is decoded then, so both orders are tried. The
++    // value differs from the reset value in every field, and the last four
++    // addresses decode to the indexes of CONTROL, FRAME, WEIGHTS and
++    // SCORE_THRESHOLD.
++    for (int order = AddressFirst; order <= DataFirst; order++) begin
++      axi_write(unmapped[i], 32'h00000A05, 4'hF, order, 2, response, done);
++      if (!done || response !== SlaveError)
++        fail($sformatf("write of unmapped %h, %s first: done %b, bresp %b", unmapped[i],
++                       (order == AddressFirst) ? "address" : "data", done, response));
++    end
+   end
    expect_register(AddressControl, 32'h0);
    expect_register(AddressFrame, FrameReset);
    expect_register(AddressWeights, WeightsReset);
@@ -356,7 +373,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
    // read-only registers ignore writes
    write_register(AddressId, 32'h0);
-@@ -258,6 +287,8 @@
+@@ -258,6 +300,8 @@
    expect_register(AddressWeights, 32'h00000303);
    write_register(AddressControl, 32'hFFFFFFFE);
    expect_register(AddressControl, 32'h0);
@@ -365,7 +382,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
    // byte strobes
    write_register(AddressFrame, 32'h00000A05, 4'b0001);
-@@ -275,6 +306,21 @@
+@@ -275,6 +319,21 @@
    write_register(AddressControl, 32'h00000001, 4'b0000);
    expect_register(AddressControl, 32'h0);
  
@@ -387,7 +404,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
    // KERNELS_M1 below 7 stores 7
    for (int value = 0; value <= 9; value++) begin
      write_register(AddressFrame, 32'(value) << 8, 4'b0010);
-@@ -294,6 +340,10 @@
+@@ -294,6 +353,10 @@
    expect_register(AddressWeights, 32'h00000302);
    write_register(AddressWeights, 32'h00000001, 4'hF, DataFirst, 4);
    expect_register(AddressWeights, 32'h00000001);
@@ -398,7 +415,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
    // a read and a write of one register together; the monitor knows which
    // value each read must return from the cycles in which both were taken
-@@ -310,9 +360,26 @@
+@@ -310,9 +373,26 @@
    end
    if (same_cycle_count == 0)
      fail("no read was taken in the cycle of a write to the same register");
@@ -428,7 +445,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
    enable_frames(short_frame);
    fork
      begin
-@@ -326,8 +393,10 @@
+@@ -326,8 +406,10 @@
          @(posedge clk_core);
        write_register(AddressFrame, FrameReset);
        write_register(AddressWeights, 32'h00000303);
@@ -439,7 +456,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
        expect_register(AddressStatus, 32'h1, 32'h1);
        configure_frame(edges_frame);
      end
-@@ -358,6 +427,35 @@
+@@ -358,6 +440,35 @@
    join
    wait_results();
    check_counters();
@@ -475,7 +492,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  endtask
  
  // core reset alone in mid-traffic
-@@ -423,6 +521,7 @@
+@@ -423,6 +534,7 @@
    load_case("workload", first);
    axi_random_ready = 1'b1;
    start_up();
@@ -483,7 +500,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
    enable_frames(first);
    fork
      begin
-@@ -449,6 +548,7 @@
+@@ -449,6 +561,7 @@
        expect_register(AddressControl, 32'h0);
        expect_register(AddressFrame, FrameReset);
        expect_register(AddressWeights, WeightsReset);
@@ -491,7 +508,7 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
  
        while (frames_done < 1)
          @(posedge clk_core);
-@@ -777,7 +877,7 @@
+@@ -777,7 +890,7 @@
    logic [11:0] addresses [4];
    logic [31:0] expected [4];
  
@@ -500,7 +517,63 @@ diff -ruN a/tb/ste_tb_tests.svh b/tb/ste_tb_tests.svh
    expected = '{IdValue, 32'h0, IdValue, 32'h0};
    foreach (addresses[i]) begin
      @(posedge clk_axi);
-@@ -883,8 +983,8 @@
+@@ -829,16 +942,21 @@
+ endtask
+ 
+ // short frames queue up behind a stopped result stream, then drain; STATUS
+-// is read all the while
++// is read all the while. Then a two-group frame is held up in its first group.
+ task automatic test_backlog();
+   int short_frame;
++  int workload_frame;
++  int quiet_frame;
+   int frames[$];
+   bit dropped;
+   int queued;
+   int beats_seen;
++  int results_before;
+   longint stalled_since;
+ 
+   load_case("short", short_frame);
++  load_case("workload", workload_frame);
++  load_case("quiet", quiet_frame);
+   repeat (10)
+     frames.push_back(short_frame);
+   sink_ready_percent = 0;
+@@ -870,6 +988,32 @@
+     fail("stream dropped");
+   wait_results();
+   check_counters();
++
++  // A two-group frame whose first group is held up by the result stream,
++  // then the frame of weak echoes. During the hold the skew bank of line 3
++  // fills one vector further than that of line 2, and the partitions keep
++  // that lead into the next frame. There the last line 3 job reads the last
++  // vector of line 2, which arrives well after its own, and must wait for
++  // it. The banks take about 2000 cycles to fill, hence the hold of 4000.
++  frames.delete();
++  frames.push_back(workload_frame);
++  frames.push_back(quiet_frame);
++  configure_frame(workload_frame);
++  results_before = results_total;
++  fork
++    run_frames(frames, dropped);
++    begin
++      while (results_total == results_before)
++        @(posedge clk_core);
++      sink_ready_percent = 0;
++      wait_core(4000);
++      sink_ready_percent = 100;
++    end
++  join
++  if (dropped)
++    fail("stream dropped");
++  wait_results();
++  check_counters();
+ endtask
+ 
+ // end of every run
+@@ -883,8 +1027,8 @@
      fail("a reset never took effect");
    if (bus_checked < 50)
      fail($sformatf("rfbus_out checked on %0d edges only", bus_checked));

@@ -84,3 +84,33 @@ runs/ste_top_eco1_routed.png: flow/eco/picture.py $(ECO1_BUILD)/final.gds $(ECO1
 	@cat $(ECO1_BUILD)/logs/picture.log
 eco1-picture: runs/ste_top_eco1_routed.png
 .PHONY: eco1-picture
+
+# Overflow of a fresh global route of the start and of the ECO'd top, by the
+# same method, since the ECO routes only the touched nets
+$(ECO1_BUILD)/reports/congestion_%.txt: flow/eco/report_congestion.tcl $(ECO1_FLOW)
+	@mkdir -p $(@D) $(ECO1_BUILD)/logs
+	$(ECO1_ENV) ECO_CONGESTION_DB=$(if $(filter start,$*),$(ECO1_START),$(ECO1_BUILD)/final.odb) \
+	  ECO_CONGESTION_REPORT=$(@D)/congestion_$*.rpt $(PNR) -exit flow/eco/report_congestion.tcl \
+	  > $(ECO1_BUILD)/logs/congestion_$*.log 2>&1 || { tail -20 $(ECO1_BUILD)/logs/congestion_$*.log; exit 1; }
+	@grep -E "gcell edges exceed|overflow" $(ECO1_BUILD)/logs/congestion_$*.log | tail -1 > $@
+	@test -s $@ || { echo "no overflow line in $(ECO1_BUILD)/logs/congestion_$*.log"; exit 1; }
+$(ECO1_BUILD)/reports/congestion_final.txt: $(ECO1_BUILD)/final.odb
+$(ECO1_BUILD)/reports/congestion_start.txt: $(ECO1_START)
+
+# The ECO'd top may overflow on no more gcell edges than its start
+eco1_congestion_compare = start=$$(grep -oE "[0-9]+ gcell edges" $(1) | cut -d' ' -f1); \
+  final=$$(grep -oE "[0-9]+ gcell edges" $(2) | cut -d' ' -f1); \
+  if [ -z "$$start" ] || [ -z "$$final" ]; then echo "FAIL congestion: no overflow figure"; exit 1; fi; \
+  if [ "$$final" -gt "$$start" ]; then echo "FAIL congestion: $$final gcell edges over, against $$start at the start"; exit 1; fi; \
+  echo "PASS congestion: $$final gcell edges over, against $$start at the start"
+
+eco1-congestion: $(ECO1_BUILD)/reports/congestion_start.txt $(ECO1_BUILD)/reports/congestion_final.txt
+	@$(call eco1_congestion_compare,$(ECO1_BUILD)/reports/congestion_start.txt,$(ECO1_BUILD)/reports/congestion_final.txt)
+
+# The comparison must fail with start and ECO swapped, where the start has more
+eco1-congestion-case: $(ECO1_BUILD)/reports/congestion_start.txt $(ECO1_BUILD)/reports/congestion_final.txt
+	@if ( $(call eco1_congestion_compare,$(ECO1_BUILD)/reports/congestion_final.txt,$(ECO1_BUILD)/reports/congestion_start.txt) ) \
+	    > $(ECO1_BUILD)/reports/congestion_case.txt; then \
+	  cat $(ECO1_BUILD)/reports/congestion_case.txt; echo "the congestion comparison passed a larger overflow"; exit 1; fi
+	@cat $(ECO1_BUILD)/reports/congestion_case.txt
+.PHONY: eco1-congestion eco1-congestion-case

@@ -10,6 +10,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set touched [dict create]
 set lines {}
+set eco_padding 4
 
 proc touch {net reason} {
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -690,6 +691,9 @@ dict for {name inst} $inst_of {
   $inst setPlacementStatus PLACED
   dict set first $name [list $x $y]
 }
+# New cells keep a few sites apart, so that their pins and wires spread
+# over more routing tracks
+set_placement_padding -instances [get_cells [lmap inst [dict values $inst_of] {$inst getName}]] -left $eco_padding -right $eco_padding
 detailed_placement
 set moved_start 0
 foreach item $held {
