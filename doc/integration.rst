@@ -427,6 +427,52 @@ sign-off proves them equal to freshly built ones. After a layout change the
 integrator rebuilds and stages them with ``make views-update``, then commits
 ``views/``.
 
+ECO 1 (release 1.3)
+-------------------
+
+Release 1.3 is the routed top of release 1.2 with one functional ECO. It adds
+the register ``SCORE_THRESHOLD`` at 0x018, and a result whose peak score is
+below the ``MINIMUM_SCORE`` that its frame started with has ``LOW_SCORE`` set
+in bit 12 of word 0. ``ID`` reads 0x53544502. The register resets to 0, where
+it flags nothing, so software written for release 1.2 gets the same result
+stream from release 1.3. The interface specification gives the register, the
+flag and when a write takes effect (sections Configuration registers, Result
+stream and Where requests meet).
+
+No pin changes at either level. The partition is not touched, and the top's
+LEF pins, their order and the outline are those of release 1.2. The sign-off
+of the top holds this with its frozen check, which compares the layout with
+release 1.2's routed top and fails if a port, a pin shape, the pin order or
+the outline differs, or if a cell of release 1.2 has moved or gone other than
+the ones the ECO retires. Its equivalence check compares the routed netlist
+with the synthesis of the changed RTL. The chip's floorplan and routing
+around the block can therefore stay as they are. ``axi_wdata[7:5]``, which
+release 1.2 left unread, now load the register and are timed under the
+same budget as the rest of the configuration port. The ECO's 76 flops are scan
+flops and join the top's chains on their own clocks, 15 on chain 64
+(``clk_axi``) and 61 on the ``clk_core`` chains 65 to 77, none of which
+exceeds 250 flops.
+
+The top's layout is now ``build/ste_top_eco1``. ``make signoff`` signs off
+``ste_track`` and this layout (configuration ``ste_top_eco1``), and ``make
+views``, the committed views and the project's own checks are taken from it.
+The partition's layout and views are those of release 1.2. The ECO is built
+by ``make eco1-source``, ``eco1-compare``, ``eco1-route`` and ``eco1-gds``,
+which start from release 1.2's routed top, and the README *ECO 1 patches*
+describes the steps.
+
+Release 1.2 itself is commit eb7542e. On a release 1.3 checkout, the make
+variables ``FINAL_ste_top`` and ``SIGNOFF_ste_top`` choose the top's layout
+and its sign-off configuration, so release 1.2's top without the ECO is
+signed off with
+
+.. code-block:: sh
+
+   make signoff FINAL_ste_top=build/ste_top SIGNOFF_ste_top=ste_top
+
+``FINAL_ste_top=build/ste_top`` alone gives release 1.2's views from ``make
+views``.
+
 What is signed off
 ------------------
 

@@ -55,8 +55,9 @@ must run while a reset is asserted.
        state, fusion, peak search, strain, result stream, and the core copy of
        the configuration. A frame in progress is dropped. ``STATUS`` and
        ``RESULTS`` read zero.
-     - AXI registers (``CONTROL``, ``FRAME``, ``WEIGHTS``) and any AXI
-       transaction in flight, the pass-through bus
+     - AXI registers (``CONTROL``, ``FRAME``, ``WEIGHTS`` and, from release
+       1.3, ``SCORE_THRESHOLD``) and any AXI transaction in flight, the
+       pass-through bus
    * - ``axi_aresetn``
      - 4 ``clk_axi`` cycles
      - AXI registers to their reset values, AXI handshakes (no response is
@@ -206,9 +207,11 @@ routing. Between frames, ``rf_in_ready`` is high only while
 side of a frame ends with its last beat, so the next frame can stream in while
 the last kernels of the previous one are still being computed.
 
-The frame's ``G`` and ``K`` and the fusion weights are taken from the AXI
-registers in the cycle in which the frame's first beat is accepted, and hold
-for the whole frame even if the registers change.
+The frame's ``G`` and ``K``, the fusion weights and, from release 1.3,
+``MINIMUM_SCORE`` are taken from the AXI registers in the cycle in which the
+frame's first beat is accepted, and hold for the whole frame even if the
+registers change. A write that takes effect at the edge that accepts the
+first beat is therefore used from the next frame on.
 
 Correlation
 -----------
@@ -344,7 +347,9 @@ Every kernel gives two words, word 1 with ``res_last``:
      - ``FRAME_END``: the last result of the frame
    * - 0
      - [12]
-     - 0
+     - ``LOW_SCORE``: ``F[b]`` is below the ``MINIMUM_SCORE`` that the
+       result's frame started with, compared unsigned. From release 1.3, and
+       always 0 in release 1.2.
    * - 0
      - [11:0]
      - Peak score ``F[b]``
@@ -362,6 +367,10 @@ exactly one result of each frame, the last one to leave. The block delivers one
 kernel result every ``8 ceil(64 / L)`` core cycles on average over back-to-back
 frames (64 cycles at the planned ``L = 8`` lanes), with ``res_ready`` held
 high and the DMA never idle.
+
+At its reset value of 0, ``MINIMUM_SCORE`` is above no score and
+``LOW_SCORE`` stays 0. A host that never writes ``SCORE_THRESHOLD`` therefore
+receives the result stream of release 1.2 bit for bit.
 
 Configuration registers
 -----------------------
@@ -381,8 +390,9 @@ writes and answers ``SLVERR``; every other access answers ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53544501
-     - Block identifier and version
+     - 0x53544502
+     - Block identifier and version. From release 1.3, and 0x53544501 in
+       release 1.2.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -414,6 +424,14 @@ writes and answers ``SLVERR``; every other access answers ``OKAY``.
      - RO
      - 0x00000000
      - Kernel results sent since the core reset, wrapping
+   * - 0x018
+     - ``SCORE_THRESHOLD``
+     - RW
+     - 0x00000000
+     - [11:0] ``MINIMUM_SCORE``, unsigned. A result whose peak score is
+       below it gets ``LOW_SCORE``. Byte 0 holds bits [7:0] and byte 1 bits
+       [11:8]. From release 1.3. Release 1.2 has no register at this
+       address, which reads 0 and answers ``SLVERR`` there.
 
 The AXI port takes one write and one read at a time. ``awready`` and
 ``wready`` may be given in either order, and the write takes effect when both
@@ -434,6 +452,10 @@ Where requests meet
      - The read returns the old value
    * - AXI write of ``FRAME`` or ``WEIGHTS`` during a frame
      - Stored at once, used from the next frame on
+   * - AXI write of ``SCORE_THRESHOLD`` during a frame (from release 1.3)
+     - Stored at once, used from the next frame on. Each result of the
+       running frame is compared with the value that the frame started with,
+       even when it leaves after the next frame has started.
    * - AXI write of ``CONTROL.ENABLE`` = 0 during a frame
      - The frame completes, the next one waits
    * - DMA write and lane read of one tile-buffer word

@@ -749,3 +749,90 @@ The top is estimated at 13,000 cells: about 260 flops of the bus, the AXI
 registers, the dispatcher, the fusion, peak search with its divider, strain and
 the bank controllers. The first synthesis of the top's own logic gave 9,677
 logic cells and 2,758 flops.
+
+Score threshold (release 1.3)
+-----------------------------
+
+Release 1.3 lets the host mark weak peaks. The host writes a
+``MINIMUM_SCORE`` into ``SCORE_THRESHOLD``, and a result whose peak score
+``F[b]`` is below the value that its frame started with carries ``LOW_SCORE``
+in bit 12 of word 0 (interface specification, sections Result stream and
+Configuration registers). The change was made as ECO 1 on the routed top of
+release 1.2. The partition ``ste_track`` is not changed at all, and no port
+of either level changes.
+
+The threshold takes the path that ``FRAME`` and ``WEIGHTS`` already take
+from the AXI registers to the estimator, and then travels with each job to
+the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - What release 1.3 adds
+     - Flops
+   * - AXI registers
+     - ``clk_axi``
+     - ``MINIMUM_SCORE`` in the register file, behind the existing register
+       clock gate, whose enable now also takes a write of
+       ``SCORE_THRESHOLD``. The decode maps word addresses 0x000 to 0x018.
+       The write data held for a write whose data arrives before its address
+       grows from ``wdata[4:0]`` to ``wdata[7:0]``, because byte 0 of the
+       threshold has eight bits. Byte 1 needs bits [11:8], which the held
+       ``wdata[14:8]`` already covers.
+     - 3 + 12
+   * - Dispatcher
+     - ``clk_core``
+     - A copy taken with ``G``, ``K`` and the weights when the frame's first
+       beat is accepted, cleared by the core reset
+     - 12
+   * - Estimator, frame descriptor queue
+     - ``clk_core``
+     - The threshold in bits [27:16] of both entries, 28 bits an entry
+       instead of 16
+     - 24
+   * - Fusion scheduler
+     - ``clk_core``
+     - The head descriptor's threshold, copied into the job fields when a job
+       starts
+     - 12
+   * - Peak search
+     - ``clk_core``
+     - The job's threshold, taken with its line, kernel, kind and
+       ``FRAME_END`` at the kernel's first word
+     - 12
+   * - Estimator, result register
+     - ``clk_core``
+     - ``F[b]`` below the threshold, registered with the result's other
+       fields as ``LOW_SCORE``
+     - 1
+
+That is 76 flops in all, 15 on ``clk_axi`` and 61 on ``clk_core``.
+
+The threshold cannot simply be read from the head of the descriptor queue
+when the result is formed. The scheduler pops the frame's descriptor once the
+last group's jobs are done, while the frame's last kernels are still in the
+peak search, and the job fields change when the next job starts, while the
+peak search is still scanning the previous kernel. We therefore copy the
+threshold at each of these hand-overs, as ``FRAME_END`` is copied, and each
+result is compared with its own frame's threshold even after the next
+frame's descriptor has reached the head of the queue.
+
+The path from the register into the dispatcher is a ``clk_axi`` to
+``clk_core`` path like those of ``FRAME`` and ``WEIGHTS``, timed as
+synchronous. The compare is a 12-bit unsigned compare of two registers.
+
+The RTL in the repository stays as in release 1.2, so that the release 1.2
+layouts can still be rebuilt, and the change is kept as patches that the build
+applies to a copy. In the layout the new cells go into free sites near their
+loads with every cell of release 1.2 locked in place. A new flop is clocked
+from the nearest leaf net of its clock gate's tree that lies within the
+clustering diameter of 100 um and has fewer than eight sinks, the tree's
+cluster size. Otherwise it gets a new leaf buffer of the nearest leaf's cell,
+driven from that leaf buffer's own input net. It joins the scan chain of the
+nearest flop on its clock, just ahead of that flop, as long as the chain stays
+at 250 flops or fewer. The nets that the change touches are rerouted on
+Metal2 and Metal3, below the clock trunks, and the trunks keep their wiring.
+The integration notes, section ECO 1 (release 1.3), give the build commands
+and how release 1.2 is rebuilt.
