@@ -125,7 +125,7 @@ ci-function:
 
 # ECO 1: the patched model's tests and cases, function of the patched RTL and
 # its early sign-off on the patched synthesis
-ci-eco1: eco1-source $(ECO1_DIR)/ste_top/synth.v
+ci-eco1: eco1-source build/eco1/ste_top/synth.v
 	python3 $(ECO1_SRC)/model/test_model.py
 	python3 $(ECO1_SRC)/model/gen_cases.py --out tests/cases --check
 	signoff run signoff/ste_top_eco1.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top_eco1
