@@ -14,6 +14,21 @@ ste_top,setup_slack_ns,0.378255
 ste_top,synth_cells,10172
 ste_top,timed_endpoints,16254
 ste_top,wire_length_um,2.15633e+06
+ste_top_eco1,bench_kernel_cycles,88
+ste_top_eco1,bench_workload_from_ns,99067
+ste_top_eco1,bench_workload_to_ns,380656
+ste_top_eco1,cell_area_um2,337393
+ste_top_eco1,core_area_um2,6.62701e+06
+ste_top_eco1,die_area_um2,6.65355e+06
+ste_top_eco1,excepted_endpoints,0
+ste_top_eco1,exceptions,3
+ste_top_eco1,hold_slack_ns,0.070022
+ste_top_eco1,period_ns,8.333
+ste_top_eco1,power_mw,111.319
+ste_top_eco1,setup_slack_ns,0.377521
+ste_top_eco1,synth_cells,10443
+ste_top_eco1,timed_endpoints,16634
+ste_top_eco1,wire_length_um,2.22491e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
