@@ -476,14 +476,15 @@ views``.
 What is signed off
 ------------------
 
-Release 1.2 is commit eb7542e. One ``make signoff`` from a clean checkout
-ends ``SIGNOFF PASS`` at both ``ste_track`` and ``ste_top`` (setup +0.378 ns
-and hold +0.070 ns at the top, +0.658 and +0.122 ns in the partition, over
-every mode and corner), and every one of the project's own checks passes in
-the same run, so the block is signed off as a whole. The trunk report is
-clean at both levels, and flat timing of the top with its four partitions
-passes ``func`` and ``shift`` at the slow and fast corners (worst hold
-+0.032 ns at fast). The release notes list the known limits.
+Release 1.3 is commit 5f21d57. One ``make signoff`` from a clean checkout
+ends ``SIGNOFF PASS`` at both ``ste_track`` and the ECO'd top
+``ste_top_eco1`` (setup +0.378 ns and hold +0.070 ns at the top, +0.658 and
++0.122 ns in the partition, over every mode and corner), and every one of the
+project's own checks passes in the same run, so the block is signed off as a
+whole. The trunk report is clean at both levels, and flat timing of the top
+with its four partitions passes ``func`` and ``shift`` at the slow and fast
+corners (worst hold +0.030 ns at fast). The release notes list the known
+limits.
 
 Sign-off judges the views only by comparing the committed LEF and Liberty
 files with freshly built ones. The views' clock-to-output arcs, the SDC views

@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Meshwork-STE is commit 5f21d57. It is release 1.2 with
+functional ECO 1 on the routed top: the register ``SCORE_THRESHOLD`` at 0x018
+and the ``LOW_SCORE`` flag in bit 12 of result word 0 (interface
+specification, sections Configuration registers and Result stream). The
+frozen RTL of commit 10dc533, the testbench and the reference model are
+unchanged in the repository, and the change is the patches in ``eco/`` that
+make applies to a copy. The partition and every pin are those of release 1.2.
+One ``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` at
+``ste_track`` and at the ECO'd top (configuration ``ste_top_eco1``), and
+every one of the project's own checks passes on the ECO'd hierarchy in the
+same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Size
+   * - ``ste_track``
+     - ``SIGNOFF PASS``
+     - +0.658 / +0.122
+     - unchanged from release 1.2
+   * - ``ste_top`` after ECO 1
+     - ``SIGNOFF PASS``
+     - +0.378 / +0.070
+     - 3,158.88 x 2,106.30 um, 10,443 synthesized cells of its own in the
+       patched synthesis, 596 cells added and 79 retired on release 1.2's
+       routed top, no start cell moved
+
+The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of 4c938fe with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` then ran on a clean checkout of the release commit
+(run records *ECO 1 on the routed top* and *Release 1.3 sign-off*).
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* Function. ``SCORE_THRESHOLD`` (RW, reset 0, ``MINIMUM_SCORE`` in [11:0])
+  answers ``OKAY`` at 0x018, a write is used from the next frame on, and a
+  result whose peak score is below its frame's threshold carries
+  ``LOW_SCORE``. ``ID`` reads 0x53544502. At the reset value the result
+  stream is release 1.2's bit for bit.
+* ECO flow. ``make eco1-compare`` compares the patched synthesis with the
+  routed top by register and cone (20 points changed, 76 registers added, 971
+  points of other structure proved equal), and ``make eco1-route`` patches the
+  routed top: 331 copied cells, a tie cell for each new register, 9 clock leaf
+  buffers, 3 input buffers and repair on the touched nets alone, with every
+  start cell locked and the clock trunks kept as they were.
+* Sign-off. ``signoff/ste_top_eco1.toml`` takes the top's locked limits, reads
+  the ECO's files and adds a frozen table against release 1.2's routed top
+  (ports, pins, pin order, outline and placement kept, the 79 retired cells
+  excepted) with goals on the cells added, removed and moved and on the nets
+  rerouted. Its mutants are drawn from the six modules that the ECO changes.
+* Hand-off. The top's GDS, LEF, Liberty, netlist, SPEF and SDC come from the
+  ECO'd layout, and the integration notes have an ECO section.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The read of boundary bank 3, the top's worst setup path, has 0.7 ps less
+  slack than in release 1.2 (+0.37752 against +0.37826 ns), though no cell or
+  wire of it changed: the ECO's new wires and the router's moves of untouched
+  signal nets add coupling to its clock nets. It stands in ``signoff/pending``
+  with the attempts.
+* Flat hold over the ECO'd hierarchy is +0.030 ns against +0.032 ns, on a
+  scan input path that the ECO does not touch: the new registers move the
+  mean clock arrival that the port budgets count from, and the router's moves
+  change the coupling on the path's long net. It stands in ``signoff/pending``.
+* The router moves about 700 untouched signal nets to make room for the
+  touched ones (1,349 nets rerouted in all, goal 1,635).
+* The overflow of the ECO'd top is judged by a fresh global route of the
+  start and of the ECO'd top (163 against 167 gcell edges); the flow's own
+  figure, 49 edges after repair, cannot be taken on a routed database.
+* The release 1.2 rows of ``signoff/pending`` (partition utilization, top
+  global route overflow) still stand.
+* Release 1.2 builds from its own checkout, or on this one with ``make signoff
+  FINAL_ste_top=build/ste_top SIGNOFF_ste_top=ste_top``, where the committed
+  views are those of release 1.3.
+
 Release 1.2
 -----------
 

@@ -329,3 +329,33 @@ of the level's own logic.
      - 49 gcell edges over by 50 tracks (top)
      - 0 (router violations)
      - 365,785 (partition)
+   * - :doc:`eco1`
+     - 746d730
+     - ste_top, ECO 1
+     - make signoff without record: the top failed grid (fill supplies) and the trunk report (182 faults)
+     - +0.381
+     - 0
+     - +0.070
+     - 221 gcell edges over, fresh global route (167 at the start)
+     - 0 (router violations)
+     - n/a
+   * - :doc:`eco1`
+     - 4c938fe
+     - ste_top, ECO 1
+     - adopted ECO: trunks kept, cells padded; SIGNOFF PASS in the record run
+     - +0.378
+     - 0
+     - +0.070
+     - 163 gcell edges over, fresh global route (167 at the start)
+     - 0 (router violations)
+     - 337,393 (top)
+   * - :doc:`release_1_3`
+     - 4c938fe
+     - both
+     - make signoff with --record, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)
