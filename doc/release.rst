@@ -73,8 +73,8 @@ Known limits and open items
   scan input path that the ECO does not touch: the new registers move the
   mean clock arrival that the port budgets count from, and the router's moves
   change the coupling on the path's long net. It stands in ``signoff/pending``.
-* The router moves about 700 untouched signal nets to make room for the
-  touched ones (1,349 nets rerouted in all, goal 1,635).
+* The router moves 440 untouched nets to make room for the touched ones
+  (1,349 nets rerouted in all, goal 1,635; ``make eco1-rerouted`` names them).
 * The overflow of the ECO'd top is judged by a fresh global route of the
   start and of the ECO'd top (163 against 167 gcell edges); the flow's own
   figure, 49 edges after repair, cannot be taken on a routed database.

@@ -107,6 +107,12 @@ Building
        ``build/ste_top_eco1/final.odb``, ``final.def`` and ``final.v``
    * - ``make eco1-gds``
      - The same layout merged into ``build/ste_top_eco1/final.gds``
+   * - ``make eco1-congestion``
+     - Overflow of a fresh global route of the start and of the ECO'd top,
+       which must not be larger after the ECO
+   * - ``make eco1-rerouted``
+     - The nets whose wiring the ECO changed, by whether the patch touched
+       them, in ``build/ste_top_eco1/reports/rerouted_nets.txt``
    * - ``make eco1-picture``
      - Picture of the routed top with the ECO's cells marked, in
        ``runs/ste_top_eco1_routed.png``

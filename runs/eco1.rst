@@ -123,9 +123,25 @@ margin of 0.40 ns, so that the ECO's own paths stay clear of the top's worst.
 
 Repair added 184 cells (60 hold delay cells and buffers, 55 rebuffers, 43
 fanout buffers, 23 slew buffers and 3 capacitance buffers) beside the 419 of
-the patch, and removed 7 of the patch's buffers. The sign-off's frozen check
-counts 596 cells added, 79 removed, 0 moved and 1,349 nets rerouted: the
-router still moves about 700 untouched signal nets to make room.
+the patch, and removed 7 of the patch's buffers. The patch's cells by kind:
+
+.. code-block:: text
+
+   sg13g2_sdfrbpq_1 76   sg13g2_tiehi 76      sg13g2_a22oi_1 55   sg13g2_o21ai_1 40
+   sg13g2_nand2_1 33     sg13g2_inv_1 30      sg13g2_and2_1 16    sg13g2_buf_2 14
+   sg13g2_a21oi_1 13     sg13g2_nor3_1 11     sg13g2_a21o_1 10    sg13g2_nor2_1 7
+   sg13g2_or2_1 6        sg13g2_nand3_1 5     sg13g2_a221oi_1 4   sg13g2_buf_1 4
+   sg13g2_nor2b_1 4      sg13g2_nand3b_1 3    sg13g2_and3_1 2     sg13g2_inv_2 2
+   sg13g2_nand2b_1 2     sg13g2_and3_2 1      sg13g2_and4_1 1     sg13g2_buf_4 1
+   sg13g2_nand2_2 1      sg13g2_nand4_1 1     sg13g2_nor3_2 1
+
+The repair's cells by kind: 79 ``sg13g2_buf_1``, 37 ``sg13g2_dlygate4sd3_1``,
+28 ``sg13g2_buf_2``, 20 inverters, 12 other delay cells and 8 larger
+buffers. The sign-off's frozen check
+counts 596 cells added, 79 removed, 0 moved and 1,349 nets rerouted. ``make
+eco1-rerouted`` names them: 596 new nets, 79 removed, 235 touched nets of the
+start rerouted, and 440 untouched nets that the router moved to make room
+(428 signal nets and 12 clock nets that drive gates or registers, none of them a trunk).
 
 The global route of an ECO is incremental and keeps no figure of the whole
 top, so the overflow is compared by a fresh global route of the start and of

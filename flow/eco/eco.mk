@@ -114,3 +114,11 @@ eco1-congestion-case: $(ECO1_BUILD)/reports/congestion_start.txt $(ECO1_BUILD)/r
 	  cat $(ECO1_BUILD)/reports/congestion_case.txt; echo "the congestion comparison passed a larger overflow"; exit 1; fi
 	@cat $(ECO1_BUILD)/reports/congestion_case.txt
 .PHONY: eco1-congestion eco1-congestion-case
+
+# Nets whose wiring the ECO changed, by whether the patch touched them
+$(ECO1_BUILD)/reports/rerouted_nets.txt: flow/eco/report_rerouted.py $(ECO1_BUILD)/final.def build/ste_top/final.def
+	python3 flow/eco/report_rerouted.py --start build/ste_top/final.def --final $(ECO1_BUILD)/final.def \
+	  --touched $(ECO1_BUILD)/reports/touched_nets.txt --out $@
+eco1-rerouted: $(ECO1_BUILD)/reports/rerouted_nets.txt
+	@head -1 $<
+.PHONY: eco1-rerouted
