@@ -105,7 +105,7 @@ flops in.
 Route
 -----
 
-Only the touched nets lose their wires. The touched signal nets are routed on
+Only the touched signal nets lose their wires, and they are routed again on
 Metal2 and Metal3, below the trunk layers. Untouched clock trunks are held as
 fixed metal in every detailed route and get their own wiring back after it,
 and the five touched trunks (the inputs of the new leaf buffers) keep their
@@ -137,11 +137,14 @@ the patch, and removed 7 of the patch's buffers. The patch's cells by kind:
 
 The repair's cells by kind: 79 ``sg13g2_buf_1``, 37 ``sg13g2_dlygate4sd3_1``,
 28 ``sg13g2_buf_2``, 20 inverters, 12 other delay cells and 8 larger
-buffers. The sign-off's frozen check
-counts 596 cells added, 79 removed, 0 moved and 1,349 nets rerouted. ``make
-eco1-rerouted`` names them: 596 new nets, 79 removed, 235 touched nets of the
-start rerouted, and 440 untouched nets that the router moved to make room
-(428 signal nets and 12 clock nets that drive gates or registers, none of them a trunk).
+buffers.
+
+The sign-off's frozen check counts 596 cells added, 79 removed, 0 moved and
+1,349 nets rerouted. ``make eco1-rerouted`` compares the wiring of the two
+DEFs and names 1,350 nets: 596 new, 79 removed, 235 touched nets of the start
+rerouted, and 440 untouched nets that the router moved to make room (428
+signal nets and 12 clock nets that drive gates or registers, none of them a
+trunk).
 
 The global route of an ECO is incremental and keeps no figure of the whole
 top, so the overflow is compared by a fresh global route of the start and of
