@@ -359,3 +359,13 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_3`
+     - 5f21d57
+     - both
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

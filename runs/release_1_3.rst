@@ -58,4 +58,23 @@ touched trunks that the stage had routed on Metal3.
 Release run
 -----------
 
-@RELEASE_RUN@
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
+commit 5f21d57, with an empty build folder, took 27 minutes. It rebuilt
+release 1.2's layouts, the patched copy and the ECO, and both levels' final
+DEFs came out byte for byte as in the recorded run.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_track: 31 passed; not applicable: frozen, levels, faults
+   PASS  frozen       6 of 6 items passed, 86 s
+   PASS  mutants      12 of 12 items passed, 497 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_top_eco1: 33 passed; not applicable: faults
+
+Every own check passed again: scan shift through 96 chains, the four-state
+runs, trunks (0 faults at both levels), clock slew, TopMetal2 spacing, flat
+timing in both modes at both corners, static drop, the views' arcs (none
+optimistic), the workload at eight and ten lanes and the overflow comparison
+(163 against 167 gcell edges), and every planted case failed as it must.
