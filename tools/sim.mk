@@ -8,16 +8,24 @@ SIM_SRAMS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bis
              $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 # Netlists and the flow's chain reports; a later flow stage's netlist can be given instead
-SCAN_TRACK_NETLIST ?= build/ste_track/5_scan_stitch.v
-SCAN_TOP_NETLIST   ?= build/ste_top/5_scan_stitch.v
-SCAN_TRACK_REPORT  ?= build/ste_track/reports/scan_chains.txt
-SCAN_TOP_REPORT    ?= build/ste_top/reports/scan_chains.txt
-XPROP_TRACK_NETLIST ?= build/ste_track/synth.v
-XPROP_TOP_NETLIST   ?= build/ste_top/synth.v
+SCAN_TRACK_NETLIST ?= $(BUILD)/$(TRACK)/5_scan_stitch.v
+SCAN_TOP_NETLIST   ?= $(BUILD)/$(TOP)/5_scan_stitch.v
+SCAN_TRACK_REPORT  ?= $(BUILD)/$(TRACK)/reports/scan_chains.txt
+SCAN_TOP_REPORT    ?= $(BUILD)/$(TOP)/reports/scan_chains.txt
+XPROP_TRACK_NETLIST ?= $(BUILD)/$(TRACK)/synth.v
+XPROP_TOP_NETLIST   ?= $(BUILD)/$(TOP)/synth.v
 XPROP_RTL ?= $(TOP_RTL)
 
-SCAN_DIR  := build/scan
-XPROP_DIR := build/xprop
+SCAN_DIR  := $(BUILD)/scan
+XPROP_DIR := $(BUILD)/xprop
+
+# The partition-alone scan bench instantiates the partition by its module
+# name: another grade's run reads a copy with that grade's name
+SCAN_BENCH := $(if $(GRADE),$(SCAN_DIR)/ste_scan_tb.sv,tb/ste_scan_tb.sv)
+$(SCAN_DIR)/ste_scan_tb.sv: tb/ste_scan_tb.sv
+	@mkdir -p $(@D)
+	sed 's/^  ste_track dut (/  $(TRACK) dut (/' $< > $@
+	@grep -q "^  $(TRACK) dut (" $@
 
 # A run passes on exit 0 with PASS on its last verdict line and no FAIL line:
 # $(call sim_run,NAME,WORD,LOG,FILE_LIST,TOP,PLUSARGS)
@@ -40,18 +48,18 @@ scan-sim: scan-sim-track scan-sim-top
 
 $(SCAN_DIR)/track_chains.txt: tb/scan_chains.tcl $(SCAN_TRACK_NETLIST) $(SCAN_TRACK_REPORT)
 	@mkdir -p $(@D)
-	tclsh tb/scan_chains.tcl $(SCAN_TRACK_NETLIST) ste_track $(SCAN_TRACK_REPORT) $@
+	tclsh tb/scan_chains.tcl $(SCAN_TRACK_NETLIST) $(TRACK) $(SCAN_TRACK_REPORT) $@
 
 $(SCAN_DIR)/top_chains.txt: tb/scan_chains.tcl $(SCAN_TOP_NETLIST) $(SCAN_TOP_REPORT)
 	@mkdir -p $(@D)
 	tclsh tb/scan_chains.tcl $(SCAN_TOP_NETLIST) ste_top $(SCAN_TOP_REPORT) $@
 
-scan-sim-track: $(SCAN_DIR)/track_chains.txt tb/ste_scan_tb.sv
-	@$(call netlist_list,$(SCAN_DIR)/track.f,+define+SCAN_PARTITION,$(SCAN_TRACK_NETLIST),tb/ste_scan_tb.sv)
+scan-sim-track: $(SCAN_DIR)/track_chains.txt $(SCAN_BENCH)
+	@$(call netlist_list,$(SCAN_DIR)/track.f,+define+SCAN_PARTITION,$(SCAN_TRACK_NETLIST),$(SCAN_BENCH))
 	@$(call sim_run,scan-sim ste_track,SCAN,$(SCAN_DIR)/track.log,$(SCAN_DIR)/track.f,ste_scan_tb,+track_chains=$<)
 
-scan-sim-top: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt tb/ste_scan_tb.sv
-	@$(call netlist_list,$(SCAN_DIR)/top.f,,$(SCAN_TRACK_NETLIST) $(SCAN_TOP_NETLIST),tb/ste_scan_tb.sv)
+scan-sim-top: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt $(SCAN_BENCH)
+	@$(call netlist_list,$(SCAN_DIR)/top.f,,$(SCAN_TRACK_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_BENCH))
 	@$(call sim_run,scan-sim ste_top,SCAN,$(SCAN_DIR)/top.log,$(SCAN_DIR)/top.f,ste_scan_tb,+track_chains=$< +top_chains=$(SCAN_DIR)/top_chains.txt)
 
 # Planted faults, each of which the scan check must reject: a partition chain
@@ -61,9 +69,9 @@ scan-sim-top: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt tb/ste_sca
 SCAN_CASE_DIR := $(SCAN_DIR)/cases
 
 define scan_track_case
-@tclsh tests/cases/scan_fault.tcl $(1) $(SCAN_TRACK_NETLIST) $(SCAN_CASE_DIR)/$(1)/ste_track.v $(2)
-@tclsh tb/scan_chains.tcl $(SCAN_CASE_DIR)/$(1)/ste_track.v ste_track $(SCAN_TRACK_REPORT) $(SCAN_CASE_DIR)/$(1)/chains.txt 2>/dev/null
-@$(call netlist_list,$(SCAN_CASE_DIR)/$(1)/track.f,+define+SCAN_PARTITION,$(SCAN_CASE_DIR)/$(1)/ste_track.v,tb/ste_scan_tb.sv)
+@tclsh tests/cases/scan_fault.tcl $(1) $(SCAN_TRACK_NETLIST) $(SCAN_CASE_DIR)/$(1)/$(TRACK).v $(2)
+@tclsh tb/scan_chains.tcl $(SCAN_CASE_DIR)/$(1)/$(TRACK).v $(TRACK) $(SCAN_TRACK_REPORT) $(SCAN_CASE_DIR)/$(1)/chains.txt 2>/dev/null
+@$(call netlist_list,$(SCAN_CASE_DIR)/$(1)/track.f,+define+SCAN_PARTITION,$(SCAN_CASE_DIR)/$(1)/$(TRACK).v,$(SCAN_BENCH))
 @if $(call sim_run,scan-sim-case $(1),SCAN,$(SCAN_CASE_DIR)/$(1)/track.log,$(SCAN_CASE_DIR)/$(1)/track.f,ste_scan_tb,+track_chains=$(SCAN_CASE_DIR)/$(1)/chains.txt) \
 	  > $(SCAN_CASE_DIR)/$(1)/summary.txt; then \
 	  cat $(SCAN_CASE_DIR)/$(1)/summary.txt; echo "the scan check passed the $(1) fault"; exit 1; fi
@@ -72,13 +80,13 @@ define scan_track_case
 @grep -E "^SCAN FAIL" $(SCAN_CASE_DIR)/$(1)/summary.txt
 endef
 
-scan-sim-case: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt tb/ste_scan_tb.sv tests/cases/scan_fault.tcl
+scan-sim-case: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt $(SCAN_BENCH) tests/cases/scan_fault.tcl
 	$(call scan_track_case,chain,3,^chain 3 .*shifted 202 .*FAIL.*bits wrong)
 	$(call scan_track_case,clock_gate,,^chain .*gated [1-9].*FAIL.*bits wrong)
 	$(call scan_track_case,reset,,^chain .*FAIL.*bits wrong)
 	@tclsh tests/cases/scan_fault.tcl chain $(SCAN_TOP_NETLIST) $(SCAN_CASE_DIR)/top_chain/ste_top.v 70
 	@tclsh tb/scan_chains.tcl $(SCAN_CASE_DIR)/top_chain/ste_top.v ste_top $(SCAN_TOP_REPORT) $(SCAN_CASE_DIR)/top_chain/chains.txt 2>/dev/null
-	@$(call netlist_list,$(SCAN_CASE_DIR)/top_chain/top.f,,$(SCAN_TRACK_NETLIST) $(SCAN_CASE_DIR)/top_chain/ste_top.v,tb/ste_scan_tb.sv)
+	@$(call netlist_list,$(SCAN_CASE_DIR)/top_chain/top.f,,$(SCAN_TRACK_NETLIST) $(SCAN_CASE_DIR)/top_chain/ste_top.v,$(SCAN_BENCH))
 	@if $(call sim_run,scan-sim-case top_chain,SCAN,$(SCAN_CASE_DIR)/top_chain/top.log,$(SCAN_CASE_DIR)/top_chain/top.f,ste_scan_tb,+track_chains=$(SCAN_DIR)/track_chains.txt +top_chains=$(SCAN_CASE_DIR)/top_chain/chains.txt) \
 	  > $(SCAN_CASE_DIR)/top_chain/summary.txt; then \
 	  cat $(SCAN_CASE_DIR)/top_chain/summary.txt; echo "the scan check passed a short top-level chain"; exit 1; fi
@@ -100,7 +108,7 @@ xprop-sim-netlist: $(XPROP_TRACK_NETLIST) $(XPROP_TOP_NETLIST) tb/ste_xprop_tb.s
 
 # The AXI write response register without its reset must fail the check
 XPROP_CASE_DIR := $(XPROP_DIR)/cases
-XPROP_CASE_FILE := rtl/ste_axi_registers.sv
+XPROP_CASE_FILE ?= rtl/ste_axi_registers.sv
 
 xprop-sim-case: $(XPROP_RTL) tb/ste_xprop_tb.sv tests/cases/xprop_no_bvalid_reset.sed
 	@mkdir -p $(XPROP_CASE_DIR)

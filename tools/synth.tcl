@@ -1,7 +1,8 @@
 # gatesyn script for one level
 # Usage: gatesyn tools/synth.tcl LEVEL OUT_DIR RTL_FILE...
-#   ste_track is built alone; ste_top keeps ste_track as a black box.
-#   Environment: PDK_ROOT (the kit), SYNTH_THREADS (default 4).
+#   ste_track is built alone; ste_top keeps the partition as a black box.
+#   Environment: PDK_ROOT (the kit), SYNTH_THREADS (default 4),
+#   SYNTH_PARTITION (the partition's module, default ste_track).
 
 lassign $argv level out
 set rtl [lrange $argv 2 end]
@@ -10,6 +11,10 @@ if {$level ni {ste_track ste_top} || ![llength $rtl]} {
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads 4
+set partition ste_track
+if {[info exists ::env(SYNTH_PARTITION)]} {
+    set partition $::env(SYNTH_PARTITION)
+}
 if {[info exists ::env(SYNTH_THREADS)]} {
     set threads $::env(SYNTH_THREADS)
 }
@@ -45,9 +50,9 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates
 
 # Sources
 if {$level eq "ste_top"} {
-    read_rtl -top ste_top -blackbox ste_track {*}$rtl
+    read_rtl -top ste_top -blackbox $partition {*}$rtl
 } else {
-    read_rtl -top ste_track {*}$rtl
+    read_rtl -top $partition {*}$rtl
 }
 
 # Constraints of the functional mode, with the long-life set-up
@@ -73,7 +78,7 @@ set count(blocks) 0
 set area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    if {$master eq "ste_track"} {
+    if {$master eq $partition} {
         incr count(blocks)
         continue
     }
