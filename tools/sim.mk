@@ -1,4 +1,4 @@
-# Scan shift and four-state simulations
+# Scan shift, four-state and full-frame rate simulations
 
 SIM_KIT   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_SEED  ?= 1
@@ -120,3 +120,61 @@ xprop-sim-case: $(XPROP_RTL) tb/ste_xprop_tb.sv tests/cases/xprop_no_bvalid_rese
 	  cat $(XPROP_CASE_DIR)/summary.txt; echo "the four-state check passed a register without reset"; exit 1; fi
 	@grep -E "^unknown axi_bvalid" $(XPROP_CASE_DIR)/summary.txt || { cat $(XPROP_CASE_DIR)/summary.txt; echo "the four-state check failed for another reason"; exit 1; }
 	@grep -E "^XPROP FAIL" $(XPROP_CASE_DIR)/summary.txt
+
+# Full-frame rate: back-to-back frames at the FRAME reset value (32 groups,
+# 128 kernels), the DMA never idle and res_ready held high, timed from one
+# FRAME_END to the next. The eight-lane grade must reach 114 frames/s at
+# 120 MHz, and the base grade (six lanes, from make eco1-source) is measured.
+# The targets run in the eight-lane grade's make (GRADE=l8), which makes both
+# source copies.
+FRAME_RATE_SRC      ?= $(L8_SRC)
+FRAME_RATE_BASE_SRC ?= build/eco1/src
+FRAME_RATE_DIR      ?= $(BUILD)/frame_rate
+FRAME_RATE_LIMIT    ?= 1052631
+FRAME_RATE_FRAMES   ?= 4
+FRAME_RATE_SEED     ?= 1
+
+.PHONY: frame-rate frame-rate-base frame-rate-case
+
+# Frame count and seed, rewritten only when they change
+$(FRAME_RATE_DIR)/case.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FRAME_RATE_FRAMES) frames, seed $(FRAME_RATE_SEED)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Speckle frames and their results from the model in the copy under test
+FRAME_RATE_DATA_INPUTS := scripts/frame_rate_case.py $(FRAME_RATE_DIR)/case.txt
+frame_rate_data = python3 scripts/frame_rate_case.py --model $(2)/model --out $(1)/frame_rate \
+  --frames $(FRAME_RATE_FRAMES) --seed $(FRAME_RATE_SEED) --jobs $(TOOL_THREADS)
+
+$(FRAME_RATE_DIR)/l8/frame_rate.res.hex: $(FRAME_RATE_DATA_INPUTS) $(FRAME_RATE_SRC)/applied.txt
+	$(call frame_rate_data,$(@D),$(FRAME_RATE_SRC))
+
+$(FRAME_RATE_DIR)/base/frame_rate.res.hex: $(FRAME_RATE_DATA_INPUTS) $(FRAME_RATE_BASE_SRC)/applied.txt
+	$(call frame_rate_data,$(@D),$(FRAME_RATE_BASE_SRC))
+
+# $(call frame_rate_list,FILE,SOURCE)
+frame_rate_list = mkdir -p $(dir $(1)) && { printf '%s\n' +define+FUNCTIONAL $(2)/rtl/*.sv $(2)/tb/models/sg13g2_slgcp_1.v \
+  $(SIM_SRAMS) scripts/frame_rate_tb.sv; } > $(1)
+
+frame-rate: $(FRAME_RATE_DIR)/l8/frame_rate.res.hex scripts/frame_rate_tb.sv
+	@$(call frame_rate_list,$(FRAME_RATE_DIR)/l8/sim.f,$(FRAME_RATE_SRC))
+	@$(call sim_run,frame-rate,FRAME_RATE,$(FRAME_RATE_DIR)/l8/sim.log,$(FRAME_RATE_DIR)/l8/sim.f,frame_rate_tb,+case=$(FRAME_RATE_DIR)/l8/frame_rate +max_frame_cycles=$(FRAME_RATE_LIMIT))
+
+frame-rate-base: $(FRAME_RATE_DIR)/base/frame_rate.res.hex scripts/frame_rate_tb.sv
+	@$(call frame_rate_list,$(FRAME_RATE_DIR)/base/sim.f,$(FRAME_RATE_BASE_SRC))
+	@$(call sim_run,frame-rate-base,FRAME_RATE,$(FRAME_RATE_DIR)/base/sim.log,$(FRAME_RATE_DIR)/base/sim.f,frame_rate_tb,+case=$(FRAME_RATE_DIR)/base/frame_rate)
+
+# The six-lane copy must fail the eight-lane limit, and on that alone
+FRAME_RATE_CASE_DIR := $(FRAME_RATE_DIR)/case
+
+frame-rate-case: $(FRAME_RATE_DIR)/base/frame_rate.res.hex scripts/frame_rate_tb.sv
+	@$(call frame_rate_list,$(FRAME_RATE_CASE_DIR)/sim.f,$(FRAME_RATE_BASE_SRC))
+	@if $(call sim_run,frame-rate-case,FRAME_RATE,$(FRAME_RATE_CASE_DIR)/sim.log,$(FRAME_RATE_CASE_DIR)/sim.f,frame_rate_tb,+case=$(FRAME_RATE_DIR)/base/frame_rate +max_frame_cycles=$(FRAME_RATE_LIMIT)) \
+	  > $(FRAME_RATE_CASE_DIR)/summary.txt; then \
+	  cat $(FRAME_RATE_CASE_DIR)/summary.txt; echo "the frame-rate check passed the six-lane grade at the eight-lane limit"; exit 1; fi
+	@grep -E "^FRAME_RATE frame [1-9][0-9]* cycles [0-9]+ .* over_limit$$" $(FRAME_RATE_CASE_DIR)/summary.txt \
+	  || { cat $(FRAME_RATE_CASE_DIR)/summary.txt; echo "the frame-rate check failed the six-lane grade for another reason"; exit 1; }
+	@if grep -E "^FRAME_RATE ERROR" $(FRAME_RATE_CASE_DIR)/summary.txt | grep -v "over the limit of $(FRAME_RATE_LIMIT)$$"; then \
+	  echo "the frame-rate check failed the six-lane grade for another reason as well"; exit 1; fi
+	@grep -E "^FRAME_RATE FAIL" $(FRAME_RATE_CASE_DIR)/summary.txt
