@@ -4,6 +4,8 @@
 #   make equiv-track   equivalence of ste_track's last CI netlist with its RTL
 #   make early           early sign-off of each level's constraints
 #   make ci              the landing check that .ci/run calls
+#   make signoff         both levels of the base grade to GDS, and their sign-off
+#   make signoff-l8      the same for the eight-lane grade, in build/l8
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -24,18 +26,42 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(foreach corner,$(SRAM_CORNERS),$(KIT)/sg1
 SLOW_LIBS := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 LEFS := $(STDCELL)/lef/sg13g2_tech.lef $(STDCELL)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 
+# Speed grade. The base grade, at six lanes, builds in build/. GRADE=l8 builds
+# the eight-lane grade from its own copy of the source in build/l8: its levels
+# are ste_track_l8 and ste_top_l8 (whose module keeps the name ste_top), and
+# every view of its partition that its top reads comes from BUILD.
+GRADE ?=
+BUILD      := build$(if $(GRADE),/$(GRADE))
+TRACK      := ste_track$(if $(GRADE),_$(GRADE))
+TOP        := ste_top$(if $(GRADE),_$(GRADE))
+TOP_MODULE := ste_top
+
 # RTL: each level's design.json once it exists, else the rtl folder
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-TRACK_RTL ?= $(or $(call design_files,designs/ste_track.json),$(filter-out rtl/ste_top.sv,$(RTL_FILES)))
-TOP_RTL ?= $(or $(call design_files,designs/ste_top.json),$(RTL_FILES))
+TRACK_RTL ?= $(or $(call design_files,designs/$(TRACK).json),$(filter-out rtl/ste_top.sv,$(RTL_FILES)))
+TOP_RTL ?= $(or $(call design_files,designs/$(TOP).json),$(RTL_FILES))
 
-# Final layout of each level. Release 1.3's top is release 1.2's routed top
-# after ECO 1; FINAL_ste_top=build/ste_top SIGNOFF_ste_top=ste_top gives
-# release 1.2's own.
-FINAL_ste_track ?= build/ste_track
+# Final layout and sign-off configuration of each level. Release 1.3's top is
+# release 1.2's routed top after ECO 1; FINAL_ste_top=build/ste_top
+# SIGNOFF_ste_top=ste_top gives release 1.2's own.
+FINAL_$(TRACK)   ?= $(BUILD)/$(TRACK)
+SIGNOFF_$(TRACK) ?= $(TRACK)
+ifeq ($(GRADE),)
 FINAL_ste_top   ?= build/ste_top_eco1
 SIGNOFF_ste_top ?= ste_top_eco1
+else
+FINAL_$(TOP)    ?= $(BUILD)/$(TOP)
+SIGNOFF_$(TOP)  ?= $(TOP)
+-include grades/$(GRADE)/grade.mk
+endif
+FINAL_TRACK := $(FINAL_$(TRACK))
+FINAL_TOP   := $(FINAL_$(TOP))
+# Each level's role in the flow and checks, and its module
+ROLE_$(TRACK)   := ste_track
+ROLE_$(TOP)     := ste_top
+MODULE_$(TRACK) := $(TRACK)
+MODULE_$(TOP)   := $(TOP_MODULE)
 
 # Physical stages
 -include flow/flow.mk
@@ -45,11 +71,11 @@ SIGNOFF_ste_top ?= ste_top_eco1
 
 # The last netlist of the CI flow (ste_track placed, with scan swapped and
 # stitched), or the synthesized netlist while there is no layout flow
-EQUIV_TRACK_NETLIST ?= build/ste_track/synth.v
+EQUIV_TRACK_NETLIST ?= $(BUILD)/$(TRACK)/synth.v
 
 # Early sign-off on the synthesized netlist, unless the flow names a placed DEF
-EARLY_TRACK ?= build/ste_track/synth.v
-EARLY_TOP ?= build/ste_top/synth.v
+EARLY_TRACK ?= $(BUILD)/$(TRACK)/synth.v
+EARLY_TOP ?= $(BUILD)/$(TOP)/synth.v
 
 .PHONY: all longlife synth synth-track synth-top equiv-track equiv-top early early-track early-top ci ci-model ci-function ci-eco1 FORCE
 .PHONY: clean versions
@@ -75,28 +101,32 @@ $(LONGLIFE): $(STAMPS)/longlife.sha256
 
 # Synthesis
 synth: synth-track synth-top
-synth-track: build/ste_track/synth.v
-	@cat build/ste_track/synth_counts.txt
-synth-top: build/ste_top/synth.v
-	@cat build/ste_top/synth_counts.txt
+synth-track: $(BUILD)/$(TRACK)/synth.v
+	@cat $(BUILD)/$(TRACK)/synth_counts.txt
+synth-top: $(BUILD)/$(TOP)/synth.v
+	@cat $(BUILD)/$(TOP)/synth_counts.txt
 
 SYNTH_INPUTS := tools/synth.tcl $(LONGLIFE) $(SLOW_LIBS) $(LEFS)
 
-$(STAMPS)/synth-ste_track.sha256: STAMP_TEXT = $(SYNTH) $(TRACK_RTL)
-$(STAMPS)/synth-ste_track.sha256: $(SYNTH_INPUTS) constraints/ste_track.sdc $(TRACK_RTL)
+# The synthesis script takes the level's role (ste_track or ste_top) and the
+# partition's module name
+SYNTH_LEVEL = SYNTH_PARTITION=$(TRACK) $(SYNTH)
 
-build/ste_track/synth.v: $(STAMPS)/synth-ste_track.sha256
-	@mkdir -p build/ste_track
-	$(SYNTH) ste_track build/ste_track $(TRACK_RTL) 2> build/ste_track.synth.log || { tail -20 build/ste_track.synth.log; exit 1; }
-	@grep -E "FLOW-040|Warning" build/ste_track.synth.log || true
+$(STAMPS)/synth-$(TRACK).sha256: STAMP_TEXT = $(SYNTH_LEVEL) $(TRACK_RTL)
+$(STAMPS)/synth-$(TRACK).sha256: $(SYNTH_INPUTS) constraints/ste_track.sdc $(TRACK_RTL)
 
-$(STAMPS)/synth-ste_top.sha256: STAMP_TEXT = $(SYNTH) $(TOP_RTL)
-$(STAMPS)/synth-ste_top.sha256: $(SYNTH_INPUTS) constraints/ste_top.sdc $(TOP_RTL)
+$(BUILD)/$(TRACK)/synth.v: $(STAMPS)/synth-$(TRACK).sha256
+	@mkdir -p $(BUILD)/$(TRACK)
+	$(SYNTH_LEVEL) ste_track $(BUILD)/$(TRACK) $(TRACK_RTL) 2> $(BUILD)/$(TRACK).synth.log || { tail -20 $(BUILD)/$(TRACK).synth.log; exit 1; }
+	@grep -E "FLOW-040|Warning" $(BUILD)/$(TRACK).synth.log || true
 
-build/ste_top/synth.v: $(STAMPS)/synth-ste_top.sha256
-	@mkdir -p build/ste_top
-	$(SYNTH) ste_top build/ste_top $(TOP_RTL) 2> build/ste_top.synth.log || { tail -20 build/ste_top.synth.log; exit 1; }
-	@grep -E "FLOW-040|Warning" build/ste_top.synth.log || true
+$(STAMPS)/synth-$(TOP).sha256: STAMP_TEXT = $(SYNTH_LEVEL) $(TOP_RTL)
+$(STAMPS)/synth-$(TOP).sha256: $(SYNTH_INPUTS) constraints/ste_top.sdc $(TOP_RTL)
+
+$(BUILD)/$(TOP)/synth.v: $(STAMPS)/synth-$(TOP).sha256
+	@mkdir -p $(BUILD)/$(TOP)
+	$(SYNTH_LEVEL) ste_top $(BUILD)/$(TOP) $(TOP_RTL) 2> $(BUILD)/$(TOP).synth.log || { tail -20 $(BUILD)/$(TOP).synth.log; exit 1; }
+	@grep -E "FLOW-040|Warning" $(BUILD)/$(TOP).synth.log || true
 
 # Equivalence with the RTL; scan is held off and its outputs left out
 equiv-track: build/ste_track/synth.v $(EQUIV_TRACK_NETLIST)
@@ -108,9 +138,9 @@ equiv-top: build/ste_top/synth.v
 # Early sign-off: constraints of every mode and corner, before routing
 early: early-track early-top
 early-track: $(EARLY_TRACK)
-	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) --early $(EARLY_TRACK) --out build/signoff-early-ste_track
+	signoff run signoff/$(TRACK).toml -j $(TOOL_THREADS) --early $(EARLY_TRACK) --out build/signoff-early-$(TRACK)
 early-top: $(EARLY_TOP)
-	signoff run signoff/ste_top.toml -j $(TOOL_THREADS) --early $(EARLY_TOP) --out build/signoff-early-ste_top
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(EARLY_TOP) --out build/signoff-early-$(TOP)
 
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
@@ -160,23 +190,32 @@ bench-lanes:
 # the target fails if any failed.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(FINAL_ste_top)/final.v SCAN_TOP_REPORT=$(FINAL_ste_top)/reports/scan_chains.txt
-SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_ste_top)),XPROP_TOP_NETLIST=$(FINAL_ste_top)/final.v \
+SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(FINAL_TOP)/final.v SCAN_TOP_REPORT=$(FINAL_TOP)/reports/scan_chains.txt
+SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_TOP)),XPROP_TOP_NETLIST=$(FINAL_TOP)/final.v \
   XPROP_RTL="$(ECO1_RTL)" XPROP_CASE_FILE=$(ECO1_SRC)/rtl/ste_axi_registers.sv)
+# Runs of each grade's own: the base grade's workload at other lane counts
+# and ECO 1's congestion, the eight-lane grade's full-frame rate
+SIGNOFF_GRADE_RUNS ?= bench-lanes $(if $(filter build/ste_top_eco1,$(FINAL_TOP)),eco1-congestion eco1-congestion-case)
 signoff:
-	$(MAKE) ste_track-gds ste_track-views $(FINAL_ste_top)/final.gds views
+	$(MAKE) $(TRACK)-gds $(TRACK)-views $(FINAL_TOP)/final.gds views
 	@status=0; \
-	signoff run signoff/ste_track.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(SIGNOFF_ste_top).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=build/ste_track/final.v $(SIGNOFF_SIM_TOP) || status=1; \
+	signoff run signoff/$(SIGNOFF_$(TRACK)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_$(TOP)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=$(FINAL_TRACK)/final.v $(SIGNOFF_SIM_TOP) || status=1; \
 	$(MAKE) xprop-sim xprop-sim-case $(SIGNOFF_XPROP_TOP) || status=1; \
 	$(MAKE) -k checks checks-case || status=1; \
 	$(MAKE) views-arcs views-arcs-case || status=1; \
 	$(MAKE) report-power report-power-case || status=1; \
-	$(MAKE) bench-lanes || status=1; \
-	$(if $(filter build/ste_top_eco1,$(FINAL_ste_top)),$(MAKE) eco1-congestion eco1-congestion-case || status=1;) \
+	for run in $(SIGNOFF_GRADE_RUNS); do $(MAKE) $$run || status=1; done; \
 	exit $$status
 .PHONY: signoff
 
-# ECO 1 on the routed top
+# The eight-lane grade, from its own source copy to GDS and sign-off in build/l8
+signoff-l8:
+	$(MAKE) GRADE=l8 signoff
+.PHONY: signoff-l8
+
+# ECO 1 on the routed top of the base grade
+ifeq ($(GRADE),)
 -include flow/eco/eco.mk
+endif

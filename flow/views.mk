@@ -6,9 +6,9 @@
 #   make views-arcs      each level's Liberty arcs against flat timing, every port at slow and fast
 #   make views-arcs-case the arc comparison must fail on a view with short output times
 
-VIEWS_DIR       := build/views
-VIEWS_COMMITTED := views
-VIEWS_LEVELS    := ste_track ste_top
+VIEWS_DIR       := $(BUILD)/views
+VIEWS_COMMITTED := views$(if $(GRADE),/$(GRADE))
+VIEWS_LEVELS    := $(TRACK) $(TOP)
 VIEWS_CORNERS   := slow typ fast
 VIEWS_MODES     := func shift
 VIEWS_LOGS      := $(VIEWS_DIR)/logs
@@ -16,12 +16,12 @@ VIEWS_LOGS      := $(VIEWS_DIR)/logs
 # The specification's chain limit (section Scan)
 VIEWS_CHAIN_LIMIT := 250
 
-views_netlists_ste_track := $(FINAL_ste_track)/final.v
-views_netlists_ste_top   := $(FINAL_ste_track)/final.v $(FINAL_ste_top)/final.v
-views_sdc_ste_track      := $(TRACK_SDC)
-views_sdc_ste_top        := $(TOP_SDC)
-views_libs_ste_track     :=
-views_libs_ste_top       := $(TRACK_LIB)
+views_netlists_$(TRACK) := $(FINAL_TRACK)/final.v
+views_netlists_$(TOP)   := $(FINAL_TRACK)/final.v $(FINAL_TOP)/final.v
+views_sdc_$(TRACK)      := $(TRACK_SDC)
+views_sdc_$(TOP)        := $(TOP_SDC)
+views_libs_$(TRACK)     :=
+views_libs_$(TOP)       := $(TRACK_LIB)
 
 # A level's copies of the layout flow's GDS and netlist, the sign-off's
 # extraction of each corner (from the layout checks' nominal one),
@@ -52,7 +52,7 @@ $(VIEWS_DIR)/$(1)/$(1)_pins.txt: flow/views/pins.tcl flow/views/common.tcl $(FIN
 
 $(VIEWS_DIR)/$(1)/$(1)_scan.txt: flow/views/scan_report.tcl flow/views/common.tcl $(views_netlists_$(1))
 	@mkdir -p $(VIEWS_LOGS) $$(@D)
-	VIEWS_TOP=$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" VIEWS_CHAIN_LIMIT=$(VIEWS_CHAIN_LIMIT) VIEWS_OUT=$$@ \
+	VIEWS_TOP=$(MODULE_$(1)) VIEWS_NETLISTS="$(views_netlists_$(1))" VIEWS_CHAIN_LIMIT=$(VIEWS_CHAIN_LIMIT) VIEWS_OUT=$$@ \
 	  $$(PNR) -exit flow/views/scan_report.tcl > $(VIEWS_LOGS)/$(1)_scan.log 2>&1 \
 	  || { grep -E "^(fault|FAIL)|Error" $(VIEWS_LOGS)/$(1)_scan.log; rm -f $$@; exit 1; }
 
@@ -68,13 +68,13 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 # The partition's abstract is the one the top was built with, written by the
 # layout flow. Its timing views are written again here, and the top's layout
 # keeps reading the flow's own.
-$(VIEWS_DIR)/ste_track/ste_track.lef: $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
-	tclsh flow/views/stamp.tcl $< $@ $(FINAL_ste_track)/final.odb
+$(VIEWS_DIR)/$(TRACK)/$(TRACK).lef: $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
+	tclsh flow/views/stamp.tcl $< $@ $(FINAL_TRACK)/final.odb
 
-$(VIEWS_DIR)/ste_top/ste_top.lef: flow/views/abstract_view.tcl flow/views/common.tcl $(FINAL_ste_top)/final.odb
+$(VIEWS_DIR)/$(TOP)/$(TOP).lef: flow/views/abstract_view.tcl flow/views/common.tcl $(FINAL_TOP)/final.odb
 	@mkdir -p $(VIEWS_LOGS)
-	$(ste_top_ENV) FLOW_BUILD=$(FINAL_ste_top) VIEWS_OUT=$@ $(PNR) -exit flow/views/abstract_view.tcl > $(VIEWS_LOGS)/ste_top_lef.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOGS)/ste_top_lef.log; exit 1; }
+	$($(TOP)_ENV) FLOW_BUILD=$(FINAL_TOP) VIEWS_OUT=$@ $(PNR) -exit flow/views/abstract_view.tcl > $(VIEWS_LOGS)/$(TOP)_lef.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/$(TOP)_lef.log; exit 1; }
 
 # Each level's timing views, one corner a session, from the level's netlists
 # with the sign-off's extraction of that corner (the top's with each
@@ -82,7 +82,7 @@ $(VIEWS_DIR)/ste_top/ste_top.lef: flow/views/abstract_view.tcl flow/views/common
 # every delay and check 5 ps worse, above the table lookups' error against
 # flat timing (run record of the hand-off views).
 VIEWS_GUARD := 0.005
-views_timing_spefs_ste_top = $(foreach instance,u_track0 u_track1 u_track2 u_track3,$(instance) $(VIEWS_DIR)/ste_track/ste_track_$(2).spef)
+views_timing_spefs_$(TOP) = $(foreach instance,u_track0 u_track1 u_track2 u_track3,$(instance) $(VIEWS_DIR)/$(TRACK)/$(TRACK)_$(2).spef)
 views_timing_inputs = flow/views/timing_view.tcl flow/views/common.tcl $(views_netlists_$(1)) $(views_sdc_$(1)) \
   $(FLOW_LONGLIFE) $(VIEWS_DIR)/$(1)/$(1)_$(2).spef $(filter %.spef,$(views_timing_spefs_$(1)))
 views_timing_run = @mkdir -p $(VIEWS_LOGS); \
@@ -131,10 +131,10 @@ views-update: views
 	@git status --short $(VIEWS_COMMITTED)
 
 # The report must stop at chain 3 when its tenth flop loses its scan input
-views-scan-case: $(FINAL_ste_track)/final.v
+views-scan-case: $(FINAL_TRACK)/final.v
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_DIR)/case
-	@if VIEWS_EDIT=tests/cases/scan_open_chain.tcl VIEWS_TOP=ste_track VIEWS_NETLISTS=$(FINAL_ste_track)/final.v \
-	    VIEWS_CHAIN_LIMIT=$(VIEWS_CHAIN_LIMIT) VIEWS_OUT=$(VIEWS_DIR)/case/ste_track_scan.txt \
+	@if VIEWS_EDIT=tests/cases/scan_open_chain.tcl VIEWS_TOP=$(TRACK) VIEWS_NETLISTS=$(FINAL_TRACK)/final.v \
+	    VIEWS_CHAIN_LIMIT=$(VIEWS_CHAIN_LIMIT) VIEWS_OUT=$(VIEWS_DIR)/case/$(TRACK)_scan.txt \
 	    $(PNR) -exit flow/views/scan_report.tcl > $(VIEWS_LOGS)/scan_case.log 2>&1; then \
 	  echo "the scan report passed a chain cut ahead of its tenth flop"; exit 1; fi
 	@grep -E "^FAIL " $(VIEWS_LOGS)/scan_case.log
@@ -153,21 +153,21 @@ checks-case: views-scan-case
 # with the sign-off's extraction of the same corner. Any optimistic figure
 # fails the level.
 VIEWS_ARCS := $(VIEWS_DIR)/arcs
-views_arc_netlists = VIEWS_ste_top_NETLIST=$(FINAL_ste_top)/final.v VIEWS_ste_track_NETLIST=$(FINAL_ste_track)/final.v
-views_arc_spefs = VIEWS_TOP_SPEF=$(VIEWS_DIR)/ste_top/ste_top_$(1).spef VIEWS_TRACK_SPEF=$(VIEWS_DIR)/ste_track/ste_track_$(1).spef
+views_arc_netlists = VIEWS_ste_top_NETLIST=$(FINAL_TOP)/final.v VIEWS_ste_track_NETLIST=$(FINAL_TRACK)/final.v VIEWS_PARTITION=$(TRACK)
+views_arc_spefs = VIEWS_TOP_SPEF=$(VIEWS_DIR)/$(TOP)/$(TOP)_$(1).spef VIEWS_TRACK_SPEF=$(VIEWS_DIR)/$(TRACK)/$(TRACK)_$(1).spef
 
 define views_arcs
 $(VIEWS_ARCS)/$(1)_model_$(2).txt: flow/views/compare_arcs.tcl flow/views/common.tcl $(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
     $(FINAL_$(1))/final.v $(VIEWS_DIR)/$(1)/$(1)_scan.txt $(FLOW_LONGLIFE)
 	@mkdir -p $$(@D)
-	VIEWS_LEVEL=$(1) VIEWS_SIDE=model VIEWS_CORNER=$(2) VIEWS_OUT=$$@ VIEWS_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
+	VIEWS_LEVEL=$(ROLE_$(1)) VIEWS_CELL=$(MODULE_$(1)) VIEWS_PARTITION=$(TRACK) VIEWS_SIDE=model VIEWS_CORNER=$(2) VIEWS_OUT=$$@ VIEWS_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
 	  VIEWS_TOP_NETLIST=$(FINAL_$(1))/final.v VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt $$(PNR) -exit flow/views/compare_arcs.tcl \
 	  > $(VIEWS_ARCS)/$(1)_model_$(2).log 2>&1 || { tail -5 $(VIEWS_ARCS)/$(1)_model_$(2).log; exit 1; }
 
 $(VIEWS_ARCS)/$(1)_$(2).txt: $(VIEWS_ARCS)/$(1)_model_$(2).txt $(views_netlists_$(1)) \
-    $(foreach level,$(filter ste_track $(1),$(VIEWS_LEVELS)),$(VIEWS_DIR)/$(level)/$(level)_$(2).spef)
+    $(foreach level,$(filter $(TRACK) $(1),$(VIEWS_LEVELS)),$(VIEWS_DIR)/$(level)/$(level)_$(2).spef)
 	@rm -f $$@
-	VIEWS_LEVEL=$(1) VIEWS_SIDE=flat VIEWS_CORNER=$(2) VIEWS_OUT=$(VIEWS_ARCS)/$(1)_flat_$(2).txt VIEWS_MODEL=$$< \
+	VIEWS_LEVEL=$(ROLE_$(1)) VIEWS_SIDE=flat VIEWS_CORNER=$(2) VIEWS_OUT=$(VIEWS_ARCS)/$(1)_flat_$(2).txt VIEWS_MODEL=$$< \
 	  VIEWS_TABLE=$$@.new VIEWS_PORT_TABLE=$(VIEWS_ARCS)/$(1)_$(2)_ports.txt VIEWS_SCAN=$(VIEWS_DIR)/$(1)/$(1)_scan.txt \
 	  $(views_arc_netlists) $(call views_arc_spefs,$(2)) $$(PNR) -exit flow/views/compare_arcs.tcl \
 	  > $(VIEWS_ARCS)/$(1)_flat_$(2).log 2>&1 || { grep -E "^(fault|FAIL)" $(VIEWS_ARCS)/$(1)_flat_$(2).log | tail -5; \
@@ -177,23 +177,23 @@ $(VIEWS_ARCS)/$(1)_$(2).txt: $(VIEWS_ARCS)/$(1)_model_$(2).txt $(views_netlists_
 .SECONDARY: $(VIEWS_ARCS)/$(1)_model_$(2).txt
 VIEWS_ARC_TABLES += $(VIEWS_ARCS)/$(1)_$(2).txt
 endef
-$(foreach level,ste_top ste_track,$(foreach corner,slow fast,$(eval $(call views_arcs,$(level),$(corner)))))
+$(foreach level,$(TOP) $(TRACK),$(foreach corner,slow fast,$(eval $(call views_arcs,$(level),$(corner)))))
 
 views-arcs: $(VIEWS_ARC_TABLES)
 	@for table in $^; do echo "$$table"; tail -n +2 $$table | sed 's/^/  /'; done
 
 # The comparison must fail on a view whose latest output times are 2% short
 VIEWS_ARCS_CASE := $(VIEWS_ARCS)/case
-views-arcs-case: $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_DIR)/ste_track/ste_track_slow.spef $(FINAL_ste_track)/final.v
+views-arcs-case: $(VIEWS_DIR)/$(TRACK)/$(TRACK)_slow.lib $(VIEWS_DIR)/$(TRACK)/$(TRACK)_slow.spef $(FINAL_TRACK)/final.v
 	@mkdir -p $(VIEWS_ARCS_CASE)
-	cp $(VIEWS_DIR)/ste_track/ste_track_slow.lib $(VIEWS_ARCS_CASE)/ste_track_slow.lib
-	tclsh flow/views/scale_arcs.tcl $(VIEWS_ARCS_CASE)/ste_track_slow.lib 0.98
-	VIEWS_LEVEL=ste_track VIEWS_SIDE=model VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/model.txt \
-	  VIEWS_LIB=$(VIEWS_ARCS_CASE)/ste_track_slow.lib VIEWS_TOP_NETLIST=$(FINAL_ste_track)/final.v \
-	  VIEWS_SCAN=$(VIEWS_DIR)/ste_track/ste_track_scan.txt $(PNR) -exit flow/views/compare_arcs.tcl > $(VIEWS_ARCS_CASE)/model.log 2>&1
+	cp $(VIEWS_DIR)/$(TRACK)/$(TRACK)_slow.lib $(VIEWS_ARCS_CASE)/$(TRACK)_slow.lib
+	tclsh flow/views/scale_arcs.tcl $(VIEWS_ARCS_CASE)/$(TRACK)_slow.lib 0.98
+	VIEWS_LEVEL=ste_track VIEWS_CELL=$(TRACK) VIEWS_PARTITION=$(TRACK) VIEWS_SIDE=model VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/model.txt \
+	  VIEWS_LIB=$(VIEWS_ARCS_CASE)/$(TRACK)_slow.lib VIEWS_TOP_NETLIST=$(FINAL_TRACK)/final.v \
+	  VIEWS_SCAN=$(VIEWS_DIR)/$(TRACK)/$(TRACK)_scan.txt $(PNR) -exit flow/views/compare_arcs.tcl > $(VIEWS_ARCS_CASE)/model.log 2>&1
 	@if VIEWS_LEVEL=ste_track VIEWS_SIDE=flat VIEWS_CORNER=slow VIEWS_OUT=$(VIEWS_ARCS_CASE)/flat.txt \
 	    VIEWS_MODEL=$(VIEWS_ARCS_CASE)/model.txt VIEWS_TABLE=$(VIEWS_ARCS_CASE)/table.txt \
-	    VIEWS_PORT_TABLE=$(VIEWS_ARCS_CASE)/ports.txt VIEWS_SCAN=$(VIEWS_DIR)/ste_track/ste_track_scan.txt \
+	    VIEWS_PORT_TABLE=$(VIEWS_ARCS_CASE)/ports.txt VIEWS_SCAN=$(VIEWS_DIR)/$(TRACK)/$(TRACK)_scan.txt \
 	    $(views_arc_netlists) $(call views_arc_spefs,slow) $(PNR) -exit flow/views/compare_arcs.tcl \
 	    > $(VIEWS_ARCS_CASE)/flat.log 2>&1; then \
 	  echo "the arc comparison passed a view with short output times"; exit 1; fi

@@ -10,7 +10,7 @@ set mode       [check_env CHECK_MODE]
 set corner     [check_env CHECK_CORNER]
 set parasitics [check_env CHECK_PARASITICS extracted]
 set clocks     [check_env CHECK_CLOCKS propagated]
-set partition  ste_track
+set partition  [check_env CHECK_PARTITION ste_track]
 
 # Both netlists are read as Verilog, so the partitions are timed flat and not
 # by their Liberty views

@@ -71,6 +71,18 @@ guarded settings {
   }
 }
 
+# Outline against the one the grade fixes, where it fixes one
+guarded fixed_outline {
+  set fixed [expr {$level eq "track" ? "partition_outline" : "die_outline"}]
+  if {[info exists $fixed]} {
+    lassign [set $fixed] fixed_width fixed_height
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    verdict fixed_outline [expr {abs($width - $fixed_width) < 1e-6 && abs($height - $fixed_height) < 1e-6}] \
+      [format "%.2f x %.2f um, fixed %.2f x %.2f um" $width $height $fixed_width $fixed_height]
+  }
+}
+
 # Macros and their keep-outs
 set macros {}
 set cells  {}
@@ -173,7 +185,7 @@ if {$level eq "track"} {
   }
   guarded partition_origins {
     foreach inst $macros {
-      if {[[$inst getMaster] getName] ne "ste_track"} {
+      if {[[$inst getMaster] getName] ne $partition} {
         continue
       }
       set box [$inst getBBox]

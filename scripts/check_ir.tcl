@@ -10,7 +10,7 @@ set supply_volts 1.2
 set limit_pct    3.0
 set share_pct(track) 1.0
 set share_pct(top)   2.0
-set partition    ste_track
+set partition    [check_env CHECK_PARTITION ste_track]
 set rails        {VDD VSS}
 
 set level [check_env CHECK_LEVEL]

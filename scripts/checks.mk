@@ -6,29 +6,29 @@
 #   make report-power        power by cell group of both levels, functional and scan shift
 #   make report-power-case   the power report must refuse a table cut short
 
-CHECK_DIR      := build/checks
+CHECK_DIR      := $(BUILD)/checks
 CHECK_OPENROAD ?= openroad -no_init -no_splash -threads $(or $(TOOL_THREADS),4)
 CHECK_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_CORNERS  := slow typ fast
 CHECK_MODES    := func shift
-CHECK_LEVELS   := ste_track ste_top
-# Level folders with the routed databases; a copy can stand in while the flow rebuilds build/
+CHECK_LEVELS   := $(TRACK) $(TOP)
+# Root of the sign-off command's results
 CHECK_BUILD    ?= build
 
 # Level inputs: routed DEF, constraints, partition abstract and views
-check_level_ste_track := track
-check_level_ste_top   := top
-check_sdc_ste_track   := constraints/ste_track.sdc
-check_sdc_ste_top     := constraints/ste_top.sdc
-check_lefs_ste_top    := $(CHECK_BUILD)/ste_track/ste_track.lef
-check_views_ste_top   := $(CHECK_BUILD)/ste_track/ste_track
-check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(FINAL_$(1))/final.def \
+check_level_$(TRACK) := track
+check_level_$(TOP)   := top
+check_sdc_$(TRACK)   := constraints/ste_track.sdc
+check_sdc_$(TOP)     := constraints/ste_top.sdc
+check_lefs_$(TOP)    := $(TRACK_LEF)
+check_views_$(TOP)   := $(FINAL_TRACK)/$(TRACK)
+check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_PARTITION=$(TRACK) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(FINAL_$(1))/final.def \
   CHECK_SDC=$(check_sdc_$(1)) CHECK_LEFS="$(check_lefs_$(1))" CHECK_PARTITION_VIEWS="$(check_views_$(1))"
 
-CHECK_TOP_NETLIST   ?= $(FINAL_ste_top)/final.v
-CHECK_TRACK_NETLIST ?= $(FINAL_ste_track)/final.v
-CHECK_TOP_GDS       ?= $(FINAL_ste_top)/final.gds
+CHECK_TOP_NETLIST   ?= $(FINAL_TOP)/final.v
+CHECK_TRACK_NETLIST ?= $(FINAL_TRACK)/final.v
+CHECK_TOP_GDS       ?= $(FINAL_TOP)/final.gds
 
 # Each run writes a log that ends in its verdict. A failing run still leaves
 # its log, and the summary target fails on it.
@@ -84,24 +84,24 @@ check-partitions: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/partitio
 
 # TopMetal2 spacing on the top's GDS, with a marker file for the layout viewer
 check-tm2: $(CHECK_TOP_GDS)
-	@mkdir -p $(CHECK_DIR)/ste_top
-	$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_TOP_GDS) --markers $(CHECK_DIR)/ste_top/tm2_spacing.lyrdb
+	@mkdir -p $(CHECK_DIR)/$(TOP)
+	$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_TOP_GDS) --markers $(CHECK_DIR)/$(TOP)/tm2_spacing.lyrdb
 
 # Flat timing at the slow and fast corners in both modes, and as the flow reads
 # the constraints, extracted parasitics
 define check_flat_run
-$(CHECK_DIR)/ste_top/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) \
-    $(CHECK_DIR)/ste_top/spef/$(2).spef $(CHECK_DIR)/ste_track/spef/$(2).spef
-	-CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_ste_top) \
-	  CHECK_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/$(2).spef CHECK_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/$(2).spef \
+$(CHECK_DIR)/$(TOP)/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) \
+    $(CHECK_DIR)/$(TOP)/spef/$(2).spef $(CHECK_DIR)/$(TRACK)/spef/$(2).spef
+	-CHECK_PARTITION=$(TRACK) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_$(TOP)) \
+	  CHECK_TOP_SPEF=$(CHECK_DIR)/$(TOP)/spef/$(2).spef CHECK_TRACK_SPEF=$(CHECK_DIR)/$(TRACK)/spef/$(2).spef \
 	  CHECK_MODE=$(1) CHECK_CORNER=$(2) $$(PNR) -exit scripts/check_flat_timing.tcl > $$@ 2>&1
-CHECK_FLAT_LOGS += $(CHECK_DIR)/ste_top/flat_$(1)_$(2).log
+CHECK_FLAT_LOGS += $(CHECK_DIR)/$(TOP)/flat_$(1)_$(2).log
 
 $(CHECK_DIR)/placed/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl \
     $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/placed/$(level)/6_detail_place.spef)
-	-CHECK_TOP_NETLIST=$(CHECK_DIR)/placed/ste_top/6_detail_place.v CHECK_TRACK_NETLIST=$(CHECK_DIR)/placed/ste_track/6_detail_place.v \
-	  CHECK_TOP_SPEF=$(CHECK_DIR)/placed/ste_top/6_detail_place.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/placed/ste_track/6_detail_place.spef \
-	  CHECK_SDC=$(check_sdc_ste_top) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_PARASITICS=estimated CHECK_CLOCKS=ideal \
+	-CHECK_PARTITION=$(TRACK) CHECK_TOP_NETLIST=$(CHECK_DIR)/placed/$(TOP)/6_detail_place.v CHECK_TRACK_NETLIST=$(CHECK_DIR)/placed/$(TRACK)/6_detail_place.v \
+	  CHECK_TOP_SPEF=$(CHECK_DIR)/placed/$(TOP)/6_detail_place.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/placed/$(TRACK)/6_detail_place.spef \
+	  CHECK_SDC=$(check_sdc_$(TOP)) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_PARASITICS=estimated CHECK_CLOCKS=ideal \
 	  $$(PNR) -exit scripts/check_flat_timing.tcl > $$@ 2>&1
 CHECK_PLACED_LOGS += $(CHECK_DIR)/placed/flat_$(1)_$(2).log
 endef
@@ -119,11 +119,11 @@ check-flat: $(filter-out %_flow_slow.log %_flow_fast.log,$(CHECK_FLAT_LOGS))
 CHECK_BOUNDARY_LOGS :=
 define check_boundary_run
 $(CHECK_DIR)/boundary/$(1)_$(2)_$(3).log: scripts/report_boundary_timing.tcl $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) \
-    $(CHECK_DIR)/ste_top/spef/$(2).spef $(CHECK_DIR)/ste_track/spef/$(2).spef
+    $(CHECK_DIR)/$(TOP)/spef/$(2).spef $(CHECK_DIR)/$(TRACK)/spef/$(2).spef
 	@mkdir -p $$(@D)
-	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_ste_top) \
-	  CHECK_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/$(2).spef CHECK_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/$(2).spef \
-	  CHECK_PARTITION_VIEWS=$(check_views_ste_top) CHECK_HIERARCHY=$(3) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	CHECK_PARTITION=$(TRACK) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_$(TOP)) \
+	  CHECK_TOP_SPEF=$(CHECK_DIR)/$(TOP)/spef/$(2).spef CHECK_TRACK_SPEF=$(CHECK_DIR)/$(TRACK)/spef/$(2).spef \
+	  CHECK_PARTITION_VIEWS=$(check_views_$(TOP)) CHECK_HIERARCHY=$(3) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	  $$(PNR) -exit scripts/report_boundary_timing.tcl > $$@ 2>&1 || { tail -5 $$@; exit 1; }
 CHECK_BOUNDARY_LOGS += $(CHECK_DIR)/boundary/$(1)_$(2)_$(3).log
 endef
@@ -135,7 +135,7 @@ report-boundary: $(CHECK_BOUNDARY_LOGS)
 	@grep -hE "^(rf_wr|cfg|llr|scan|test)" $^
 
 # Before routing: placed netlists with placement estimates and ideal clocks
-$(CHECK_DIR)/placed/%/6_detail_place.spef: scripts/check_estimate.tcl build/%/6_detail_place.odb
+$(CHECK_DIR)/placed/%/6_detail_place.spef: scripts/check_estimate.tcl $(BUILD)/%/6_detail_place.odb
 	@mkdir -p $(@D)
 	$($*_ENV) CHECK_OUT=$(@D) $(PNR) -exit scripts/check_estimate.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 
@@ -147,16 +147,16 @@ check-flat-placed: $(CHECK_PLACED_LOGS)
 # at the ends of its TopMetal2 straps and writes each partition copy's feeds,
 # where those straps cross its TopMetal1 pins; the partition's run adds the two.
 CHECK_IR_DIR      := $(CHECK_DIR)/ir
-CHECK_TOP_POWER   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_ste_top)/power/instances.tsv
-CHECK_TRACK_POWER ?= $(CHECK_BUILD)/signoff/ste_track/power/instances.tsv
-check_ir_top   = $(call check_env,ste_top) CHECK_POWER=$(CHECK_TOP_POWER) CHECK_PARTITION_POWER=$(CHECK_TRACK_POWER)
-check_ir_track = $(call check_env,ste_track) CHECK_POWER=$(CHECK_TRACK_POWER)
+CHECK_TOP_POWER   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_$(TOP))/power/instances.tsv
+CHECK_TRACK_POWER ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_$(TRACK))/power/instances.tsv
+check_ir_top   = $(call check_env,$(TOP)) CHECK_POWER=$(CHECK_TOP_POWER) CHECK_PARTITION_POWER=$(CHECK_TRACK_POWER)
+check_ir_track = $(call check_env,$(TRACK)) CHECK_POWER=$(CHECK_TRACK_POWER)
 
-$(CHECK_IR_DIR)/top.log: scripts/check_ir.tcl scripts/check_common.tcl $(FINAL_ste_top)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
+$(CHECK_IR_DIR)/top.log: scripts/check_ir.tcl scripts/check_common.tcl $(FINAL_TOP)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
 	@mkdir -p $(@D)
 	-$(check_ir_top) CHECK_IR_DIR=$(@D) $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $@ 2>&1
 
-$(CHECK_IR_DIR)/track.log: $(CHECK_IR_DIR)/top.log $(FINAL_ste_track)/final.def
+$(CHECK_IR_DIR)/track.log: $(CHECK_IR_DIR)/top.log $(FINAL_TRACK)/final.def
 	-$(check_ir_track) CHECK_IR_DIR=$(@D) $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $@ 2>&1
 
 check-ir: $(CHECK_IR_DIR)/top.log $(CHECK_IR_DIR)/track.log
@@ -164,8 +164,8 @@ check-ir: $(CHECK_IR_DIR)/top.log $(CHECK_IR_DIR)/track.log
 	@$(call check_summary,$^)
 
 # Planted faults. Each target passes only if its check fails in the way planted.
-check-clock-slew-case: $(CHECK_DIR)/ste_track/spef/slow.spef
-	@if $(call check_env,ste_track) CHECK_MODE=func CHECK_CORNER=slow CHECK_SPEF=$< \
+check-clock-slew-case: $(CHECK_DIR)/$(TRACK)/spef/slow.spef
+	@if $(call check_env,$(TRACK)) CHECK_MODE=func CHECK_CORNER=slow CHECK_SPEF=$< \
 	    CHECK_EDIT=tests/cases/clock_slew_weak_root.tcl $(CHECK_OPENROAD) -exit scripts/check_clock_slew.tcl \
 	    > $(CHECK_DIR)/clock_slew_case.log 2>&1; then \
 	  echo "the clock-slew check passed a clock root of the smallest buffer"; exit 1; fi
@@ -200,19 +200,19 @@ check-tm2-case:
 
 check-partitions-case:
 	@mkdir -p $(CHECK_DIR)
-	@if $(call check_env,ste_track) CHECK_EDIT=tests/cases/partition_half_cells.tcl \
+	@if $(call check_env,$(TRACK)) CHECK_EDIT=tests/cases/partition_half_cells.tcl \
 	    $(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $(CHECK_DIR)/partitions_case_track.log 2>&1; then \
 	  echo "the partition check passed a partition with half its cells"; exit 1; fi
 	@grep -E "^FAIL " $(CHECK_DIR)/partitions_case_track.log
-	@if $(call check_env,ste_top) CHECK_EDIT=tests/cases/partition_wide_row_gap.tcl \
+	@if $(call check_env,$(TOP)) CHECK_EDIT=tests/cases/partition_wide_row_gap.tcl \
 	    $(CHECK_OPENROAD) -exit scripts/check_partitions.tcl > $(CHECK_DIR)/partitions_case_top.log 2>&1; then \
 	  echo "the partition check passed a wide gap between the partition rows"; exit 1; fi
 	@grep -E "^FAIL " $(CHECK_DIR)/partitions_case_top.log
 	@grep -qE "^channel u_track[0-3] to u_track[0-3] +79\.64" $(CHECK_DIR)/partitions_case_top.log
 
 check-flat-case: $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)/spef/slow.spef)
-	@if CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_ste_top) \
-	    CHECK_TOP_SPEF=$(CHECK_DIR)/ste_top/spef/slow.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/ste_track/spef/slow.spef \
+	@if CHECK_PARTITION=$(TRACK) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TRACK_NETLIST=$(CHECK_TRACK_NETLIST) CHECK_SDC=$(check_sdc_$(TOP)) \
+	    CHECK_TOP_SPEF=$(CHECK_DIR)/$(TOP)/spef/slow.spef CHECK_TRACK_SPEF=$(CHECK_DIR)/$(TRACK)/spef/slow.spef \
 	    CHECK_MODE=func CHECK_CORNER=slow CHECK_EDIT=tests/cases/flat_timing_heavy_boundary.tcl \
 	    $(PNR) -exit scripts/check_flat_timing.tcl > $(CHECK_DIR)/flat_case.log 2>&1; then \
 	  echo "flat timing passed heavily loaded boundary nets"; exit 1; fi
@@ -220,11 +220,11 @@ check-flat-case: $(CHECK_TOP_NETLIST) $(CHECK_TRACK_NETLIST) $(foreach level,$(C
 	@grep -A1 "^worst setup paths across" $(CHECK_DIR)/flat_case.log | grep -qE "^ +-[0-9.]+ +clk_core +u_track[0-3]/u_llr_fifo"
 
 # Both levels fed at a single point near their lower-left corner
-check-ir-case: $(FINAL_ste_top)/final.def $(FINAL_ste_track)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
+check-ir-case: $(FINAL_TOP)/final.def $(FINAL_TRACK)/final.def $(CHECK_TOP_POWER) $(CHECK_TRACK_POWER)
 	@mkdir -p $(CHECK_DIR)/ir_case
 	@$(check_ir_top) CHECK_IR_DIR=$(CHECK_DIR)/ir_case CHECK_EDIT=tests/cases/ir_single_feed.tcl \
 	  $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $(CHECK_DIR)/ir_case_top.log 2>&1 || { tail -5 $(CHECK_DIR)/ir_case_top.log; exit 1; }
-	@grep -qE "^VDD: 53 TopMetal2 straps, 1 feed points" $(CHECK_DIR)/ir_case_top.log
+	@grep -qE "^VDD: [0-9]+ TopMetal2 straps, 1 feed points" $(CHECK_DIR)/ir_case_top.log
 	@if $(check_ir_track) CHECK_IR_DIR=$(CHECK_DIR)/ir_case CHECK_EDIT=tests/cases/ir_single_feed.tcl \
 	    $(CHECK_OPENROAD) -exit scripts/check_ir.tcl > $(CHECK_DIR)/ir_case.log 2>&1; then \
 	  echo "the drop check passed both levels fed at one point"; exit 1; fi
@@ -234,16 +234,16 @@ check-ir-case: $(FINAL_ste_top)/final.def $(FINAL_ste_track)/final.def $(CHECK_T
 # Power by cell group at the typical corner, in the sign-off's workload table
 # and in a scan shift session on the sign-off's extraction. The top's report
 # adds the partition's, so the partition runs first.
-POWER_DIR        := build/power
-POWER_REPORT_DIR := build/reports
-POWER_TRACK_SPEF ?= $(CHECK_BUILD)/signoff/ste_track/parasitics/typ_1p20V_25C.spef
-POWER_TOP_SPEF   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_ste_top)/parasitics/typ_1p20V_25C.spef
-power_spef_ste_track  := $(POWER_TRACK_SPEF)
-power_spef_ste_top    := $(POWER_TOP_SPEF)
-power_table_ste_track := $(CHECK_TRACK_POWER)
-power_table_ste_top   := $(CHECK_TOP_POWER)
-power_partition_ste_top := --partition-functional $(CHECK_TRACK_POWER) --partition-session $(POWER_DIR)/ste_track
-power_partition_inputs_ste_top := $(CHECK_TRACK_POWER) $(POWER_DIR)/ste_track/shift.tsv
+POWER_DIR        := $(BUILD)/power
+POWER_REPORT_DIR := $(BUILD)/reports
+POWER_TRACK_SPEF ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_$(TRACK))/parasitics/typ_1p20V_25C.spef
+POWER_TOP_SPEF   ?= $(CHECK_BUILD)/signoff/$(SIGNOFF_$(TOP))/parasitics/typ_1p20V_25C.spef
+power_spef_$(TRACK)  := $(POWER_TRACK_SPEF)
+power_spef_$(TOP)    := $(POWER_TOP_SPEF)
+power_table_$(TRACK) := $(CHECK_TRACK_POWER)
+power_table_$(TOP)   := $(CHECK_TOP_POWER)
+power_partition_$(TOP) := --partition-functional $(CHECK_TRACK_POWER) --partition-session $(POWER_DIR)/$(TRACK)
+power_partition_inputs_$(TOP) := $(CHECK_TRACK_POWER) $(POWER_DIR)/$(TRACK)/shift.tsv
 
 # Content stamps rather than times, since a run on another cache may read
 # files older than the last results
@@ -272,11 +272,11 @@ report-power: $(foreach level,$(CHECK_LEVELS),$(POWER_REPORT_DIR)/power_$(level)
 	@cat $^
 
 # A table cut off in the middle of a line
-report-power-case: $(POWER_DIR)/ste_track/shift.tsv $(CHECK_TRACK_POWER)
+report-power-case: $(POWER_DIR)/$(TRACK)/shift.tsv $(CHECK_TRACK_POWER)
 	@mkdir -p $(CHECK_DIR)/power_case
 	@head -n 20000 $(CHECK_TRACK_POWER) | head -c -30 > $(CHECK_DIR)/power_case/instances.tsv
 	@if $(CHECK_PYTHON) scripts/report_power.py --functional $(CHECK_DIR)/power_case/instances.tsv \
-	    --session $(POWER_DIR)/ste_track --out $(CHECK_DIR)/power_case/power.txt > $(CHECK_DIR)/power_case.log 2>&1; then \
+	    --session $(POWER_DIR)/$(TRACK) --out $(CHECK_DIR)/power_case/power.txt > $(CHECK_DIR)/power_case.log 2>&1; then \
 	  echo "the power report read a truncated table"; exit 1; fi
 	@grep -E "^FAIL power: .*instances.tsv:20000: " $(CHECK_DIR)/power_case.log
 	@test ! -e $(CHECK_DIR)/power_case/power.txt

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 set mode      [check_env CHECK_MODE]
 set corner    [check_env CHECK_CORNER]
 set hierarchy [check_env CHECK_HIERARCHY]
-set partition ste_track
+set partition [check_env CHECK_PARTITION ste_track]
 
 check_guard inputs {
   if {$hierarchy ni {view flat}} {

@@ -162,7 +162,8 @@ def main(args):
     read = [os.path.abspath(args.functional)] + summary["read"]
     black_boxes = "".join(f" The shift session reads {partition} as a black box, from its LEF alone."
                           for partition in summary.get("partition", []))
-    lines = [f"{DESIGNS[level]} power at typ_1p20V_25C (1.20 V, 25 C). Read: {', '.join(read)}.{black_boxes}"
+    design = summary.get("design", [DESIGNS[level]])[0]
+    lines = [f"{design} power at typ_1p20V_25C (1.20 V, 25 C). Read: {', '.join(read)}.{black_boxes}"
              " Figures marked * are or include SRAM power, which rests on the SRAMs' Liberty"
              " (RM_IHPSG13_*_typ_1p20V_25C) and is an estimate.", ""]
 
@@ -207,7 +208,7 @@ def main(args):
             partition_functional = sum(entry[2][3] for entry in read_table(args.partition_functional).values())
             partition_shift = sum(entry[2][3] for entry in
                                   read_table(os.path.join(args.partition_session, "shift.tsv"), True).values())
-            lines.append(f"With the {len(copies)} copies at ste_track's own totals ({partition_functional * 1e3:.4f} mW"
+            lines.append(f"With the {len(copies)} copies at {summary['partition'][0]}'s own totals ({partition_functional * 1e3:.4f} mW"
                          f" in func and {partition_shift * 1e3:.4f} mW in shift), the block would draw about"
                          f" {(functional_total[1][3] + len(copies) * partition_functional) * 1e3:.4f} mW in func and"
                          f" {(shift_total[1][3] + len(copies) * partition_shift) * 1e3:.4f} mW in shift *. The"

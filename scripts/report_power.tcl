@@ -36,6 +36,7 @@ set_case_analysis 1 [get_ports scan_en]
 set block [ord::get_db_block]
 set summary [open $power_dir/summary.txt w]
 puts $summary "level $level"
+puts $summary "design [$block getName]"
 
 # Partitions: every block of the layout but the SRAMs
 set partitions {}

@@ -38,8 +38,17 @@ set boundary [banks $boundary_banks]
 # Outline 1.5 wide to 1 tall, set by whichever needs more: the two partition
 # rows, or the column's banks with their keep-outs and 200 um of logic strip
 set partition_master [$db findMaster $partition]
+if {$partition_master eq "NULL"} {
+  error "no abstract of $partition"
+}
 set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
+# The partition's abstract must have the outline that its grade fixes
+lassign $partition_outline fixed_width fixed_height
+if {abs($partition_width - $fixed_width) > 1e-6 || abs($partition_height - $fixed_height) > 1e-6} {
+  error [format "the abstract of %s is %.2f x %.2f um, and the grade fixes %.2f x %.2f um" \
+    $partition $partition_width $partition_height $fixed_width $fixed_height]
+}
 set sram_width 0.0
 foreach bank [concat $skew $boundary] {
   set sram_width [expr {max($sram_width, [microns [[$bank getMaster] getWidth]])}]
@@ -49,6 +58,10 @@ set rows_height  [expr {2 * $partition_height + $row_gap + 2 * $edge_margin_y}]
 set width [expr {max($die_aspect * $rows_height, 2 * ($partition_width + $column_gap + $edge_margin_x) + $column_least)}]
 set width [snap $width $track_pitch_x]
 set height [snap [expr {$width / $die_aspect}] $track_pitch_y]
+lassign $die_outline fixed_width fixed_height
+if {abs($width - $fixed_width) > 1e-6 || abs($height - $fixed_height) > 1e-6} {
+  error [format "die %.2f x %.2f um differs from the grade's %.2f x %.2f um" $width $height $fixed_width $fixed_height]
+}
 set row_height [expr {[[core_site] getHeight] / double($dbu)}]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \

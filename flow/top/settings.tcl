@@ -15,6 +15,12 @@ set logic_strip_width   200.16
 set sram_halo           10.08
 set bus_region_width    252.00
 
+# Outlines that the grade fixes (specification, sections Sizes at RTL freeze
+# and Sizes of the eight-lane grade): the floorplan stops on a partition
+# abstract or a die of another size
+set partition_outline   {995.04 1013.04}
+set die_outline         {3158.88 2106.30}
+
 # 142 tracks of 0.42 um between the partition rows keep the north row's pins
 # on the top's tracks. Stacked banks stay within the 60 um limit for plain
 # channels. A corridor of 75.6 um with 40 um between banks left 1475
@@ -182,7 +188,10 @@ set port_hold_rounds            4
 set port_hold_reach             20.0
 set port_hold_output_reach      80.0
 set port_hold_setup_room        1.0
-set port_hold_partition_netlist build/ste_track/final.v
+# The partition's routed netlist, from the grade's build folder
+if {[info exists ::env(FLOW_PARTITION_NETLIST)]} {
+  set port_hold_partition_netlist $::env(FLOW_PARTITION_NETLIST)
+}
 
 # Rounds of trunk pins redrawn as via stacks and the router's repair around
 # them, and rounds of moves for cells whose pins still need a jog
@@ -201,3 +210,8 @@ set fill_pattern           sg13g2_fill_*
 # and below the corridor
 set corridor_picture_span   0.30
 set corridor_picture_margin 80.0
+
+# A speed grade other than the base overrides some of the above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_GRADE).tcl]
+}

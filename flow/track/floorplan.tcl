@@ -57,6 +57,14 @@ set core_height [expr {($cell_area / $utilization_target + $blocked) / $width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set height  [expr {$core_height + 2 * $margin}]
 
+# A grade with a fixed outline stops when the netlist gives another
+if {[info exists partition_outline]} {
+  lassign $partition_outline fixed_width fixed_height
+  if {abs($width - $fixed_width) > 1e-6 || abs($height - $fixed_height) > 1e-6} {
+    error [format "outline %.2f x %.2f um differs from the grade's fixed %.2f x %.2f um" $width $height $fixed_width $fixed_height]
+  }
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $margin $width [expr {$height - $margin}]] -site CoreSite
 
 # Tracks on the cells' grid

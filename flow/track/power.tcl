@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -pitch $top_strap_pitch \
-  -offset [expr {round($top_strap_pitch * 25) / 100.0}] -extend_to_boundary
+  -offset $top_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
 
 sram_grids $sram_strap_width $sram_strap_pitch

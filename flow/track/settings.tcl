@@ -52,6 +52,7 @@ set sram_strap_pitch    22.68
 set top_strap_layer     TopMetal1
 set top_strap_width     4.00
 set top_strap_pitch     60.48
+set top_strap_offset    15.12
 
 # Scan
 set scan_chains         16
@@ -139,3 +140,8 @@ set antenna_margin      10
 # Finish
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set fill_pattern        sg13g2_fill_*
+
+# A speed grade other than the base overrides some of the above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_GRADE).tcl]
+}

@@ -7,6 +7,8 @@ set side   [views_env VIEWS_SIDE]
 set corner [views_env VIEWS_CORNER]
 set out    [views_env VIEWS_OUT]
 set level  [check_env VIEWS_LEVEL ste_top]
+set cell   [check_env VIEWS_CELL $level]
+set partition [check_env VIEWS_PARTITION ste_track]
 
 # Interfaces by port name, with the clock each is timed on. Scan ports take
 # their chain's clock from the scan report. The clocks and test_mode, which
@@ -77,7 +79,7 @@ proc write_wrapper {ports path} {
   set handle [open $path w]
   puts $handle "module ste_chip ([join $names {, }]);"
   puts $handle [join $declarations \n]
-  puts $handle "  $::level u_block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+  puts $handle "  $::cell u_block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
   puts $handle "endmodule"
   close $handle
 }
@@ -119,7 +121,7 @@ check_guard inputs {
     }
   } else {
     read_verilog $netlist
-    link_design ste_track
+    link_design $partition
     read_spef [check_file [views_env VIEWS_TRACK_SPEF]]
   }
 }
