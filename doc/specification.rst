@@ -518,6 +518,101 @@ A partition's outline is a whole number of rows (3.78 um) and of Metal2 tracks
 that mirrored copies keep their pins on the top's tracks. Channels wider than
 60 um must not be left plain.
 
+Sizes of the eight-lane grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-lane grade (section Eight-lane speed grade) keeps the base grade's
+column and widens the partition's logic strip instead. The first synthesis of
+both levels by the release's synthesis script (``make GRADE=l8 synth``) gave
+these counts, against the base grade's in brackets (its top as ECO 1 patches it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Synthesized area
+     - Area with scan flops
+   * - ``ste_track_l8``
+     - 18,940 (16,755)
+     - 3,446 (3,251)
+     - 62 (59)
+     - 317,724 um2 (288,150)
+     - 367,831 um2 (335,421)
+   * - ``ste_top``
+     - 10,443 (10,443)
+     - 2,834 (2,834)
+     - 40 (40)
+     - 209,973 um2 (209,973)
+     - not used for the outline
+
+The top's netlist is release 1.3's, bar the partition's name. A partition's 16
+chains of at most 250 flops hold 4,000 flops, so its 3,446 fit and the
+partition's pins and the top's scan ports stay as they are.
+
+The outline follows the method of section Sizes at RTL freeze with one change:
+the routed base partition carried 1.09 times its synthesized area with scan
+flops (clock balance, hold and fanout buffers), not 1.06, so the eight-lane
+outline uses 1.09. The strip then widens until the die closes at 1.5 wide to 1
+tall with a column of at least release 1.3's 1,088.16 um, the same 30.24 um
+gaps and the 59.64 um channel, and the height follows from the area in whole
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Partition cell area
+     - 367,831 um2 with scan flops, times 1.09
+     - 400,936 um2
+   * - Partition placement area
+     - 400,936 um2 at 52% utilization
+     - 771,031 um2
+   * - SRAMs with keep-outs inside the core
+     - As in the base grade
+     - 314,074 um2
+   * - Logic strip
+     - The widest strip on the 0.48 um grid whose die leaves a column of at
+       least 1,088.16 um (251.52 um leaves 1,087.68 um)
+     - 251.04 um
+   * - Partition width
+     - 784.48 + 10.08 + 251.04 um on the 0.48 um grid
+     - 1,045.92 um
+   * - Partition height
+     - (771,031 + 314,074) / 1,045.92 = 1,037.48 um, rounded up to 275 rows
+       (1,039.50 um), plus one margin row north and south
+     - 1,047.06 um
+   * - Height of the rows
+     - 2 x 1,047.06 + 59.64 + 2 x 10.08 um edge margin
+     - 2,173.92 um
+   * - Die width
+     - 1.5 x 2,173.92 um on the 0.48 um grid
+     - 3,261.12 um
+   * - Die height
+     - 3,261.12 / 1.5 on the 0.42 um grid
+     - 2,174.34 um (7.09 mm2)
+   * - Column
+     - 3,261.12 - 2 x (10.08 + 1,045.92 + 30.24) um
+     - 1,088.64 um
+
+The partition grows from 995.04 x 1,013.04 um (1.008 mm2) to 1,045.92 x
+1,047.06 um (1.095 mm2), and the die from 6.65 to 7.09 mm2. Growing the
+partition in height alone, with the 200.16 um strip, would have given a
+partition of 995.04 x 1,099.98 um and a die of 3,420.00 x 2,280.18 um
+(7.80 mm2) with a 1,349.28 um column, 261 um wider than the top needs. The
+outline is smaller than the first estimate of about 1,058 x 1,055 um because
+the measured area with scan flops, 367,831 um2, is below the 378,600 um2 that
+the estimate assumed.
+
+The grade's floorplan settings fix both outlines. The partition's floorplan
+recomputes the outline from the netlist on every run and stops if it differs,
+the top's floorplan stops if the partition abstract or the die differs, and
+the floorplan check compares the placed outlines with the fixed ones.
+
 Power
 -----
 
@@ -836,3 +931,44 @@ at 250 flops or fewer. The nets that the change touches are rerouted on
 Metal2 and Metal3, below the clock trunks, and the trunks keep their wiring.
 The integration notes, section ECO 1 (release 1.3), give the build commands
 and how release 1.2 is rebuilt.
+
+Eight-lane speed grade
+----------------------
+
+The block as released runs six lag lanes and delivers a kernel every 88
+cycles, 83 frames/s of 128 x 128 kernels. The eight-lane grade is a derivative
+for the faster product: L = 8, a kernel every 64 cycles, 114 frames/s at
+120 MHz. Its function is release 1.3's bit for bit, ECO 1 included, with the
+same register map, ``ID`` value, result stream and top-level pins, so a host
+cannot tell the grades apart through the registers. The six-lane block stays
+the base grade, and ``make signoff`` keeps building release 1.3's layouts.
+
+The grade's partition module is ``ste_track_l8`` and its top keeps the name
+``ste_top``. The new partition name keeps a six-lane view from ever linking
+into the eight-lane top. The sign-off levels are ``ste_track_l8`` and
+``ste_top_l8``. Clocks, modes, port prefixes and constraints are the base
+grade's.
+
+The grade's RTL is a copy of the frozen RTL with ECO 1's patch and a patch of
+its own, which sets ``LANES = 8``, renames the partition module and changes
+the top's four instances to match. The build applies both to a copy in the
+grade's build folder (``make GRADE=l8``), and every view of the partition that
+the grade's top reads comes from that folder. At eight lanes no pass straddles
+two search lines, so the second search window is left out by its parameter,
+and the normalizer takes eight lag pairs a pass, one every second cycle, in 16
+of the pass's 32 cycles.
+
+The partitions' log-likelihood streams reach the top 88/64 times as often. The
+slot tables above already cover L = 8: a boundary bank is busy in at most 18
+of the 64 cycles of a kernel period, and the fusion's reads stay within 0.8 T.
+The testbench's kernel figure is rounded to a whole cycle over short frames,
+so the grade's 114 frames/s is measured apart from it, over back-to-back full
+frames of 128 lines and 128 kernels at the ``FRAME`` reset value: at most
+1,052,631 cycles a frame at 120 MHz (``make GRADE=l8 frame-rate``).
+
+The paths that grow are the normalizer's lag selection (eight pairs), the lane
+feed's window row (eight taps) and the reference sample's broadcast to eight
+multipliers, each registered at both ends. A lane's accumulate loop is the
+same at any lane count. The pass-through bus is about 100 um longer. Lane
+power grows by 8/6, and the normalizer, the partitions' streams and the top's
+fusion, peak search and strain run 88/64 times as often.

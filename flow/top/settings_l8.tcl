@@ -1,0 +1,8 @@
+# Top level over the eight-lane partition ste_track_l8: what differs from the base
+
+set partition           ste_track_l8
+
+# Outlines (specification, section Sizes of the eight-lane grade): the die
+# closes at 1.5 to 1 with the base grade's column, 1,088.64 um
+set partition_outline   {1045.92 1047.06}
+set die_outline         {3261.12 2174.34}

@@ -1,0 +1,16 @@
+# Partition ste_track_l8 of the eight-lane grade: what differs from the base
+
+set top_module          ste_track_l8
+
+# Outline (specification, section Sizes of the eight-lane grade): the routed
+# base partition carried 1.09 times its synthesized area with scan flops, and
+# the logic strip is widened until the die closes at 1.5 to 1 with the base
+# grade's column. The floorplan stops if the netlist gives another outline.
+set placement_growth    1.09
+set logic_strip_width   251.04
+set partition_outline   {1045.92 1047.06}
+
+# TopMetal1 straps centred across the wider outline: at the base grade's
+# offset the eighteenth strap lands on the east edge, and its via stacks
+# take the Metal5 pins' room
+set top_strap_offset    37.12
