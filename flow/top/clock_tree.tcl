@@ -124,7 +124,11 @@ estimate_parasitics -placement
 # The builder prices trunks at default width, and its widest nets came out
 # over the 0.3 pF limit once routed at double width (0.34 pF on global
 # routes for 0.24 pF here)
-puts "heavy trunks split: [split_heavy_trunks $clock_ports $trunk_load_limit $trunk_cells]"
+set split_keep $trunk_cells
+if {$split_band_trunks} {
+  set split_keep [concat [list $root $centre $bus_root $bus_hub $hub(west) $hub(east)] $bus_branches]
+}
+puts "heavy trunks split: [split_heavy_trunks $clock_ports $trunk_load_limit $split_keep]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -136,6 +136,8 @@ set clock_max_skew         0.15
 # Load limit on tree nets at placement estimates, two thirds of the 0.3 pF
 # limit, since the builder prices trunks at default width
 set trunk_load_limit       0.20
+# The column's band buffers are hand-placed and keep their nets whole
+set split_band_trunks      0
 
 # Trunk drops from Metal5 kept out of a strip along every macro edge
 set trunk_drop_layer       Via4

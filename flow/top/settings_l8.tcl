@@ -6,3 +6,8 @@ set partition           ste_track_l8
 # closes at 1.5 to 1 with the base grade's column, 1,088.64 um
 set partition_outline   {1045.92 1047.06}
 set die_outline         {3261.12 2174.34}
+
+# A band buffer's net may be split like any heavy trunk: on the taller die
+# the north stack's west inner band drove 317.6 fF routed, over the 0.3 pF
+# limit (run record of the eight-lane grade)
+set split_band_trunks   1
