@@ -86,7 +86,7 @@ views_timing_spefs_$(TOP) = $(foreach instance,u_track0 u_track1 u_track2 u_trac
 views_timing_inputs = flow/views/timing_view.tcl flow/views/common.tcl $(views_netlists_$(1)) $(views_sdc_$(1)) \
   $(FLOW_LONGLIFE) $(VIEWS_DIR)/$(1)/$(1)_$(2).spef $(filter %.spef,$(views_timing_spefs_$(1)))
 views_timing_run = @mkdir -p $(VIEWS_LOGS); \
-  $($(1)_ENV) FLOW_BUILD=$(FINAL_$(1)) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" \
+  $($(1)_ENV) FLOW_BUILD=$(FINAL_$(1)) VIEWS_NAME=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_NETLISTS="$(views_netlists_$(1))" \
   VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEWS_INSTANCE_SPEFS="$(views_timing_spefs_$(1))" \
   VIEWS_LONGLIFE=$(FLOW_LONGLIFE) VIEWS_GUARD=$(VIEWS_GUARD) \
   $(PNR) -exit flow/views/timing_view.tcl > $(VIEWS_LOGS)/$(1)_$(2).log 2>&1 \

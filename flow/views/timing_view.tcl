@@ -30,8 +30,11 @@ foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
 
-set lib $out_dir/${top_module}_$corner.lib
-write_timing_model -library_name ${top_module}_$corner $lib
+# Files and library take the level's name, which a grade other than the
+# base adds to the module's
+set name [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : $top_module}]
+set lib $out_dir/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $lib
 
 # Long-life derates in the delay arcs, and the guard on every compared table
 set longlife [views_env VIEWS_LONGLIFE]
