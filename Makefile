@@ -145,7 +145,7 @@ early-top: $(EARLY_TOP)
 # Landing check: function at both levels, the partition's layout to placement
 # and its equivalence, early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case
+ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case ci-l8
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --out tests/cases --check
@@ -160,6 +160,19 @@ ci-eco1: eco1-source build/eco1/ste_top/synth.v
 	python3 $(ECO1_SRC)/model/gen_cases.py --out tests/cases --check
 	signoff run signoff/ste_top_eco1.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out build/signoff-ci-ste_top_eco1
 	signoff run signoff/ste_top_eco1.toml -j $(TOOL_THREADS) --early $(ECO1_DIR)/ste_top/synth.v --out build/signoff-early-ste_top_eco1
+
+# The eight-lane grade: function of its copy (lock, design and bench, not
+# coverage or mutants, which its make signoff-l8 runs), the partition's
+# layout to placement, early sign-off of both levels on the placed DEFs and
+# the floorplan check
+CI_L8_FUNCTION ?= lock,design,bench
+ci-l8:
+	$(MAKE) GRADE=l8 ci-grade
+ci-grade: l8-source
+	signoff run signoff/$(TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TRACK)
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TOP)
+	$(MAKE) $(TRACK)-place early check-floorplan
+.PHONY: ci-l8 ci-grade
 
 clean::
 	rm -rf build/stamps build/constraints build/ste_track.synth.log build/ste_top.synth.log

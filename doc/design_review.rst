@@ -189,6 +189,82 @@ Second review
        trunk report counts a mixed net as a fault.
      - Trunk report
 
+Review of the eight-lane grade
+------------------------------
+
+The plan's section on the eight-lane grade was reviewed once, against the
+requirements and the block as released, with the same rules as the reviews
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The outline rule asked both for the base method (width held at
+       995.04 um, height from the area: a die of 3,419.64 x 2,279.76 um,
+       7.8 mm2, with a 1,349 um column) and for the extra area to go into the
+       width (height held: the column squeezed to its 1,005 um floor, 83 um
+       under release 1.3's at the top's most congested place).
+     - The logic strip widens until the die closes at 1.5 to 1 with release
+       1.3's column and the same gaps and channel, and the height follows in
+       whole rows.
+     - Derivation in the specification, section Sizes of the eight-lane
+       grade; the floorplan scripts recompute it on every run and stop on
+       another outline; the CI floorplan check
+   * - G2
+     - serious
+     - The eight-lane top instantiated ``ste_track`` with the same ports, and
+       the top's flow read partition views by fixed paths under
+       ``build/ste_track``. One path left unchanged links the six-lane view
+       without an error: the base die again, a wider GDS merged into a
+       narrower slot, or release 1.3's own layout signed off as the new grade.
+     - The eight-lane partition module is ``ste_track_l8`` and every partition
+       view of the grade's top comes from the grade's build folder through one
+       variable.
+     - Equivalence and LVS of ``ste_top_l8`` against ``ste_track_l8`` in the
+       grade's sign-off; the top's floorplan stops on a partition abstract of
+       another size
+   * - G3
+     - serious
+     - The outline at RTL freeze took 1.06 times the synthesized area with
+       scan flops, and the routed partition carried 1.09 times (365,785
+       against 335,421 um2), landing at 53.3%. Sized the same way the
+       eight-lane partition lands there again.
+     - The eight-lane outline uses the measured 1.09.
+     - The partition check's utilization of the routed eight-lane partition
+   * - G4
+     - minor
+     - The plan said 48 accesses took 75% of the boundary banks' cycles; the
+       slot table at L = 8 has at most 18 of 64 cycles on a boundary bank,
+       and the binding rule is the fusion's 40 cycles within 0.8 T.
+     - The plan cites the specification's slot tables for L = 8.
+     - The workload at eight lanes with the skew-bank assertion
+   * - G5
+     - minor
+     - The bench rounds ``kernel_cycles`` to a whole cycle (a mean of 64.49
+       passes 64) over four frames of 2 groups and 16 kernels, so 114
+       frames/s of 128 x 128 kernels was never measured.
+     - The grade's frame rate is measured apart, over back-to-back full
+       frames, at most 1,052,631 cycles a frame.
+     - Full-frame simulation of the eight-lane RTL (``make GRADE=l8
+       frame-rate``) in the grade's sign-off run
+   * - G6
+     - minor
+     - "Power grows by roughly a tenth" was not derived: lane power scales by
+       8/6, and the normalizer, the streams and the top's logic run 88/64
+       times as often.
+     - The guess is removed, and power is measured by group at the
+       workload's activity.
+     - Power report of both eight-lane levels (``make GRADE=l8
+       report-power``)
+
 Runs
 ----
 

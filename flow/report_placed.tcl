@@ -65,6 +65,33 @@ foreach group [lsort [array names worst]] {
   }
 }
 
+# Worst slack at the endpoints of the settings' watched units, where a level
+# names them
+if {[info exists placed_watch]} {
+  lappend lines "" "watched endpoints"
+  foreach {label pattern} $placed_watch {
+    set worst_slack ""
+    set worst_end ""
+    set count 0
+    foreach path_end $ends {
+      set end [get_full_name [$path_end pin]]
+      if {![string match $pattern $end]} {
+        continue
+      }
+      incr count
+      set slack [expr {[$path_end slack] * 1e9}]
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_end $end
+      }
+    }
+    if {$count == 0} {
+      error "no endpoint matches $pattern"
+    }
+    lappend lines [format "%-14s %8.3f of %5d endpoints, worst %s" $label $worst_slack $count $worst_end]
+  }
+}
+
 # Utilization: standard cells over the core less the macros and their halos
 set cell_area 0.0
 set counts(cells) 0

@@ -14,3 +14,12 @@ set partition_outline   {1045.92 1047.06}
 # offset the eighteenth strap lands on the east edge, and its via stacks
 # take the Metal5 pins' room
 set top_strap_offset    37.12
+
+# Placed timing read at the endpoints of the paths that grow with the lane
+# count: the normalizer's lag selection, the lane feed's window row and the
+# multipliers that the reference sample reaches
+set placed_watch {
+  normalizer   u_normalizer.*
+  lane_feed    u_lane_feed.*
+  multipliers  g_lane*.u_lane.product*
+}
