@@ -473,6 +473,68 @@ signed off with
 ``FINAL_ste_top=build/ste_top`` alone gives release 1.2's views from ``make
 views``.
 
+Eight-lane grade
+----------------
+
+The eight-lane grade is the same block at eight lag lanes: a kernel every 64
+cycles, 114 frames/s of 128 x 128 kernels at 120 MHz, against 88 cycles and 83
+frames/s in the base grade. Registers, ``ID``, the result stream, the ports,
+their edges, layers and budgets, the clocks, the resets and the scan ports are
+the base grade's, so the chip's constraints and software need no change. Only
+the outline, the pin positions along the edges and the power differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Base grade (release 1.3)
+     - Eight-lane grade
+   * - Die
+     - 3,158.88 x 2,106.30 um (6.65 mm2)
+     - 3,261.12 x 2,174.34 um (7.09 mm2)
+   * - Partition ``ste_track`` / ``ste_track_l8``
+     - 995.04 x 1,013.04 um
+     - 1,045.92 x 1,047.06 um
+   * - Column between the partitions
+     - 1,088.16 um
+     - 1,088.64 um
+   * - Core cycles a full frame
+     - 1,441,792
+     - 1,048,576
+   * - ``clk_core`` pin (north, Metal4)
+     - x = 1,579.68 um
+     - x = 1,630.56 um
+   * - ``clk_rfbus`` pin (west, Metal5)
+     - y = 1,052.94 um
+     - y = 1,086.96 um
+   * - ``rfbus_in`` (west) and ``rfbus_out`` (east)
+     - y = 1,023.54 to 1,082.76 um
+     - y = 1,057.14 to 1,116.78 um
+
+The other north and south pins lie over the column, from x = 1,086.24 to
+2,174.88 um in the eight-lane grade. ``make GRADE=l8 views`` writes every
+pin's position in ``build/l8/views/ste_top_l8/ste_top_l8_pins.txt``.
+
+The grade's views are named after its sign-off levels, so that the two grades'
+files never mix: ``ste_top_l8.lef``, ``ste_top_l8_{slow,typ,fast}.lib``,
+``ste_top_l8.gds``, ``ste_top_l8.v``, ``ste_top_l8_*.spef`` and
+``ste_top_l8_{func,shift}.sdc`` in ``build/l8/views``, with the partition's
+under ``ste_track_l8``. The cell inside them is still ``ste_top``, so a chip
+instantiates either grade by the same name and picks the grade by the files it
+reads. The committed LEF and Liberty views of the grade are in ``views/l8``,
+and those of the base grade stay in ``views``. The grade is built and signed
+off with
+
+.. code-block:: sh
+
+   make signoff-l8
+
+which builds the grade's copy of the source in ``build/l8/src`` (the frozen
+RTL with ECO 1's patches and ``grades/l8/rtl.patch``), both levels to GDS, the
+views, the sign-off of ``ste_track_l8`` and ``ste_top_l8``, and the same own
+checks as ``make signoff``, plus the full-frame rate simulation. Any target of
+the base grade runs for the eight-lane grade with ``GRADE=l8``.
+
 What is signed off
 ------------------
 
