@@ -80,8 +80,11 @@ define scan_track_case
 @grep -E "^SCAN FAIL" $(SCAN_CASE_DIR)/$(1)/summary.txt
 endef
 
+# The cut chain shifts one flop fewer than its reported length
+SCAN_CASE_SHIFTED = $(shell awk '$$1 == "chain" && $$2 == 3 { print $$6 - 1 }' $(SCAN_TRACK_REPORT))
+
 scan-sim-case: $(SCAN_DIR)/track_chains.txt $(SCAN_DIR)/top_chains.txt $(SCAN_BENCH) tests/cases/scan_fault.tcl
-	$(call scan_track_case,chain,3,^chain 3 .*shifted 202 .*FAIL.*bits wrong)
+	$(call scan_track_case,chain,3,^chain 3 .*shifted $(SCAN_CASE_SHIFTED) .*FAIL.*bits wrong)
 	$(call scan_track_case,clock_gate,,^chain .*gated [1-9].*FAIL.*bits wrong)
 	$(call scan_track_case,reset,,^chain .*FAIL.*bits wrong)
 	@tclsh tests/cases/scan_fault.tcl chain $(SCAN_TOP_NETLIST) $(SCAN_CASE_DIR)/top_chain/ste_top.v 70
