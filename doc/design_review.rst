@@ -311,3 +311,24 @@ Runs
      - D13, D14, R3, R4
      - Exists. Whole sign-off of both routed levels: the partition passes,
        and the top passes slack, structure, grid and macros
+   * - Outline derivation and the floorplan's fixed outlines
+       (``make GRADE=l8 check-floorplan``)
+     - G1, G2
+     - Exists. Partition 1,045.92 x 1,047.06 um and die 3,261.12 x
+       2,174.34 um recomputed and matched on every floorplan; the top stops
+       on another partition abstract (:doc:`../runs/l8_outline`)
+   * - Sign-off of ``ste_track_l8`` and ``ste_top_l8`` (``make signoff-l8``)
+     - G2, G4
+     - Exists. Equivalence and LVS of the top against ``ste_track_l8``, and
+       the bench's eleven runs at eight lanes with the skew-bank assertion
+       (``kernel_cycles`` 64), pass (:doc:`../runs/l8_signoff`)
+   * - Partition check on the routed eight-lane partition
+     - G3
+     - Exists. 52.2% utilization
+   * - Full-frame rate simulation (``make GRADE=l8 frame-rate``)
+     - G5
+     - Exists. 1,048,576 cycles a frame, every result matching the model
+   * - Power of both eight-lane levels by group (``make GRADE=l8
+       report-power``)
+     - G6
+     - Exists. Partition 28.96 mW, the top's own cells 17.11 mW in ``func``

@@ -512,7 +512,16 @@ the outline, the pin positions along the edges and the power differ.
      - y = 1,057.14 to 1,116.78 um
 
 The other north and south pins lie over the column, from x = 1,086.24 to
-2,174.88 um in the eight-lane grade. ``make GRADE=l8 views`` writes every
+2,174.88 um in the eight-lane grade.
+
+At the workload's activity and the typical corner the eight-lane block draws
+about 132.9 mW in ``func`` (base grade 111.3 mW): 28.96 mW in each partition
+(24.04 mW) and 17.11 mW in the top's own cells (15.16 mW), SRAMs included as
+their Liberty gives them, so the SRAM figures are estimates. In ``shift`` it is
+about 113.1 mW. The lanes add a third of their power, and the top's logic runs
+88/64 times as often. The static drop of both levels added stays at most
+0.193% (VSS, 2.32 mV), within the 3% of the specification (run record
+*Eight-lane grade: sign-off*). ``make GRADE=l8 views`` writes every
 pin's position in ``build/l8/views/ste_top_l8/ste_top_l8_pins.txt``.
 
 The grade's views are named after its sign-off levels, so that the two grades'

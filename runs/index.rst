@@ -369,3 +369,63 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`l8_outline`
+     - 81f2a50
+     - ste_track_l8, ste_top (eight lanes)
+     - synthesis and outline
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 317,724 / 209,973 synthesized
+   * - :doc:`l8_layout`
+     - 81f2a50
+     - ste_track_l8
+     - detailed route, TopMetal1 strap on the pin edge: 22 router violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22 (router violations)
+     - n/a
+   * - :doc:`l8_layout`
+     - 91f41d7
+     - ste_top_l8
+     - routed; sign-off electrical failed (band trunk at 317.6 fF)
+     - +0.073 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 97 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`l8_layout`
+     - d38c239 with density 0.40
+     - ste_top_l8
+     - routed; sign-off slack and electrical failed
+     - -0.518 (sign-off)
+     - n/a
+     - -0.009 (sign-off)
+     - 25 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`l8_layout`
+     - d38c239 with density 0.42
+     - ste_top_l8
+     - routed; sign-off electrical failed (5 slew misses)
+     - +0.022 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 144 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`l8_signoff`
+     - 370b124
+     - both (eight lanes)
+     - make signoff-l8 with the record: SIGNOFF PASS at ste_track_l8 and ste_top_l8; every own check passes
+     - +0.623 / +0.330
+     - 0
+     - +0.099 / +0.035
+     - 97 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 403,973 / 339,768

@@ -98,10 +98,13 @@ Three runs were made, each to the routed database:
      - +0.022 / +0.087
      - 5 slew misses, worst 1.26 ns
 
-Spreading the column's logic at 0.40 cleared most of the overflow but
-lengthened the scheduler's paths (``u_scheduler.read_select`` into
-``written``) beyond what the repair after routing could mend, and 0.42 gave
-more overflow than either. The figure moves by a factor of six between
+Spreading the column's logic at 0.40 cleared most of the overflow, but the
+detailed route's first call still left 492 violations, most of them over the
+north skew bank, so the repair after routing was skipped (``The route is far
+from closing, so nothing is repaired on it``). The route then closed, but the
+flow's setup fell to -0.925 ns, and sign-off found the scheduler's paths
+(``u_scheduler.read_select`` into ``written``) 0.518 ns short. 0.42 gave more
+overflow than either. The figure moves by a factor of six between
 neighbouring densities, so it follows where the placer puts the column's logic
 rather than how much room it has. The detailed route closes with no violation
 at 0.45, and the overflow stands in ``signoff/pending``.
