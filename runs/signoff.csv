@@ -29,6 +29,21 @@ ste_top_eco1,setup_slack_ns,0.377521
 ste_top_eco1,synth_cells,10443
 ste_top_eco1,timed_endpoints,16634
 ste_top_eco1,wire_length_um,2.22491e+06
+ste_top_l8,bench_kernel_cycles,64
+ste_top_l8,bench_workload_from_ns,73535
+ste_top_l8,bench_workload_to_ns,278326
+ste_top_l8,cell_area_um2,339768
+ste_top_l8,core_area_um2,7.06339e+06
+ste_top_l8,die_area_um2,7.09078e+06
+ste_top_l8,excepted_endpoints,0
+ste_top_l8,exceptions,3
+ste_top_l8,hold_slack_ns,0.034739
+ste_top_l8,period_ns,8.333
+ste_top_l8,power_mw,132.933
+ste_top_l8,setup_slack_ns,0.329669
+ste_top_l8,synth_cells,10443
+ste_top_l8,timed_endpoints,16634
+ste_top_l8,wire_length_um,2.17556e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
@@ -44,3 +59,18 @@ ste_track,setup_slack_ns,0.65835
 ste_track,synth_cells,16755
 ste_track,timed_endpoints,16776
 ste_track,wire_length_um,848443
+ste_track_l8,bench_kernel_cycles,64
+ste_track_l8,bench_workload_from_ns,73535
+ste_track_l8,bench_workload_to_ns,278326
+ste_track_l8,cell_area_um2,403973
+ste_track_l8,core_area_um2,1.08723e+06
+ste_track_l8,die_area_um2,1.09514e+06
+ste_track_l8,excepted_endpoints,0
+ste_track_l8,exceptions,3
+ste_track_l8,hold_slack_ns,0.098871
+ste_track_l8,period_ns,8.333
+ste_track_l8,power_mw,28.9557
+ste_track_l8,setup_slack_ns,0.622554
+ste_track_l8,synth_cells,18940
+ste_track_l8,timed_endpoints,17751
+ste_track_l8,wire_length_um,976670
