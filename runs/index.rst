@@ -396,7 +396,7 @@ of the level's own logic.
      - +0.073 (sign-off)
      - 0
      - +0.101 (sign-off)
-     - 97 gcell edges over after repair
+     - 91 gcell edges over after repair
      - 0 (router violations)
      - n/a
    * - :doc:`l8_layout`
@@ -419,6 +419,16 @@ of the level's own logic.
      - 144 gcell edges over after repair
      - 0 (router violations)
      - n/a
+   * - :doc:`l8_signoff`
+     - 3a35813
+     - both (eight lanes)
+     - make signoff-l8 without the record: both levels failed only record (and the top levels through it); the planted scan case expected the base grade's chain length
+     - +0.623 / +0.330
+     - 0
+     - +0.099 / +0.035
+     - 97 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 403,973 / 339,768
    * - :doc:`l8_signoff`
      - 370b124
      - both (eight lanes)

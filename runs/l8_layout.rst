@@ -76,7 +76,8 @@ to 1,420 um) and in the channel beside ``u_track0``, on the nets of the
 scheduler and the volume store's line and read registers, where the base
 grade's overflow also lies. The corridor picture
 (``runs/ste_top_l8_corridor.png``) shows the same pattern as the base grade's.
-Three runs were made, each to the routed database:
+The runs below were made to the routed database (the first one again to global
+route only, to read its overflow):
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,11 @@ Three runs were made, each to the routed database:
      - Overflow after repair (edges / tracks)
      - Sign-off setup / hold (ns)
      - Sign-off electrical
-   * - 0.45, the base grade's (adopted)
+   * - 0.45, the base grade's, band trunks kept whole
+     - 91 / 98
+     - +0.073 / +0.101
+     - 1 capacitance miss, 317.6 fF
+   * - 0.45, the base grade's, band trunks split (adopted)
      - 97 / 105
      - +0.330 / +0.035
      - pass
@@ -104,7 +109,7 @@ north skew bank, so the repair after routing was skipped (``The route is far
 from closing, so nothing is repaired on it``). The route then closed, but the
 flow's setup fell to -0.925 ns, and sign-off found the scheduler's paths
 (``u_scheduler.read_select`` into ``written``) 0.518 ns short. 0.42 gave more
-overflow than either. The figure moves by a factor of six between
+overflow than either. Splitting the band trunks costs 6 of the 97 edges. The figure moves by a factor of six between
 neighbouring densities, so it follows where the placer puts the column's logic
 rather than how much room it has. The detailed route closes with no violation
 at 0.45, and the overflow stands in ``signoff/pending``.

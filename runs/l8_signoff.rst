@@ -50,8 +50,15 @@ synchronizer, a short top chain, a register without reset, a weak clock root,
 trunk faults, a wide TopMetal2 pair, half the cells, a wide row gap, heavy
 boundary nets, a single supply feed, a cut chain in the scan report, a view 2%
 fast, a truncated power table, and the six-lane copy at the eight-lane frame
-limit). The routed DEFs of both levels are byte for byte those of the layouts
-that the records before this one describe.
+limit). The routed DEFs of both levels are byte for byte those of the run before.
+
+That earlier ``make signoff-l8``, without the record, on a clean checkout of
+3a35813, took 40.7 minutes. Both levels passed every check but ``record``,
+which had no figures yet, and the top failed ``levels`` for that reason. Of
+the own checks, only the planted short scan chain failed for another reason
+than planted: the check expected the base grade's 202 flops on chain 3, and
+the eight-lane chain 3 holds 216. The check now takes the length from the
+chain report (370b124).
 
 Timing and margins
 ------------------
