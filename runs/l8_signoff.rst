@@ -198,6 +198,13 @@ release 1.3's release run (5f21d57), and its LEF and Liberty views equal the
 ones committed in ``views/``. The synthesis script's change gave byte-equal
 netlists of both levels as well (:doc:`l8_outline`).
 
+A whole ``make signoff`` of the base grade then ran on c99a236 in the same
+build folder (33 minutes): ``SIGNOFF PASS`` at ``ste_track`` (31 checks,
+record included) and ``ste_top_eco1`` (33), and every own check passed with
+release 1.3's figures (partition utilization 53.3%, 352 top trunk nets
+without fault, ECO 1's overflow comparison 163 against 167 gcell edges, the
+workload at eight and ten lanes).
+
 What was not run
 ----------------
 
