@@ -96,3 +96,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_kernel_cycles"
 max = 64
+
+# Die outline of the eight-lane grade, fixed before placement: 3,261.12 x 2,174.34 um, 1.5 wide to 1 tall
+[[goal]]
+figure = "die_area_um2"
+max = 7090784

@@ -31,3 +31,8 @@ uncertainty_ns = [0.05, 1.2]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Partition outline of the eight-lane grade, fixed before placement from 52% utilization: 1,045.92 x 1,047.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 1095141
