@@ -125,10 +125,19 @@ estimate_parasitics -placement
 # over the 0.3 pF limit once routed at double width (0.34 pF on global
 # routes for 0.24 pF here)
 set split_keep $trunk_cells
-if {$split_band_trunks} {
+if {$split_band_trunks ne "0"} {
   set split_keep [concat [list $root $centre $bus_root $bus_hub $hub(west) $hub(east)] $bus_branches]
 }
-puts "heavy trunks split: [split_heavy_trunks $clock_ports $trunk_load_limit $split_keep]"
+
+# A band split "beside" its buffer takes a copy of the buffer on the same
+# input, so that its registers keep their depth in the tree
+set split_beside {}
+if {$split_band_trunks eq "beside"} {
+  set split_beside $band_buffers
+}
+set band_copies {}
+puts "heavy trunks split: [split_heavy_trunks $clock_ports $trunk_load_limit $split_keep $split_beside band_copies]"
+set band_buffers [concat $band_buffers $band_copies]
 detailed_placement
 estimate_parasitics -placement
 

@@ -101,6 +101,14 @@ proc branch_buffer {cell location iterms name} {
   return [db_inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]]
 }
 
+# A cell centred on a point in microns, for the next legalisation
+proc move_inst {inst location} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+}
+
 # Sinks on a net that also drives trunk loads move behind a leaf buffer
 proc split_mixed_nets {ports cell} {
   set count 0
@@ -218,8 +226,13 @@ proc net_load {net} {
 
 # Tree nets over the load limit on placement estimates: the loads are split
 # in two by position, each half behind a buffer of the driver's own cell at
-# its centre, so that every load keeps the same depth
-proc split_heavy_trunks {ports limit keep} {
+# its centre, so that every load keeps the same depth. A driver named in
+# beside keeps one half itself and a copy on its own input takes the other,
+# which adds no depth; the copies are appended to the list named by copies.
+proc split_heavy_trunks {ports limit keep {beside {}} {copies ""}} {
+  if {$copies ne ""} {
+    upvar 1 $copies made
+  }
   set split 0
   foreach net [clock_network $ports] {
     lassign [clock_loads $net] trunk sinks
@@ -238,6 +251,18 @@ proc split_heavy_trunks {ports limit keep} {
     set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
     set half [expr {[llength $order] / 2}]
     set cell [[[$driver getInst] getMaster] getName]
+    if {[$driver getInst] in $beside} {
+      set kept [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $trunk $index}]
+      set moved [lmap index [lrange $order $half end] {lindex $trunk $index}]
+      set copy [branch_buffer $cell [centroid $moved] $moved split_[$net getName]]
+      set input [[[$driver getInst] findITerm A] getNet]
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $input
+      move_inst [$driver getInst] [centroid $kept]
+      lappend made $copy
+      incr split
+      continue
+    }
     foreach group [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
       set iterms [lmap index $group {lindex $trunk $index}]
       branch_buffer $cell [centroid $iterms] $iterms split_[$net getName]

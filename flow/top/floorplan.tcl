@@ -143,6 +143,13 @@ set west_members [fence bus_west $bus_stage_west $column_west $corridor_low \
 set east_members [fence bus_east $bus_stage_east [expr {$column_east - $bus_region_width}] $corridor_low \
   $column_east $corridor_high]
 
+# Fences of whole units, in microns, where a grade asks for them
+if {[info exists unit_fences]} {
+  foreach {name pattern x0 y0 x1 y1} $unit_fences {
+    fence $name $pattern $x0 $y0 $x1 $y1
+  }
+}
+
 # Pins: north and south over the column, the bus across the row gap
 place_pin -pin_name $clock_port -layer $clock_pin_layer \
   -location [list [expr {$width / 2}] $height] -force_to_die_boundary
@@ -153,6 +160,15 @@ place_pin -pin_name clk_rfbus -layer Metal5 -location [list 0 $centre_y] -force_
 place_pin -pin_name clk_axi -layer $clock_pin_layer \
   -location [list [snap [expr {$column_west + ($column_east - $column_west) / 4}] $track_pitch_x] $height] -force_to_die_boundary
 
+# North ports over the column, or over the part of it that the grade names
+set north_west $column_west
+set north_east $column_east
+if {[info exists north_pin_span]} {
+  lassign $north_pin_span low high
+  set north_west [snap [expr {$column_west + $low * ($column_east - $column_west)}] $track_pitch_x]
+  set north_east [snap [expr {$column_west + $high * ($column_east - $column_west)}] $track_pitch_x]
+}
+
 set gap_low  [expr {$south_y + $partition_height}]
 set gap_high [expr {$north_y}]
 foreach {pattern side} $pin_sides {
@@ -160,7 +176,7 @@ foreach {pattern side} $pin_sides {
     continue
   }
   switch $side {
-    north { set region top:$column_west-$column_east }
+    north { set region top:$north_west-$north_east }
     south { set region bottom:$column_west-$column_east }
     west  { set region left:$gap_low-$gap_high }
     east  { set region right:$gap_low-$gap_high }
