@@ -216,6 +216,17 @@ runs/$(TOP)_corridor.png: flow/top/corridor_picture.tcl flow/top/settings.tcl $(
 $(TOP)-corridor: runs/$(TOP)_corridor.png
 .PHONY: $(TOP)-corridor
 
+# Congestion of the column's west side north of the corridor, where the
+# eight-lane top overflows, for the run record
+COLUMN_PICTURE_AREA ?= 950 950 1650 1650
+runs/$(TOP)_column.png: flow/top/corridor_picture.tcl flow/top/settings.tcl $(BUILD)/$(TOP)/8_global_route.odb
+	@mkdir -p runs
+	$($(TOP)_ENV) FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=900 FLOW_PICTURE_AREA="$(COLUMN_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/top/corridor_picture.tcl > $(BUILD)/$(TOP)/logs/column_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(TOP)/logs/column_picture.log; exit 1; }
+$(TOP)-column: runs/$(TOP)_column.png
+.PHONY: $(TOP)-column
+
 # Feed points of the top's supplies, both ends of each TopMetal2 strap, as
 # rows for the sign-off configuration's [power] table
 $(BUILD)/$(TOP)/reports/power_sources.toml: flow/top/power_sources.tcl $(BUILD)/$(TOP)/final.odb

@@ -32,6 +32,12 @@ set half   [expr {$corridor_height / 2 + $corridor_picture_margin}]
 
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area [list $west [expr {$middle - $half}] $east [expr {$middle + $half}]] -width $::env(FLOW_PICTURE_WIDTH) \
+set area [list $west [expr {$middle - $half}] $east [expr {$middle + $half}]]
+
+# Or an area that the make target names, in microns
+if {[info exists ::env(FLOW_PICTURE_AREA)] && $::env(FLOW_PICTURE_AREA) ne ""} {
+  set area $::env(FLOW_PICTURE_AREA)
+}
+save_image -area $area -width $::env(FLOW_PICTURE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
   -display_option {{Heat Maps/Routing Congestion} true} $::env(FLOW_PICTURE)

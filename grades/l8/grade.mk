@@ -19,6 +19,9 @@ $(sort $(TRACK_RTL) $(TOP_RTL) $(L8_SRC)/tb/ste_tb.sv $(L8_SRC)/model/ste_model.
 l8-source: $(L8_SRC)/applied.txt
 .PHONY: l8-source
 
+# The column's west side north of the corridor, for its congestion picture
+COLUMN_PICTURE_AREA := 1000 1000 1700 1700
+
 # The four-state run reads the grade's copy of the register file
 XPROP_CASE_FILE := $(L8_SRC)/rtl/ste_axi_registers.sv
 
