@@ -439,3 +439,83 @@ of the level's own logic.
      - 97 gcell edges over after repair (top)
      - 0 (router violations)
      - 403,973 / 339,768
+   * - :doc:`release_1_4`
+     - d285dc7 with a 25% blockage over the hot spot
+     - ste_top_l8
+     - routed; sign-off electrical failed (4 slew misses on test_mode's net)
+     - +0.042 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 32 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_4`
+     - d285dc7 with the same blockage and the band split beside its buffer
+     - ste_top_l8
+     - global route
+     - -0.345 (flow, after repair)
+     - -7.622 (flow)
+     - +0.100 (flow, fast)
+     - 93 gcell edges over after repair
+     - n/a
+     - n/a
+   * - :doc:`release_1_4`
+     - d285dc7 with the scheduler fenced in the east strip
+     - ste_top_l8
+     - global route
+     - -0.465 (flow, after repair)
+     - -7.772 (flow)
+     - +0.088 (flow, fast)
+     - 730 gcell edges over after repair
+     - n/a
+     - n/a
+   * - :doc:`release_1_4`
+     - d285dc7 with the north ports over the column's middle third
+     - ste_top_l8
+     - routed; sign-off electrical failed (4 slew misses on test_mode's net)
+     - +0.079 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 94 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_4`
+     - d285dc7 with those ports and a 35% blockage over the west strip
+     - ste_top_l8
+     - global route
+     - -0.390 (flow, after repair)
+     - -17.711 (flow)
+     - +0.100 (flow, fast)
+     - 277 gcell edges over after repair
+     - n/a
+     - n/a
+   * - :doc:`release_1_4`
+     - d285dc7 with the band split beside its buffer
+     - ste_top_l8
+     - routed; sign-off slack and electrical passed
+     - +0.243 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 142 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_4`
+     - f33044c
+     - both (eight lanes)
+     - make signoff-l8 with --record, SIGNOFF PASS at ste_track_l8 and ste_top_l8 with the outline goals; every own check and the frame rate pass
+     - +0.623 / +0.330
+     - 0
+     - +0.099 / +0.035
+     - 97 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 403,973 / 339,768
+   * - :doc:`release_1_4`
+     - f33044c
+     - both (base grade)
+     - make signoff, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; layouts and views equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

@@ -112,4 +112,6 @@ flow's setup fell to -0.925 ns, and sign-off found the scheduler's paths
 overflow than either. Splitting the band trunks costs 6 of the 97 edges. The figure moves by a factor of six between
 neighbouring densities, so it follows where the placer puts the column's logic
 rather than how much room it has. The detailed route closes with no violation
-at 0.45, and the overflow stands in ``signoff/pending``.
+at 0.45, and the overflow stands in ``signoff/pending``. Three attempts on where the
+logic is placed, rather than how densely, followed for release 1.4
+(:doc:`release_1_4`).

@@ -94,9 +94,11 @@ that those margins were derived to give in the base grade: on this layout the
 sign-off reads 0.031 ns below the flow at that SRAM input, against 0.026 ns in
 the base grade's table. The top's worst hold is ``scan_in[69]`` into a volume
 store read register in ``func`` at the fast corner, +0.035 ns, where the base
-grade's top had +0.070 ns. The top's worst setup is the core reset from its
-port into the scheduler, +0.330 ns after the band trunk split (+0.073 ns
-before it).
+grade's top had +0.070 ns. The top's worst setup is the read of boundary
+bank 0 into ``g_read[4].captured[35]``, +0.330 ns after the band trunk split.
+Before the split the worst was the core reset from its port into the
+scheduler, +0.073 ns. (An earlier edition of this record named the reset path
+for both; the sign-off report of this run names the bank read.)
 
 Own checks
 ----------
