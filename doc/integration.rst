@@ -476,9 +476,9 @@ views``.
 Eight-lane grade
 ----------------
 
-The eight-lane grade is the same block at eight lag lanes: a kernel every 64
-cycles, 114 frames/s of 128 x 128 kernels at 120 MHz, against 88 cycles and 83
-frames/s in the base grade. Registers, ``ID``, the result stream, the ports,
+The eight-lane grade, release 1.4, is the same block at eight lag lanes: a
+kernel every 64 cycles, 114 frames/s of 128 x 128 kernels at 120 MHz, against
+88 cycles and 83 frames/s in the base grade (release 1.3). Registers, ``ID``, the result stream, the ports,
 their edges, layers and budgets, the clocks, the resets and the scan ports are
 the base grade's, so the chip's constraints and software need no change. Only
 the outline, the pin positions along the edges and the power differ.
@@ -514,6 +514,18 @@ the outline, the pin positions along the edges and the power differ.
 The other north and south pins lie over the column, from x = 1,086.24 to
 2,174.88 um in the eight-lane grade.
 
+The input budgets are the base grade's, but the top's tightest input hold
+differs. It is ``scan_in[69]``, which feeds a volume-store read register at
++0.035 ns in ``func`` at the fast corner (base grade: +0.070 ns at the top).
+The figure counts from the registers' mean clock arrival with the zero minimum
+input delay of the constraints, so the chip's or tester's ``scan_in[69]`` may
+change no earlier than 35 ps before that mean arrival at the fast corner.
+Next come ``scan_in[71]`` at +0.045 ns, ``scan_en`` at +0.055 ns in ``shift``
+and ``scan_in[73]`` at +0.082 ns, and every other input has at least +0.111 ns
+(``rf_in_valid``), all at the fast corner. At the slow corner no input has
+less than +0.371 ns. These figures were read port by port on the sign-off's
+own inputs of the release layout.
+
 At the workload's activity and the typical corner the eight-lane block draws
 about 132.9 mW in ``func`` (base grade 111.3 mW): 28.96 mW in each partition
 (24.04 mW) and 17.11 mW in the top's own cells (15.16 mW), SRAMs included as
@@ -547,15 +559,20 @@ the base grade runs for the eight-lane grade with ``GRADE=l8``.
 What is signed off
 ------------------
 
-Release 1.3 is commit 5f21d57. One ``make signoff`` from a clean checkout
-ends ``SIGNOFF PASS`` at both ``ste_track`` and the ECO'd top
-``ste_top_eco1`` (setup +0.378 ns and hold +0.070 ns at the top, +0.658 and
-+0.122 ns in the partition, over every mode and corner), and every one of the
-project's own checks passes in the same run, so the block is signed off as a
-whole. The trunk report is clean at both levels, and flat timing of the top
-with its four partitions passes ``func`` and ``shift`` at the slow and fast
-corners (worst hold +0.030 ns at fast). The release notes list the known
-limits.
+Release 1.4 is the eight-lane grade. One ``make signoff-l8`` from a clean
+checkout ends ``SIGNOFF PASS`` at both ``ste_track_l8`` and ``ste_top_l8``
+(setup +0.330 ns and hold +0.035 ns at the top, +0.623 and +0.099 ns in the
+partition, over every mode and corner), with the outline goals met, and every
+one of the project's own checks and the full-frame rate pass in the same run.
+The trunk report is clean at both levels, and flat timing of the top with its
+four partitions passes ``func`` and ``shift`` at the slow and fast corners.
+The top's global route overflow, a target of the project's own, stays open,
+so the release is not signed off as a whole (release notes).
+
+Release 1.3, the base grade, is commit 5f21d57, and ``make signoff`` on the
+release 1.4 commit still ends ``SIGNOFF PASS`` at ``ste_track`` and the ECO'd
+top ``ste_top_eco1`` (setup +0.378 ns and hold +0.070 ns at the top, +0.658
+and +0.122 ns in the partition), with release 1.3's layouts and views.
 
 Sign-off judges the views only by comparing the committed LEF and Liberty
 files with freshly built ones. The views' clock-to-output arcs, the SDC views

@@ -1,6 +1,106 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Meshwork-STE is the eight-lane grade: the block at eight lag
+lanes, a kernel every 64 cycles and 114 frames/s of 128 x 128 kernels, with
+release 1.3's function, registers, ports, clocks and resets. The frozen RTL,
+testbench and model are unchanged in the repository; the grade is ECO 1's
+patches and ``grades/l8/rtl.patch`` (``LANES = 8`` and the partition named
+``ste_track_l8``) applied to a copy. One ``make signoff-l8`` from a clean
+checkout gives ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8``, with
+the outline goals and the kernel period passing, and every one of the
+project's own checks and the full-frame rate pass in the same run. One target
+of the project's own, the top's global route overflow, is missed after three
+attempts, so the release is not signed off as a whole on that target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Size
+   * - ``ste_track_l8``
+     - ``SIGNOFF PASS``
+     - +0.623 / +0.099
+     - 1,045.92 x 1,047.06 um, 18,940 synthesized cells, utilization 52.2%
+   * - ``ste_top_l8``
+     - ``SIGNOFF PASS``
+     - +0.330 / +0.035
+     - 3,261.12 x 2,174.34 um, 10,443 synthesized cells of its own
+
+The figures are those of ``make signoff-l8 SIGNOFF_FLAGS=--record`` on a
+clean checkout of f33044c with an empty build folder, whose layouts the release
+commit rebuilds byte for byte (run record *Release 1.4 sign-off*).
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* Grade. Eight lag lanes in each partition, so the block finishes a kernel
+  every 64 cycles against 88. ``make GRADE=l8`` builds any target of the base
+  grade for the eight-lane grade in ``build/l8``, and ``make signoff-l8`` is its
+  sign-off, with a full-frame rate simulation over back-to-back frames of 128
+  lines and 128 kernels (1,048,576 cycles a frame).
+* Outline. The partition grows to 1,045.92 x 1,047.06 um and the die to
+  3,261.12 x 2,174.34 um (7.09 mm2), derived before placement at 52%
+  utilization with the base grade's column (specification, section Sizes of
+  the eight-lane grade). The locked limits hold both as die-area goals.
+* Layout. The partition's TopMetal1 straps are centred on its wider outline,
+  and the top may split a column band's trunk over the load limit. The top's
+  floorplan stops when the partition's abstract or the die differs from the
+  grade's outline.
+* Sign-off. ``signoff/ste_track_l8.toml`` and ``ste_top_l8.toml`` take the
+  grade's locked limits and read every partition view from the grade's build
+  folder.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's global route overflows after repair at 97 gcell edges by 105
+  tracks, against 49 in the base grade (``signoff/pending``, row
+  ``l8_top_global_route_overflow``). The detailed route closes with no
+  violation. A partial placement blockage over the hot spot reached 32 edges
+  but not sign-off, and a fence for the scheduler and a span for the north
+  ports did no better.
+* The partition's worst hold, +0.099 ns, is 2 ps under the 0.101 ns that its
+  hold margins by endpoint class were derived to give in the base grade. The
+  grade keeps those margins unchanged on purpose.
+* The top's worst hold, ``scan_in[69]`` into a read register at +0.035 ns, is
+  half the base grade's +0.070 ns. The band trunk split clocks that register
+  later, and that later clock also gives the boundary banks' reads their
+  setup margin.
+* The strong drivers of ``test_mode``'s long branches at the top can be sized
+  down by the repairs after the clock tree, which see a constant net. The
+  released top keeps them at ``sg13g2_buf_8``; two of the overflow attempts
+  failed the slew limit on it.
+* The frame rate is measured on the RTL in the reset configuration, and the
+  SRAMs' power rests on their Liberty.
+
+Hand-off views by grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Built by
+     - Views
+   * - Eight-lane (release 1.4)
+     - ``make GRADE=l8 views`` in ``build/l8/views``
+     - ``ste_top_l8`` and ``ste_track_l8``: GDS, LEF, Liberty at slow, typical
+       and fast, netlist, SPEF and SDC; LEF and Liberty committed in
+       ``views/l8``
+   * - Base (release 1.3)
+     - ``make views`` in ``build/views``
+     - ``ste_top`` (the ECO'd top) and ``ste_track``, the same kinds; LEF and
+       Liberty committed in ``views``
+
+Both grades' views name the cell ``ste_top``, so a chip takes either grade by
+the files it reads.
+
 Release 1.3
 -----------
 
