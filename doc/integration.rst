@@ -559,15 +559,16 @@ the base grade runs for the eight-lane grade with ``GRADE=l8``.
 What is signed off
 ------------------
 
-Release 1.4 is the eight-lane grade. One ``make signoff-l8`` from a clean
-checkout ends ``SIGNOFF PASS`` at both ``ste_track_l8`` and ``ste_top_l8``
-(setup +0.330 ns and hold +0.035 ns at the top, +0.623 and +0.099 ns in the
-partition, over every mode and corner), with the outline goals met, and every
-one of the project's own checks and the full-frame rate pass in the same run.
-The trunk report is clean at both levels, and flat timing of the top with its
-four partitions passes ``func`` and ``shift`` at the slow and fast corners.
-The top's global route overflow, a target of the project's own, stays open,
-so the release is not signed off as a whole (release notes).
+Release 1.4 is commit 08e841d, the eight-lane grade. One ``make signoff-l8``
+from a clean checkout ends ``SIGNOFF PASS`` at both ``ste_track_l8`` and
+``ste_top_l8`` (setup +0.330 ns and hold +0.035 ns at the top, +0.623 and
++0.099 ns in the partition, over every mode and corner), with the outline
+goals met, and every one of the project's own checks and the full-frame rate
+pass in the same run. The trunk report is clean at both levels, and flat
+timing of the top with its four partitions passes ``func`` and ``shift`` at
+the slow and fast corners. The top's global route overflow, a target of the
+project's own, stays open, so the release is not signed off as a whole
+(release notes).
 
 Release 1.3, the base grade, is commit 5f21d57, and ``make signoff`` on the
 release 1.4 commit still ends ``SIGNOFF PASS`` at ``ste_track`` and the ECO'd

@@ -4,14 +4,14 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of Meshwork-STE is the eight-lane grade: the block at eight lag
-lanes, a kernel every 64 cycles and 114 frames/s of 128 x 128 kernels, with
-release 1.3's function, registers, ports, clocks and resets. The frozen RTL,
-testbench and model are unchanged in the repository; the grade is ECO 1's
-patches and ``grades/l8/rtl.patch`` (``LANES = 8`` and the partition named
-``ste_track_l8``) applied to a copy. One ``make signoff-l8`` from a clean
-checkout gives ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8``, with
-the outline goals and the kernel period passing, and every one of the
+Release 1.4 of Meshwork-STE is commit 08e841d, the eight-lane grade: the block
+at eight lag lanes, a kernel every 64 cycles and 114 frames/s of 128 x 128
+kernels, with release 1.3's function, registers, ports, clocks and resets. The
+frozen RTL, testbench and model are unchanged in the repository; the grade is
+ECO 1's patches and ``grades/l8/rtl.patch`` (``LANES = 8`` and the partition
+named ``ste_track_l8``) applied to a copy. One ``make signoff-l8`` from a
+clean checkout gives ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8``,
+with the outline goals and the kernel period passing, and every one of the
 project's own checks and the full-frame rate pass in the same run. One target
 of the project's own, the top's global route overflow, is missed after three
 attempts, so the release is not signed off as a whole on that target.
@@ -32,9 +32,12 @@ attempts, so the release is not signed off as a whole on that target.
      - +0.330 / +0.035
      - 3,261.12 x 2,174.34 um, 10,443 synthesized cells of its own
 
-The figures are those of ``make signoff-l8 SIGNOFF_FLAGS=--record`` on a
-clean checkout of f33044c with an empty build folder, whose layouts the release
-commit rebuilds byte for byte (run record *Release 1.4 sign-off*).
+The figures are those of ``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean
+checkout of f33044c with an empty build folder, whose layouts the release
+commit rebuilds byte for byte, and ``make signoff-l8 SIGNOFF_FLAGS=--release``
+then ran on a clean checkout of the release commit. On the same commit the
+base grade's ``make signoff`` passes both of its levels with release 1.3's
+layouts and views (run record *Release 1.4 sign-off*).
 
 Changes since 1.3
 ~~~~~~~~~~~~~~~~~

@@ -519,3 +519,23 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_4`
+     - 08e841d
+     - both (eight lanes)
+     - make signoff-l8 with the release bars, SIGNOFF PASS at ste_track_l8 and ste_top_l8 with the outline goals; every own check and the frame rate pass
+     - +0.623 / +0.330
+     - 0
+     - +0.099 / +0.035
+     - 97 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 403,973 / 339,768
+   * - :doc:`release_1_4`
+     - 08e841d
+     - both (base grade)
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; layouts and views equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

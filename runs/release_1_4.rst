@@ -320,6 +320,42 @@ edges). Every planted case failed as planted. Its layouts against release
      - equal but for the date in the header
 
 
+Release run
+-----------
+
+``make signoff-l8 SIGNOFF_FLAGS=--release`` on a clean checkout of the release
+commit 08e841d, with an empty build folder, took 35 minutes. Both levels'
+routed DEFs and GDS files came out byte for byte as in the recorded run, and
+the figures held to the record.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 576 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_track_l8: 31 passed; not applicable: frozen, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 760 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_top_l8: 32 passed; not applicable: frozen, faults
+   FRAME_RATE worst 1048576 mean 1048576 cycles a frame, 64.00 cycles a kernel, 114.4 frames/s at 120 MHz
+   FRAME_RATE PASS
+
+Every own check passed again (scan shift through 96 chains, the four-state
+runs, trunks, clock slew, TopMetal2 spacing, partition utilization 52.2%,
+flat timing in both modes at both corners, the static drop and the views'
+arcs), and every planted case failed as planted.
+
+On the same commit, the base grade's ``make signoff SIGNOFF_FLAGS=--release``
+ran beside it on a clean checkout with an empty build folder (34 minutes). It
+ended ``SIGNOFF PASS`` at ``ste_track`` (31 checks) and ``ste_top_eco1`` (33),
+with ``record`` passing at both, and every own check passed with release 1.3's
+figures. Its three routed DEFs, the ECO'd top's GDS and every view but the
+SPEF files' header date are again byte for byte release 1.3's.
+
 What was not run
 ----------------
 
