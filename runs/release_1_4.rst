@@ -172,7 +172,8 @@ on commit d285dc7, which the scripts read where a grade sets it:
        4 slew misses up to 1.391 ns
 
 The blockage is the only attempt that clears the hot spot. The global placer
-honours its 25% cap, and the scheduler spreads north and into the channels.
+honours its 25% cap, and the scheduler spreads north and into the channels:
+51 of its registers stay in the area above, against 134.
 It costs timing, though. The flow's setup after repair fell from -0.047 to
 -0.254 ns, and sign-off's worst setup is the read of boundary bank 3 at
 +0.042 ns, with that SRAM clocked 0.72 ns after its capture register by the
