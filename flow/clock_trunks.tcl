@@ -369,3 +369,43 @@ proc balance_clock_branches {ports cell corner threshold rounds} {
   }
   return [list $added $spread_before $spread $early]
 }
+
+# Nets that case analysis holds read as constants, so no repair sees their
+# slew and a later one may size their drivers down. Every buffer and inverter
+# on such a port's tree is held as the tree stage left it.
+proc hold_case_drivers {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+      error "no net on $port"
+    }
+    lappend pending $net
+  }
+  set seen {}
+  set held {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_clock_buffer [$inst getMaster]]} {
+        continue
+      }
+      lappend held [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  return [llength $held]
+}

@@ -51,6 +51,14 @@ foreach net $trunks {
 }
 keep_nets_on_layers -layers [join $trunk_layers -] [lmap net $trunks {get_nets [$net getName]}]
 
+# Spare flops and the drivers of nets under case analysis are held from here on
+if {[info exists spare_group_cells]} {
+  set_dont_touch [get_cells spare_*_sdfrbp_*]
+}
+if {[info exists held_case_ports]} {
+  puts "drivers held on case nets: [hold_case_drivers $held_case_ports]"
+}
+
 # Timing with the tree: port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints

@@ -50,7 +50,7 @@ GRADE_SETTINGS_$(1) := $(if $(GRADE),flow/$(2)/settings_$(GRADE).tcl)
 $$(eval $$(call layout_stage,$(1),1_floorplan,flow/$(2)/floorplan.tcl,$(3) $(5) $(6)))
 $$(eval $$(call layout_stage,$(1),2_power,flow/$(2)/power.tcl,$(BUILD)/$(1)/1_floorplan.odb))
 $$(eval $$(call layout_stage,$(1),3_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_power.odb))
-$$(eval $$(call layout_stage,$(1),4_global_place,flow/global_place.tcl,$(BUILD)/$(1)/3_scan_swap.odb))
+$$(eval $$(call layout_stage,$(1),4_global_place,flow/global_place.tcl,$(BUILD)/$(1)/3_scan_swap.odb flow/spares.tcl))
 $$(eval $$(call layout_stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_global_place.odb))
 $$(eval $$(call layout_stage,$(1),6_detail_place,flow/detail_place.tcl,$(BUILD)/$(1)/5_scan_stitch.odb $(4) $(FLOW_LONGLIFE)))
 

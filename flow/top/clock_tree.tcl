@@ -192,6 +192,29 @@ while {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow] > 
 puts [format "clk_axi: %d balance buffers, %+.3f ns from clk_core" $added \
   [expr {[mean_clock_arrival clk_axi slow] - [mean_clock_arrival clk_core slow]}]]
 
+# Clock gates whose registers the tree clocks too early for an input's
+# budget, which counts from the registers' mean, wait behind balance buffers
+if {[info exists late_clock_gates]} {
+  foreach {gate count} $late_clock_gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      error "no clock gate $gate"
+    }
+    # On the gate's output, so that the net ahead of it stays a leaf
+    for {set k 0} {$k < $count} {incr k} {
+      set loads {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      branch_buffer $balance_cell [pin_location $gate GCLK] $loads clk_core_late
+    }
+  }
+  estimate_parasitics -placement
+  puts "late clock gates: $late_clock_gates"
+}
+
 # Trunks at twice the width and spacing of Metal4 and Metal5
 set trunk_span [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] :]
 create_ndr -name clock_trunk -width [list $trunk_span *2] -spacing [list $trunk_span *2]
@@ -203,6 +226,11 @@ keep_nets_on_layers -layers [join $trunk_layers -] [lmap net $trunks {get_nets [
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 pad_balance_buffers $balance_buffers $balance_padding
 detailed_placement
+
+# Spare flops are held once the tree is built
+if {[info exists spare_group_cells]} {
+  set_dont_touch [get_cells spare_*_sdfrbp_*]
+}
 
 # Port budgets now count from the registers' mean arrival. The -add_delay
 # input delays of the second reading would stack on those of the first, so
@@ -256,6 +284,11 @@ while {[llength $pending]} {
   }
 }
 puts "test_mode nets with a strong driver added: $strengthened"
+
+# Drivers of nets under case analysis are held from here on
+if {[info exists held_case_ports]} {
+  puts "drivers held on case nets: [hold_case_drivers $held_case_ports]"
+}
 
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp

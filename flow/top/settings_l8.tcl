@@ -15,3 +15,35 @@ set die_outline         {3261.12 2174.34}
 # beside the band buffer ("beside") took 87 ps of setup for 41 ps of hold
 # (run record of release 1.4), so the split stays below the buffer.
 set split_band_trunks   1
+
+# Spare groups for metal-only fixes (specification, section Spare cells).
+# The register file's groups take clk_axi; the pass-through bus's stages on
+# clk_rfbus get none.
+set spare_group_cells {
+  sdfrbp_1 2
+  mux2_1   1
+  nand2_1  2
+  nor2_1   2
+  xor2_1   1
+  a21oi_1  1
+  o21ai_1  1
+  inv_1    2
+  buf_4    1
+}
+set spare_clocks        {clk_core clk_axi}
+set spare_reach         150.0
+set spare_area_share    0.01
+set spare_pitch         25.0
+
+# test_mode is held by case analysis in every reading of the flow, and the
+# tree stage's strong branch drivers must survive the later repairs
+set held_case_ports     {test_mode}
+
+# With the spare-cell partition's views the tree is about 0.2 ns deeper, and
+# it clocks the dispatcher's configuration registers 0.73 ns before the
+# registers' mean at the slow corner (0.50 ns in release 1.4). The reset
+# input reaches them with its 4.5 ns budget counted from that mean, so they
+# wait behind three balance buffers. The registers launch with over 3 ns to
+# spare; the hold repair pads the reset's way in again, so setup there rose
+# from +0.018 to +0.074 ns (run record of release 1.5).
+set late_clock_gates    {u_dispatcher.u_configuration_gate.u_cell 3}

@@ -23,3 +23,25 @@ set placed_watch {
   lane_feed    u_lane_feed.*
   multipliers  g_lane*.u_lane.product*
 }
+
+# Spare groups for metal-only fixes (specification, section Spare cells):
+# every register within 150 um of a group's flop on its clock, and at least
+# 1% of the standard-cell area
+set spare_group_cells {
+  sdfrbp_1 2
+  mux2_1   1
+  nand2_1  2
+  nor2_1   2
+  xor2_1   1
+  a21oi_1  1
+  o21ai_1  1
+  inv_1    2
+  buf_4    1
+}
+set spare_clocks        {clk_core}
+set spare_reach         150.0
+set spare_area_share    0.01
+set spare_pitch         25.0
+
+# test_mode is held by case analysis in every reading of the flow
+set held_case_ports     {test_mode}
