@@ -67,6 +67,7 @@ MODULE_$(TOP)   := $(TOP_MODULE)
 -include flow/flow.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include flow/views.mk
 
 # The last netlist of the CI flow (ste_track placed, with scan swapped and
@@ -210,7 +211,7 @@ SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_TOP)),XPROP_TOP_NET
 # and ECO 1's congestion, the eight-lane grade's full-frame rate
 SIGNOFF_GRADE_RUNS ?= bench-lanes $(if $(filter build/ste_top_eco1,$(FINAL_TOP)),eco1-congestion eco1-congestion-case)
 signoff:
-	$(MAKE) $(TRACK)-gds $(TRACK)-views $(FINAL_TOP)/final.gds views
+	$(MAKE) $(TRACK)-gds $(TRACK)-views $(FINAL_TOP)/final.gds views $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_$(TRACK)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(SIGNOFF_$(TOP)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \

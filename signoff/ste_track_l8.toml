@@ -85,3 +85,9 @@ built = "build/l8/views/ste_track_l8/ste_track_l8.lef"
 [[rebuilt]]
 committed = "views/l8/ste_track_l8_*.lib"
 built = "build/l8/views/ste_track_l8/ste_track_l8_*.lib"
+
+# The unused spare cells, listed from the routed level's spare report: a fix
+# that wires one must regenerate the list (make GRADE=l8 spare-exceptions-update)
+[[rebuilt]]
+committed = "signoff/ste_track_l8.spares.toml"
+built = "build/l8/ste_track_l8/ste_track_l8.spares.toml"

@@ -25,9 +25,21 @@ COLUMN_PICTURE_AREA := 1000 1000 1700 1700
 # The four-state run reads the grade's copy of the register file
 XPROP_CASE_FILE := $(L8_SRC)/rtl/ste_axi_registers.sv
 
-# The grade's own run in its sign-off: the frame rate over full frames, and
-# the same figure of the base grade for the record
-SIGNOFF_GRADE_RUNS := frame-rate frame-rate-case frame-rate-base
+# Spare groups for metal-only fixes on both levels (specification, section
+# Spare cells), each serving the registers of the clocks named here. The
+# pass-through bus's two stages on clk_rfbus get none.
+SPARE_LEVELS          := $(TRACK) $(TOP)
+SPARE_CLOCKS_$(TRACK) := clk_core
+SPARE_CLOCKS_$(TOP)   := clk_core clk_axi
+
+# The lists of unused spare cells, which the sign-off compares with the
+# committed ones
+SIGNOFF_INPUTS := spare-exceptions
+
+# The grade's own runs in its sign-off: the frame rate over full frames, the
+# same figure of the base grade for the record, and the spare report with
+# the partition's committed exceptions held against it
+SIGNOFF_GRADE_RUNS := frame-rate frame-rate-case frame-rate-base spare-report spare-exceptions-case
 
 # The base grade's copy for its frame rate, made by the base grade's make
 build/eco1/src/applied.txt: FORCE
