@@ -43,3 +43,42 @@ proc trunk_rule_nets {} {
   }
   return $nets
 }
+
+# Hold repair pads an endpoint's data pin for its worst hold path, and the
+# pad then delays every other path into that pin as well. Each delay cell on
+# a path short of setup is swapped for the next smaller delay while every
+# hold path through it keeps the floor.
+proc trim_hold_pads {setup_limit hold_floor} {
+  set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  set pads {}
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_limit -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $inst ref_name] in [lrange $ladder 0 2] && [get_full_name $inst] ni $pads} {
+        lappend pads [get_full_name $inst]
+      }
+    }
+  }
+  set trimmed 0
+  foreach name $pads {
+    set inst [get_cells $name]
+    set output [get_pins $name/X]
+    set master [get_property $inst ref_name]
+    set original $master
+    foreach smaller [lrange $ladder [expr {[lsearch $ladder $master] + 1}] end] {
+      replace_cell $inst $smaller
+      if {[get_property $output slack_min] < $hold_floor} {
+        replace_cell $inst $master
+        break
+      }
+      set master $smaller
+    }
+    if {$master ne [get_property $inst ref_name]} {
+      error "$name left as [get_property $inst ref_name]"
+    }
+    if {$master ne $original} {
+      incr trimmed
+    }
+  }
+  return [list [llength $pads] $trimmed]
+}

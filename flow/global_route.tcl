@@ -31,6 +31,15 @@ if {[info exists hold_missed_only] && $hold_missed_only} {
 detailed_placement
 global_route -end_incremental
 
+# Hold pads on paths short of setup, where a grade asks for it
+if {[info exists hold_pad_trim]} {
+  global_route -start_incremental
+  lassign [trim_hold_pads {*}$hold_pad_trim] pads trimmed
+  puts "hold pads on setup-critical paths: $pads, $trimmed made smaller"
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Antennas
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -10,3 +10,11 @@
 if {![info exists ::env(SDC_FOR_VIEWS)] && ![info exists ::env(VIEWS_MODE)]} {
     setup_margin_from [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] $::sram_read_margin
 }
+
+# Paths from the reset input carry reset_input_margin more where a grade sets
+# it. Flat timing counts the reset's budget from the mean of every register,
+# partitions included, and read those paths about 0.12 ns tighter than the
+# top's sign-off in the eight-lane grade.
+if {![info exists ::env(SDC_FOR_VIEWS)] && ![info exists ::env(VIEWS_MODE)] && [info exists ::reset_input_margin]} {
+    setup_margin_from [get_ports rst_core_n] $::reset_input_margin
+}

@@ -47,3 +47,12 @@ set held_case_ports     {test_mode}
 # spare; the hold repair pads the reset's way in again, so setup there rose
 # from +0.018 to +0.074 ns (run record of release 1.5).
 set late_clock_gates    {u_dispatcher.u_configuration_gate.u_cell 3}
+
+# Delay cells that the hold repair put on data pins which the reset input
+# also reaches are made smaller where hold keeps 0.15 ns at the fast corner:
+# paths short of 0.2 ns of setup after repair
+set hold_pad_trim       {0.2 0.15}
+
+# The reset input's paths carry this much more setup in the layout's timing
+# (read_margins.sdc), for flat timing's tighter reading of them
+set reset_input_margin  0.15
