@@ -54,16 +54,7 @@ foreach statement [split $body ";"] {
     lappend flops $name
     lappend scan_load([dict get $pin_nets SCD]) $name
   } elseif {[regexp {^sg13g2_(buf|dlygate|dlyb|inv)} $cell -> kind]} {
-    # Spare buffers and inverters keep their outputs open
-    set output ""
-    foreach pin {X Y} {
-      if {[dict exists $pin_nets $pin]} {
-        set output [dict get $pin_nets $pin]
-      }
-    }
-    if {$output eq ""} {
-      continue
-    }
+    set output [expr {[dict exists $pin_nets X] ? [dict get $pin_nets X] : [dict get $pin_nets Y]}]
     set driver($output) [list $kind $name]
     lappend forward([dict get $pin_nets A]) [list $kind $output]
   }
