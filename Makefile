@@ -204,7 +204,9 @@ bench-lanes:
 # the target fails if any failed.
 # SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(FINAL_TOP)/final.v SCAN_TOP_REPORT=$(FINAL_TOP)/reports/scan_chains.txt
+SIGNOFF_SCAN_TRACK ?= $(FINAL_TRACK)/final.v
+SIGNOFF_SCAN_TOP ?= $(FINAL_TOP)/final.v
+SIGNOFF_SIM_TOP = SCAN_TOP_NETLIST=$(SIGNOFF_SCAN_TOP) SCAN_TOP_REPORT=$(FINAL_TOP)/reports/scan_chains.txt
 SIGNOFF_XPROP_TOP = $(if $(filter build/ste_top_eco1,$(FINAL_TOP)),XPROP_TOP_NETLIST=$(FINAL_TOP)/final.v \
   XPROP_RTL="$(ECO1_RTL)" XPROP_CASE_FILE=$(ECO1_SRC)/rtl/ste_axi_registers.sv)
 # Runs of each grade's own: the base grade's workload at other lane counts
@@ -215,7 +217,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_$(TRACK)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(SIGNOFF_$(TOP)).toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=$(FINAL_TRACK)/final.v $(SIGNOFF_SIM_TOP) || status=1; \
+	$(MAKE) scan-sim scan-sim-case SCAN_TRACK_NETLIST=$(SIGNOFF_SCAN_TRACK) $(SIGNOFF_SIM_TOP) || status=1; \
 	$(MAKE) xprop-sim xprop-sim-case $(SIGNOFF_XPROP_TOP) || status=1; \
 	$(MAKE) -k checks checks-case || status=1; \
 	$(MAKE) views-arcs views-arcs-case || status=1; \

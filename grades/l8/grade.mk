@@ -37,10 +37,28 @@ SPARE_CLOCKS_$(TOP)   := clk_core clk_axi
 SIGNOFF_INPUTS := spare-exceptions
 
 # The grade's own runs in its sign-off: the frame rate over full frames, the
-# same figure of the base grade for the record, and the spare report with
-# the partition's committed exceptions held against it
-SIGNOFF_GRADE_RUNS := frame-rate frame-rate-case frame-rate-base spare-report spare-exceptions-case
+# same figure of the base grade for the record, the spare report with the
+# partition's committed list held against it, and the scan netlist copy's
+# planted case
+SIGNOFF_GRADE_RUNS := frame-rate frame-rate-case frame-rate-base spare-report spare-exceptions-case scan-netlist-case
 
 # The base grade's copy for its frame rate, made by the base grade's make
 build/eco1/src/applied.txt: FORCE
 	$(MAKE) GRADE= eco1-source
+
+# The scan shift simulation reads copies of the routed netlists without the
+# spare buffers and inverters, whose outputs are open
+SIGNOFF_SCAN_TRACK := $(BUILD)/scan/$(TRACK)_final.v
+SIGNOFF_SCAN_TOP   := $(BUILD)/scan/$(TOP)_final.v
+$(BUILD)/scan/%_final.v: scripts/scan_netlist.py $(BUILD)/%/final.v
+	$(or $(PYTHON_EXE),python3) scripts/scan_netlist.py $(BUILD)/$*/final.v $@
+
+# A buffer with an open output that is not a spare must stop the copy
+scan-netlist-case:
+	@mkdir -p $(BUILD)/scan/case
+	@if $(or $(PYTHON_EXE),python3) scripts/scan_netlist.py tests/cases/open_output_buffer.v $(BUILD)/scan/case/open_output.v \
+	    > $(BUILD)/scan/case/open_output.log 2>&1; then \
+	  echo "the scan netlist copy passed a buffer with an open output that is no spare"; exit 1; fi
+	@cat $(BUILD)/scan/case/open_output.log
+	@grep -q "^FAIL scan_netlist: .*load_slew17 (sg13g2_buf_1) has an open output and is not a spare cell" $(BUILD)/scan/case/open_output.log
+.PHONY: scan-netlist-case
