@@ -207,6 +207,7 @@ $(TRACK)-placed-check-case: $(BUILD)/$(TRACK)/5_scan_stitch.odb $(FLOW_LONGLIFE)
 # ste_top: its clock tree stage also reads the top's own trunk procedures
 # and places the diodes on the partitions' edges before global routing
 $(BUILD)/$(TOP)/7_clock_tree.odb: flow/top/clock_trunks.tcl flow/top/edge_antennas.tcl
+$(BUILD)/$(TOP)/8_global_route.odb: flow/top/clock_trunks.tcl
 
 # Congestion of the bus corridor after global routing, for the run record
 runs/$(TOP)_corridor.png: flow/top/corridor_picture.tcl flow/top/settings.tcl $(BUILD)/$(TOP)/8_global_route.odb

@@ -40,6 +40,16 @@ if {[info exists hold_pad_trim]} {
   global_route -end_incremental
 }
 
+# Port registers clocked too early for the port budgets, where a grade asks
+if {[info exists port_register_lead]} {
+  source $flow_dir/$level/clock_trunks.tcl
+  global_route -start_incremental
+  set delayed [delay_early_port_registers clk_core $port_register_lead $balance_cell $balance_limit]
+  puts "port registers' clock drivers delayed: $delayed balance buffers"
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Antennas
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -271,3 +271,70 @@ proc split_heavy_trunks {ports limit keep {beside {}} {copies ""}} {
   }
   return $split
 }
+
+# Registers on port paths that the tree clocks more than a lead before their
+# clock's mean, from which the port budgets count
+proc early_port_registers {clock lead} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] ^([join $::clock_ports |])$]
+  set registers {}
+  foreach path [concat \
+      [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] \
+      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]] {
+    foreach pin [list [get_property $path endpoint] [get_property $path startpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
+        lappend registers [get_full_name $cell]
+      }
+    }
+  }
+  set mean [mean_clock_arrival $clock slow]
+  set early {}
+  foreach name [lsort -unique $registers] {
+    set pin [get_pins $name/CLK]
+    if {[get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    if {$mean - [clock_arrival $pin slow] > $lead} {
+      lappend early $name
+    }
+  }
+  return $early
+}
+
+# Each early port register's clock driver waits behind a balance buffer, on
+# a new trunk net of the trunk rule, until none is early
+proc delay_early_port_registers {clock lead cell limit} {
+  set block [ord::get_db_block]
+  set delayed 0
+  for {set round 0} {$round < $limit} {incr round} {
+    set early [early_port_registers $clock $lead]
+    if {![llength $early]} {
+      return $delayed
+    }
+    set drivers {}
+    foreach name $early {
+      set driver [net_driver [[[$block findInst $name] findITerm CLK] getNet]]
+      lappend drivers [[$driver getInst] getName]
+    }
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      if {[is_clock_gate [$inst getMaster]]} {
+        set loads {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        set buffer [branch_buffer $cell [pin_location $name GCLK] $loads clk_core_port]
+      } else {
+        set buffer [branch_buffer $cell [pin_location $name A] [list [$inst findITerm A]] clk_core_port]
+      }
+      set net [[$buffer findITerm X] getNet]
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      keep_nets_on_layers -layers [join $::trunk_layers -] [get_nets [$net getName]]
+      incr delayed
+    }
+    estimate_parasitics -global_routing
+  }
+  error "port registers still early after $limit rounds: [early_port_registers $clock $lead]"
+}

@@ -56,3 +56,11 @@ set hold_pad_trim       {0.2 0.15}
 # The reset input's paths carry this much more setup in the layout's timing
 # (read_margins.sdc), for flat timing's tighter reading of them
 set reset_input_margin  0.15
+
+# The sign-off holds registers on port paths within 0.5 ns of their clock's
+# mean. The deeper tree left two of the dispatcher's capture registers 0.516
+# ns early (record run on a73c074), where the global route's estimate read
+# 0.392 ns, so after the repairs there every port register is kept within
+# 0.35 ns. Done in the tree stage, the same step moved the global route's
+# overflow from 77 to 146 gcell edges for three buffers.
+set port_register_lead  0.35
