@@ -265,6 +265,74 @@ above.
      - Power report of both eight-lane levels (``make GRADE=l8
        report-power``)
 
+Review of the plan revision after release 1.4
+---------------------------------------------
+
+After release 1.4 the plan was revised so that the eight-lane grade's base
+layers take a later fix in metal alone, with groups of spare cells at both
+levels and the drivers of ``test_mode``'s tree held against later repairs
+(specification, section Spare cells). Its review against release 1.4 as
+released found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D21
+     - serious
+     - Every spare flop was a ``clk_core`` sink. A fix in the AXI register
+       file that registers an output (``bvalid`` held until ``bready``)
+       launches it at the core edge, and 16.667 - 7.5 - 0.5 - 8.333 leaves
+       0.33 ns against a slow-corner clock-to-Q of about 0.51 ns derated. A
+       2-bit counter enabled by a one-cycle ``clk_axi`` event counts twice.
+     - A group's flops take the clock of the registers around it, ``clk_axi``
+       beside the register file, and the spread rule holds clock by clock.
+       The pass-through stages get none.
+     - Spare report with each flop's clock, the spread check per clock at the
+       top
+   * - D22
+     - serious
+     - Spare flops with their scan enable tied low sat on no chain. The first
+       fix that uses one (a sticky bit) leaves a functional flop and its logic
+       that scan can neither set nor observe, and the block is no longer full
+       scan.
+     - Spare flops are stitched into the chains by location with their scan
+       enable on ``scan_en``, and only D and ``RESET_B`` are tied. The
+       partition's chains grow from 216 to about 220 flops.
+     - Scan shift simulation through every chain with the spares in, chain
+       lengths in the scan report
+   * - D23
+     - serious
+     - Exceptions by the pattern ``spare*`` still cover a spare after a fix
+       uses it. The new register built on ``spare_07_sdfrbp_0`` is unmatched
+       or never compared, and a used NAND2 with one input left on its tie
+       passes as an allowed constant output.
+     - Exceptions list the exact names of the unused cells, generated from
+       the spare report. A fix regenerates the list, and its equivalence
+       checking maps each new register onto its spare instance. As built, no
+       sign-off check needs an exception for an unused spare, so no pattern
+       and no name is excepted, and the list of unused cells is what the
+       sign-off compares.
+     - The spare report and the list of unused cells, regenerated and
+       compared in the sign-off run, with a planted case in which a used cell
+       is left in the list
+   * - D24
+     - minor
+     - Keeping groups out of release 1.4's overflow region, the whole strip
+       beside ``u_track0``'s pins, needs about eight groups crowded at its
+       edges. A fix to those registers would still route 124 to 150 um
+       through the overflowing gcells, with no cell free to move.
+     - Groups go where the spread rule puts them, the region included, with
+       the overflow held at release 1.4's 97 edges at most. The region gets
+       one more attempt in this revision.
+     - Top global route after repair and its congestion map, the spread
+       check
+
 Runs
 ----
 
@@ -332,3 +400,25 @@ Runs
        report-power``)
      - G6
      - Exists. Partition 28.96 mW, the top's own cells 17.11 mW in ``func``
+   * - Spare report with each flop's clock and the spread check per clock
+       (run record of release 1.5)
+     - D21, D24
+     - Exists. Partition: 38 groups, 76 flops on ``clk_core``, 3,446
+       registers within 124.08 um. Top: 63 groups on ``clk_core`` and 2 on
+       ``clk_axi``, worst 141.12 and 118.68 um. The planted far group fails
+   * - Scan shift simulation with the spares in, and the chain lengths of
+       the scan report (run record of release 1.5)
+     - D22
+     - Exists. All 16 partition chains (220 or 221 flops) and 80 top chains
+       shift, with every spare flop on a chain
+   * - Spare exception list regenerated and compared in the sign-off run,
+       with its planted case (run record of release 1.5)
+     - D23
+     - Exists. No sign-off check needs an exception for an unused spare, so
+       the list of unused cells is compared by the rebuilt check. The planted
+       used ``spare_03_nand2_1`` fails
+   * - Top global route after repair and congestion map of the eight-lane
+       top with its spares (run record of release 1.5)
+     - D24
+     - Exists. 65 gcell edges by 71 tracks after repair (97 in release 1.4),
+       detailed route clean; the padding attempt gave 139

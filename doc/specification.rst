@@ -972,3 +972,185 @@ multipliers, each registered at both ends. A lane's accumulate loop is the
 same at any lane count. The pass-through bus is about 100 um longer. Lane
 power grows by 8/6, and the normalizer, the partitions' streams and the top's
 fusion, peak search and strain run 88/64 times as often.
+
+Spare cells
+-----------
+
+From release 1.5 on, both levels of the eight-lane grade carry groups of spare
+cells in their base layers, so that a later fix can be made in metal alone.
+Such a fix keeps every base layer as released, and the sign-off's frozen check
+with ``keep = ["base_layers"]`` holds every cell, fill included, in its
+released place. The spares give the fix the registers and gates it needs close
+to the logic it changes. The base grade gets no spares.
+
+Spare group
+~~~~~~~~~~~
+
+Every group holds the same cells, each one row (3.78 um) tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Width (um)
+     - Row
+   * - ``sg13g2_sdfrbp_1``, scan flop with reset
+     - 2
+     - 18.24
+     - lower
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - upper
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92
+     - upper
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92
+     - upper
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+     - upper
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2.40
+     - upper
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 2.40
+     - upper
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+     - upper
+   * - ``sg13g2_buf_4``
+     - 1
+     - 3.84
+     - upper
+   * - ``sg13g2_tielo``
+     - 1
+     - 1.92
+     - upper
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+     - upper
+
+A group takes 257.6 um2 and is placed as a block of two rows, the flops in the
+lower row and the gates and ties in the upper one. Two neighbouring groups are
+enough for a qualified enable, a changed reset value, a sticky status bit or a
+2-bit counter. A sticky status bit, for example, uses one flop, the
+``sg13g2_o21ai_1`` and an inverter. The gate takes the event and the flop's
+output on its OR inputs and the synchronized active-low reset on its third
+input, and the inverter turns its output into the flop's D, so the bit sets on
+the event and clears on reset. A datapath change of more than a few bits needs
+a base-layer revision.
+
+Spare cells are named ``spare_<group>_<cell>_<index>``, so
+``spare_07_sdfrbp_0`` is the first flop of group 7, and a group's tie nets are
+``spare_<group>_lo`` and ``spare_<group>_hi``. The spares appear in the netlist
+views and in LVS like every other cell.
+
+Clocks, scan and ties
+~~~~~~~~~~~~~~~~~~~~~
+
+A group's flops are sinks of the clock of the registers around it. That is
+``clk_core`` in the partition and in most of the top, and ``clk_axi`` for the
+groups that serve the register file. The pass-through bus's two stages on
+``clk_rfbus`` get no spares. A fix wires only data and reset into the spares,
+never a clock, because a clock edit in metal would touch the double-width
+trunks on Metal4 and Metal5 (section Clocks in the layout) and put the 0.5 ns
+clock slew limit at risk. The clock therefore has to be the right one from the start.
+An AXI output registered on a ``clk_core`` flop may be launched at the core
+edge halfway through the ``clk_axi`` cycle, which leaves
+16.667 - 7.5 - 0.5 - 8.333 = 0.33 ns against a slow-corner clock-to-output of
+about 0.51 ns derated.
+
+Spare flops are on their level's scan chains, stitched by location like every
+other flop, with their scan enable (pin ``SCE``) on ``scan_en``. Only D (tied
+low) and ``RESET_B`` (tied high, so inactive) are tied. A fix rewires D, and a
+changed reset value is made in the logic ahead of D, because every register of
+the block resets through its D input (section Clocks, resets and modes) and
+``RESET_B`` stays on the tie-high net. The chains stay within 250 flops. The
+partition's chains hold 220 to 221 flops with the spares, against 216 before.
+
+Each group has its own ``sg13g2_tielo`` and ``sg13g2_tiehi``. Every spare gate
+input is tied to one of their nets, alternating between the two, so every
+gate output is a constant, and the outputs are left open. The flops' tied pins
+use the same nets. The tie nets are kept whole, and no repair buffers them.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+A level gets as many groups as the stricter of two rules asks for. The groups
+must add up to at least 1% of the level's standard-cell area, and every
+register of the level's logic must lie within 150 um of a group's flop on the
+register's own clock, measured Manhattan between cell centres. The spread rule holds
+clock by clock and leaves out the pass-through stages.
+
+We place the groups after global placement. A greedy cover of the placed
+registers, clock by clock, gives the group centres, and each group then goes
+onto the nearest legal sites clear of fixed cells, hard blockages and cut rows
+(the macro halos). The groups are fixed instances before detailed placement
+starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups for 1% of the area
+     - Groups placed
+   * - ``ste_track_l8``
+     - 15
+     - 38, set by the spread rule
+   * - ``ste_top_l8``
+     - 10
+     - 65, set by the spread rule (63 on ``clk_core``, 2 on ``clk_axi``)
+
+Held cells and drivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are held (``dont_touch``) and no repair changes them. The gates
+and ties are held from placement on, and the flops from the end of the clock
+tree stage, since the tree builder must connect their clock pins.
+
+Case analysis holds ``test_mode`` in every reading of the flow, so the repairs
+see no slew on its nets. The clock tree stage gives the long branches of
+``test_mode``'s tree strong drivers, and from that stage on every buffer and
+inverter of the tree is held at both eight-lane levels, so that a later repair
+cannot size those drivers down. Two of release 1.4's overflow attempts failed
+the electrical check in this way, at 1.115 and 1.391 ns against the 1.0 ns
+limit.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix takes the cells of the groups nearest to the logic it changes. It
+reroutes on the signal layers, and the base layers and every cell's placement
+stay as released. Its equivalence checking maps each new register onto the
+spare instance it is built on, for example a new status bit onto
+``spare_07_sdfrbp_0``. The fix regenerates the spare report and the list of unused
+cells, so a cell that it uses drops out of the list and is checked like any
+other.
+
+Sign-off
+~~~~~~~~
+
+An unused spare needs no exception in the sign-off. Its gate outputs are open,
+so the structure check finds no constant output on them, equivalence checking
+proves every point with the spare flops in (in functional mode they feed only
+the next scan input), and their tied pins are constants rather than
+unconstrained endpoints. The sign-off rejects an exception that matches no
+finding, so none is written. What the sign-off compares instead is the list of
+unused spare cells, generated from the spare report and committed beside the
+level's configuration: its rebuilt check regenerates the list from the routed
+level in every run, and a fix that uses a cell without regenerating the list
+fails there. Once a fix uses a cell, that cell is checked like any other.
+
+The spares cost area and a little power. In the partition the utilization
+rose from 52.2% to 53.6% (run record of release 1.5), within the band of
+52% +- 3%, and the spares draw leakage and clock-pin power only.

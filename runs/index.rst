@@ -539,3 +539,74 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_5`
+     - 52d5210
+     - both (eight lanes)
+     - make signoff-l8 with the record: SIGNOFF PASS at both levels, but the scan chain table stopped at a spare inverter and flat timing failed at func slow (-0.046 ns, reset input)
+     - +0.622 / +0.074
+     - 0
+     - +0.073 / +0.067
+     - 71 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 414,734 / 357,690
+   * - :doc:`release_1_5`
+     - 1e2f13a
+     - ste_top_l8
+     - layout with the hold pad trim and the reset margin, sign-off slack and electrical
+     - +0.233
+     - 0
+     - +0.076
+     - 77 gcell edges over after repair
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_5`
+     - 8897338
+     - both (eight lanes)
+     - make signoff-l8 with the record, stopped by the lock check (changed chain table)
+     - n/a
+     - n/a
+     - n/a
+     - 77 gcell edges over after repair (top)
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_5`
+     - a73c074
+     - both (eight lanes)
+     - make signoff-l8 with the record: PASS at the partition, the top failed clocks (port register 0.516 ns before the mean); every own check passed
+     - +0.622 / +0.233
+     - 0
+     - +0.073 / +0.076
+     - 77 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 414,734 / n/a
+   * - :doc:`release_1_5`
+     - f4d1685
+     - ste_top_l8
+     - attempts on the released flow: scheduler padded by four sites (global route), 1.4's blockage (routed, electrical passes, setup misses at res_ready)
+     - -0.328 (blockage)
+     - n/a
+     - +0.070 (blockage)
+     - 139 (padding), 79 (blockage) gcell edges over
+     - 0 (router violations, blockage)
+     - n/a
+
+   * - :doc:`release_1_5`
+     - 67dee8e
+     - both (eight lanes)
+     - make signoff-l8 with the record, SIGNOFF PASS at ste_track_l8 and ste_top_l8 with the outline goals; every own check and the frame rate pass
+     - +0.622 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 414,734 / 367,100
+   * - :doc:`release_1_5`
+     - 67dee8e
+     - both (base grade)
+     - make signoff, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

@@ -32,18 +32,18 @@ ste_top_eco1,wire_length_um,2.22491e+06
 ste_top_l8,bench_kernel_cycles,64
 ste_top_l8,bench_workload_from_ns,73535
 ste_top_l8,bench_workload_to_ns,278326
-ste_top_l8,cell_area_um2,339768
+ste_top_l8,cell_area_um2,367104
 ste_top_l8,core_area_um2,7.06339e+06
 ste_top_l8,die_area_um2,7.09078e+06
 ste_top_l8,excepted_endpoints,0
 ste_top_l8,exceptions,3
-ste_top_l8,hold_slack_ns,0.034739
+ste_top_l8,hold_slack_ns,0.068278
 ste_top_l8,period_ns,8.333
-ste_top_l8,power_mw,132.933
-ste_top_l8,setup_slack_ns,0.329669
+ste_top_l8,power_mw,137.358
+ste_top_l8,setup_slack_ns,0.212755
 ste_top_l8,synth_cells,10443
-ste_top_l8,timed_endpoints,16634
-ste_top_l8,wire_length_um,2.17556e+06
+ste_top_l8,timed_endpoints,17024
+ste_top_l8,wire_length_um,2.23111e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
@@ -62,15 +62,15 @@ ste_track,wire_length_um,848443
 ste_track_l8,bench_kernel_cycles,64
 ste_track_l8,bench_workload_from_ns,73535
 ste_track_l8,bench_workload_to_ns,278326
-ste_track_l8,cell_area_um2,403973
+ste_track_l8,cell_area_um2,414734
 ste_track_l8,core_area_um2,1.08723e+06
 ste_track_l8,die_area_um2,1.09514e+06
 ste_track_l8,excepted_endpoints,0
 ste_track_l8,exceptions,3
-ste_track_l8,hold_slack_ns,0.098871
+ste_track_l8,hold_slack_ns,0.072703
 ste_track_l8,period_ns,8.333
-ste_track_l8,power_mw,28.9557
-ste_track_l8,setup_slack_ns,0.622554
+ste_track_l8,power_mw,29.6598
+ste_track_l8,setup_slack_ns,0.621496
 ste_track_l8,synth_cells,18940
-ste_track_l8,timed_endpoints,17751
-ste_track_l8,wire_length_um,976670
+ste_track_l8,timed_endpoints,17979
+ste_track_l8,wire_length_um,993041
