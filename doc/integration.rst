@@ -592,7 +592,9 @@ What is signed off
 
 Release 1.5 is the eight-lane grade with its spare cells, and it is signed
 off. Its record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean
-checkout of 67dee8e) ended ``SIGNOFF PASS`` at both
+checkout of 67dee8e) and its release run (``SIGNOFF_FLAGS=--release`` on a
+clean checkout of 2963644, the release commit) each ended ``SIGNOFF PASS`` at
+both
 ``ste_track_l8`` and ``ste_top_l8`` (setup +0.213 ns and hold +0.068 ns at the
 top, +0.622 and +0.073 ns in the partition, over every mode and corner), with
 the outline goals met, and every one of the project's own checks and the

@@ -4,14 +4,15 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 of Meshwork-STE is the eight-lane grade with its base layers made
+Release 1.5 of Meshwork-STE is commit 2963644, the eight-lane grade with its base layers made
 ready for metal-only fixes. Function, registers, ports, clocks, outline and
 pin positions are release 1.4's. Both levels carry groups of spare cells,
 placed where the registers are, on their registers' clocks and on the scan
 chains, and the drivers of ``test_mode``'s tree are held against the repairs
 after the clock tree stage (specification, section Spare cells). The release
-is signed off: its record run on 67dee8e, ``make signoff-l8`` from a clean
-checkout, gave ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8`` with the outline goals and the
+is signed off: its record run on 67dee8e and its release run with the release
+bars on 2963644, each one ``make signoff-l8`` from a clean checkout, gave
+``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8`` with the outline goals and the
 kernel period passing, and every one of the project's own checks and the
 full-frame rate passed in the same run.
 

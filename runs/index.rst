@@ -610,3 +610,23 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_5`
+     - 2963644
+     - both (eight lanes)
+     - make signoff-l8 with the release bars, SIGNOFF PASS at ste_track_l8 and ste_top_l8 with the outline goals and record; every own check and the frame rate pass; layouts equal the record run's
+     - +0.622 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (top)
+     - 0 (router violations)
+     - 414,734 / 367,100
+   * - :doc:`release_1_5`
+     - 2963644
+     - both (base grade)
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

@@ -387,6 +387,37 @@ the routes. The 1.4 blockage gave 79 edges on that state of the flow. Neither wa
 adopted, and ``signoff/pending`` keeps the row
 ``l8_top_global_route_overflow`` with the new figure.
 
+Release run
+-----------
+
+Release 1.5 is 2963644, which adds the documents and the recorded figures to
+67dee8e. ``make signoff-l8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+it with an empty build folder took 50 minutes, beside the base grade's
+run and the landing check. It passed both levels with the release bars,
+``record`` and the goals among them, every own check and planted case, and
+the full-frame rate, and its routed DEFs and GDS files are byte for byte
+those of the record run.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS ste_track_l8: 31 passed; not applicable: frozen, levels, faults
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 251 s
+   PASS  lvs          12 of 12 items passed, 416 s
+   PASS  drc          3 of 3 items passed, 579 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ste_top_l8: 32 passed; not applicable: frozen, faults
+
+The base grade's ``make signoff SIGNOFF_FLAGS=--release`` on the same commit
+(34.7 minutes) passed ``ste_track`` (31 checks) and ``ste_top_eco1`` (33),
+every own check passed, and its three routed DEFs and the GDS files are byte
+for byte release 1.3's. The landing check (``.ci/run`` with an empty home
+folder) passed on 2963644 in 15.3 minutes.
+
 What was not run
 ----------------
 
