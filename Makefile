@@ -165,10 +165,11 @@ ci-eco1: eco1-source build/eco1/ste_top/synth.v
 # The eight-lane grade: function of its copy (lock, design and bench, not
 # coverage or mutants, which its make signoff-l8 runs), the partition's
 # layout to placement, early sign-off of both levels on the placed DEFs and
-# the floorplan check
+# the floorplan check; then ECO 2's function and its early sign-off on the
+# patched synthesis
 CI_L8_FUNCTION ?= lock,design,bench
 ci-l8:
-	$(MAKE) GRADE=l8 ci-grade
+	$(MAKE) GRADE=l8 ci-grade ci-eco2
 ci-grade: l8-source
 	signoff run signoff/$(TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TRACK)
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TOP)
@@ -231,7 +232,10 @@ signoff-l8:
 	$(MAKE) GRADE=l8 signoff
 .PHONY: signoff-l8
 
-# ECO 1 on the routed top of the base grade
+# ECO 1 on the routed top of the base grade, ECO 2 on the eight-lane grade's
 ifeq ($(GRADE),)
 -include flow/eco/eco.mk
+endif
+ifeq ($(GRADE),l8)
+-include flow/eco2/eco2.mk
 endif

@@ -13,19 +13,22 @@ read_def [expr {[info exists ::env(FLOW_PICTURE_DEF)] ? $::env(FLOW_PICTURE_DEF)
 # Supply nets hidden: the straps would cover the cells
 set display {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 
-# Instances that FLOW_PICTURE_MARK matches (spare_* for the spare groups),
-# each drawn as a region box over the macros with every other cell and wire
-# hidden. The viewer's own highlight needs its window, which this run lacks.
+# Instances that a pattern of FLOW_PICTURE_MARK matches (spare_* for the
+# spare groups), each drawn as a region box over the macros with every other
+# cell and wire hidden. The viewer's own highlight needs its window, which this run lacks.
 set mark [expr {[info exists ::env(FLOW_PICTURE_MARK)] ? $::env(FLOW_PICTURE_MARK) : ""}]
 if {$mark ne ""} {
   set block [ord::get_db_block]
   set marked 0
   foreach inst [$block getInsts] {
-    if {[string match $mark [$inst getName]]} {
-      set box [$inst getBBox]
-      set region [odb::dbRegion_create $block picture_mark_$marked]
-      odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr marked
+    foreach pattern $mark {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set region [odb::dbRegion_create $block picture_mark_$marked]
+        odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr marked
+        break
+      }
     }
   }
   if {$marked == 0} {
