@@ -333,6 +333,89 @@ released found the faults below.
      - Top global route after repair and its congestion map, the spread
        check
 
+Review of ECO 2
+---------------
+
+The plan's change for release 1.6, a result-stall flag and a new ``ID`` made
+in metal alone on release 1.5's routed eight-lane top (specification, section
+ECO 2), was reviewed against release 1.5's RTL, records and sign-off settings.
+The review found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D25
+     - serious
+     - The flag was set by any cycle of ``res_valid`` high and ``res_ready``
+       low. A display processor that answers one cycle late sets it on the
+       first kernel, while the scheduler's two result credits absorb the delay
+       and the block still delivers a kernel every 64 cycles. The flag then
+       blames the display side for the rest of the session.
+     - The flag is set only when the scheduler has a job ready and only the
+       lack of a result credit holds it. The interface specification gives
+       the bounds in port terms, a hold-up that never sets it and one that
+       always does.
+     - An assertion of the rule on the scheduler's terms, bench stimulus at
+       both bounds, the full workload with ``res_ready`` always high leaving
+       it 0
+   * - D26
+     - serious
+     - Rewiring only the spare flop's D leaves its Q net named after the
+       spare. Equivalence checking pairs registers by their output nets'
+       names (ECO 1: a prefixed name paired none of 61 registers), so the flag
+       is unpaired and ``axi_rdata[2]``'s next state is undecided, which fails.
+     - The spare's Q net takes the reference register's output net name. The
+       spare report and the chain table follow the rename.
+     - Equivalence of the ECO'd top against the patched RTL's synthesis; scan
+       shift simulation and spare report on the ECO'd netlist
+   * - D27
+     - serious
+     - Rerouting only the touched nets with every other wire held repeats
+       what failed in ECO 1 (184 pins, then 39, with no access). ECO 2 wires
+       gate outputs that were never routed, in the region where release 1.5's
+       global route still overflows, and no cell may move.
+     - The clock trunks and the worst paths' nets are held, and other
+       untouched nets may move near the touched ones. The pin access of the
+       candidate spares' outputs is checked in release 1.5's database before
+       the connection table is written.
+     - The ECO's detailed route with no violation; nets rerouted and moved in
+       the run record; the frozen check with the layers named
+   * - D28
+     - serious
+     - With the set term taken from ``res_ready``, the spare flop becomes a
+       port register. Its clock arrival, never balanced for a port path, must
+       lie within 0.5 ns of the mean (release 1.5 had registers at 0.516 ns),
+       and a zero minimum input delay leaves hold with no delay cell to spare.
+     - The set term is internal (D25), so no port path reaches the flop.
+       Candidates are chosen by their clock arrival and slack in release
+       1.5's database.
+     - Sign-off clocks and slack of the ECO'd top in both modes at both
+       corners
+   * - D29
+     - serious
+     - A table of spare pins alone cannot add a term to ``axi_rdata[2]`` or
+       ``axi_rdata[0]``. The new gate must drive the register's D, which sits
+       on the old cone's output net, and a second driver there is illegal, so
+       both bits would keep release 1.5's next state.
+     - The table names any instance pin, the D pins that move onto the new
+       logic among them, and net renames.
+     - Equivalence of ``axi_rdata[2]`` and ``axi_rdata[0]``; bench reads of
+       ``STATUS`` and ``ID`` on the ECO'd netlist
+   * - D30
+     - minor
+     - "A host that never reads bit 2 sees release 1.5's behaviour" is false
+       for ``ID``, which now reads 0x53544503, and a driver that checks the
+       exact value rejects the ECO'd block.
+     - The sentence excepts ``ID``, and the integration notes say which
+       ``ID`` carries the flag.
+     - Bench read of ``ID``; integration notes
+
 Runs
 ----
 

@@ -1154,3 +1154,126 @@ fails there. Once a fix uses a cell, that cell is checked like any other.
 The spares cost area and a little power. In the partition the utilization
 rose from 52.2% to 53.6% (run record of release 1.5), within the band of
 52% +- 3%, and the spares draw leakage and clock-pin power only.
+
+ECO 2: result-stall flag (release 1.6)
+--------------------------------------
+
+Release 1.6 is release 1.5's eight-lane top with one functional change, made
+in metal alone on its routed database. A host that sees fewer than 114
+frames/s cannot tell from the registers whether the DMA, the block or the
+display side set the pace. ECO 2 adds ``STATUS[2]`` ``RESULT_STALL`` for the
+display side's share and moves ``ID`` to 0x53544503. No port, clock,
+partition or base layer changes, and the base grade and release 1.5 build as
+they were. The interface specification gives the flag's rule at the
+registers and at the ports.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+The fusion scheduler starts a job when a group is active, no job is running
+or the running one is in its last cycle, a kind of job is ready, and one of
+the two result credits is free. A credit is held from a job's start until its
+result has left on ``res_data``, so only the display side can hold both for
+long. The flag is set at the end of every ``clk_core`` cycle in which all the
+start terms hold except the credit, and it stays set until the core reset.
+A single cycle of ``res_ready`` low, which the result queue absorbs, costs no
+throughput and does not set it.
+
+In RTL the flag is one register in ``ste_fusion_scheduler``, reset
+synchronously with the scheduler. The estimator and the top carry it to the
+register file, whose read multiplexer puts it into bit 2 of ``STATUS``, and
+``ID`` becomes 0x53544503. The change is a patch set of its own, applied to
+the eight-lane copy after ECO 1's and the grade's patches, and the patched
+RTL's synthesis by the frozen script is the reference of the ECO's
+equivalence check. The reference model is unchanged, because it models the
+result stream and not the registers.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic is four small functions. Each is built from nets that the
+routed netlist already has, found by simulating the netlist's logic against
+the term (``flow/eco2/terms.py``), and from register outputs where synthesis
+had merged the term into larger gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Nets read
+   * - Job held only by the credits: group active, a kind ready, no job
+       running or in its last cycle, and ``outstanding[1]`` set
+     - Group 13: ``a21oi_0``, ``nand2_0``, ``inv_0``, ``nor2_0``
+     - ``_01123_`` and ``_01124_`` (no kind ready), ``net3270`` (group not
+       active), ``_01121_`` (no job running or the last cycle),
+       ``outstanding[1]``
+   * - Flag's next state, ``D = reset_n & (Q | stall)``
+     - Group 13: ``o21ai_0``, ``inv_1``, flop ``sdfrbp_1``
+     - the flag itself and ``_01472_``, a copy of the synchronized core reset
+   * - ``STATUS[2]`` in the read data: ``axi_rdata[2]``'s old D net, or the
+       flag with address 0x010
+     - Group 13: ``buf_0`` for the 950 um run north. Group 29: ``nor2_0``,
+       ``nand2_0``, ``nand2_1``, ``inv_0``, ``o21ai_0``
+     - ``net4445`` (address mapped), ``_06141_``, ``_06132_`` and ``_01378_``
+       (address bits 4, 3 and 2), ``net7384`` (the old D net)
+   * - ``ID[0]`` in the read data: ``axi_rdata[0]``'s old D net, or address
+       0x000
+     - Group 23: ``nor2_0``, ``a21oi_0``, ``inv_0``
+     - ``_06130_`` (address not mapped), ``_06141_``, group 29's
+       ``eco2_index_even_low``, ``net7295`` (the old D net)
+
+The D pins of ``axi_rdata[2]`` and ``axi_rdata[0]`` move from their old nets,
+which hold-repair delay cells drive, to the outputs of the new logic, so the
+old cones stay as they were and their delay cells keep padding the address
+paths. The spare flop keeps its clock, scan input, scan enable and chain
+place, and ``RESET_B`` stays on its tie, since the design's resets are
+synchronous. Only D moves. Its Q net, which also feeds the next flop's scan
+input, is renamed ``u_estimator.u_scheduler.result_stall``, the reference
+register's output net, because equivalence checking pairs registers by their
+output nets' names. The spare report and the chain table follow the rename.
+
+In all, 16 spare cells of three groups are used and 959 of 975 stay unused.
+The connection table in ``eco/eco2/connections.txt`` lists every moved pin
+(47 rows) and the rename.
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+The candidate report (``make GRADE=l8 eco2-candidates``) reads release 1.5's
+routed top and ranks the groups by distance from the cells whose logic each
+part joins, with each spare flop's clock arrival against its clock's mean and
+the gate outputs that have no access. An output has no access when the
+router's pin access finds no point on it, or when every Metal2 track over it
+is blocked by a net that the ECO holds. The report also gives the slack
+through each net to be tapped, as the layout flow reads it.
+
+Group 13 is the nearest to the scheduler's start logic (56 um) and every
+output has access. Its flop ``sdfrbp_1`` is 25 ps after the ``clk_core``
+mean, and the flag is no port register, since its set term comes from
+registers alone. Group 29 is the nearest to the read data registers (39 um),
+but its ``a21oi_0`` output lies under the Metal2 of a held hold-path net
+(``net6329``), which stopped the first route of the ECO with no access point.
+The ``ID`` term therefore uses group 23, 85 um away, whose outputs all have
+access. The reset copy ``_01472_`` is the nearest one (95 um) that is routed
+on Metal1 to Metal3 alone and that only buffers and inverters separate from
+the core reset's own gate. Nearer nets that simulation matched to the reset
+are the reset gated by a rare event (a group's counters all complete), and
+equivalence checking rejected two of them, so the term finder reports the
+head of each net's buffer chain and a reset copy must share the reset's. Every
+tapped net has at least 1.04 ns of setup slack, and the new logic on the read
+data registers' D pins only adds delay to paths that their hold pads already
+pad.
+
+Layout
+~~~~~~
+
+The ECO is one scripted stage (``flow/eco2/apply.tcl``) on release 1.5's
+routed top, which make rebuilds byte for byte. It applies the table, removes
+the wires of the 35 touched nets and routes them again with the global and
+detailed router, on Metal2 and Metal3. The clock trunks and the nets of the 20
+worst setup and hold paths are held as fixed metal, and the router may move
+other nets near the touched ones. The stage checks that no cell was added,
+removed, resized or moved and that the chains keep their flops and order,
+extracts, and writes DEF, GDS and netlist. The run record gives the nets
+rerouted and moved and the layers changed.

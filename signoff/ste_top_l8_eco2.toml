@@ -149,11 +149,13 @@ committed = "signoff/ste_top_l8_eco2.spares.toml"
 built = "build/l8/ste_top_l8_eco2/ste_top_l8_eco2.spares.toml"
 
 # ECO 2 against release 1.5's routed top as make rebuilds it: a metal-only
-# change, so every cell, fill included, keeps its master and place
+# change, so every cell, fill included, keeps its master and place. The
+# layers listed are held as released: the fix changes Metal1 to Metal4 and
+# Via1 to Via3 only (make GRADE=l8 eco2-changes).
 [frozen]
 start = "build/l8/ste_top_l8/final.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

@@ -22,7 +22,7 @@ spare_13_nor2_0/B                         spare_13_lo                      eco2_
 spare_13_nor2_0/Y                         -                                eco2_credit_stall
 spare_13_o21ai_0/A1                       spare_13_hi                      spare_13_sdfrbp_1__scan_q
 spare_13_o21ai_0/A2                       spare_13_lo                      eco2_credit_stall
-spare_13_o21ai_0/B1                       spare_13_lo                      net4409
+spare_13_o21ai_0/B1                       spare_13_lo                      _01472_
 spare_13_o21ai_0/Y                        -                                eco2_result_stall_next_n
 spare_13_inv_1/A                          spare_13_lo                      eco2_result_stall_next_n
 spare_13_inv_1/Y                          -                                eco2_result_stall_next

@@ -1,7 +1,7 @@
 # Candidate spare groups for ECO 2 on release 1.5's routed top: distance to
 # the logic that each part of the change joins, the spare flops' clock
-# arrival against their clock's mean, and the access of every gate output,
-# with the held nets' Metal2 over it
+# arrival against their clock's mean, the access of every gate output with
+# the held nets' Metal2 over it, and the slack through the nets to be tapped
 
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/corners.tcl
@@ -177,5 +177,19 @@ foreach {anchor names} $eco_anchors {
       [expr {[llength $closed] ? [join $closed ", "] : "every output has access"}]]
   }
   lappend lines ""
+}
+# Slack through each net that the change taps: the new load adds to it
+lappend lines "tapped nets: worst setup slack (slow) and hold slack (fast) through each, ns"
+foreach name $eco_taps {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "tapped net $name is not in the start"
+  }
+  set slacks {}
+  foreach {corner kind} {slow max fast min} {
+    set path [find_timing_paths -through $net -path_delay $kind -corner $corner -group_path_count 1]
+    lappend slacks [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+  }
+  lappend lines [format "  %-42s setup %8s  hold %8s" $name {*}$slacks]
 }
 stage_report eco2_candidates [join $lines \n]

@@ -194,6 +194,19 @@ def main():
             break
         remaining = waiting
 
+    # The gate at the head of each net's chain of buffers and inverters: two
+    # nets with the same head are copies of one signal whatever the pattern
+    def head(net):
+        for _ in range(64):
+            name = drivers.get(net)
+            if name is None:
+                return net
+            cell, pins = instances[name]
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                return name
+            net = pins.get("A")
+        return net
+
     by_value = defaultdict(list)
     for net, value in values.items():
         by_value[value].append(net)
@@ -213,10 +226,10 @@ def main():
         true = sorted(by_value.get(value, []))
         inverted = sorted(by_value.get(MASK ^ value, []))
         print(f'{label}: {len(true)} nets carry it, {len(inverted)} its inverse')
-        for net in true[:args.show]:
-            print(f'  true     {net:60s} driver {drivers.get(net, "port")} {instances.get(drivers.get(net), ("port",))[0]}')
-        for net in inverted[:args.show]:
-            print(f'  inverted {net:60s} driver {drivers.get(net, "port")} {instances.get(drivers.get(net), ("port",))[0]}')
+        for kind, nets in (("true", true), ("inverted", inverted)):
+            for net in nets[:args.show]:
+                print(f'  {kind:8s} {net:50s} driver {drivers.get(net, "port")} '
+                      f'{instances.get(drivers.get(net), ("port",))[0]} head {head(net)}')
 
 
 if __name__ == '__main__':
