@@ -93,15 +93,17 @@ diff -ruN a/rtl/ste_fusion_scheduler.sv b/rtl/ste_fusion_scheduler.sv
    // Start values of the chosen job
    logic [6:0] next_kernel;
    logic       next_frame_end;
-@@ -494,4 +509,13 @@
+@@ -494,4 +509,15 @@
      end
    end
  
 +  // The stall flag clears in reset, sets after a cycle in which a ready job
 +  // waits for a credit alone, and otherwise holds. The stall is spelt out in
-+  // the scheduler's terms rather than taken from credit_stall.
++  // the scheduler's terms rather than taken from credit_stall. The first
++  // checked cycle is skipped, since its sampled past still holds the values
++  // from before the reset took effect, which a four-state run leaves unknown.
 +  stall_flag_follows_stalls: assert property (@(posedge clk_core) disable iff (!checking)
-+    result_stall == (!$past(reset_n) ? 1'b0
++    !$past(checking) || result_stall == (!$past(reset_n) ? 1'b0
 +                     : $past(result_stall)
 +                       || $past(group_active && (!busy || last_cycle)
 +                                && outstanding >= 2'(CREDITS) && ready_registered != 5'd0)));

@@ -128,3 +128,6 @@ ci-eco2: eco2-source $(ECO2_DIR)/$(TOP)/synth.v
 	signoff run signoff/$(ECO2_LEVEL).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(ECO2_LEVEL)
 	signoff run signoff/$(ECO2_LEVEL).toml -j $(TOOL_THREADS) --early $(ECO2_DIR)/$(TOP)/synth.v --out build/signoff-early-$(ECO2_LEVEL)
 .PHONY: ci-eco2
+
+# The sign-off of the ECO'd top reads the patched copy and its synthesis
+SIGNOFF_INPUTS += $(ECO2_SRC)/applied.txt $(ECO2_DIR)/$(TOP)/synth.v
