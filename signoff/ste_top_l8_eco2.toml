@@ -108,10 +108,6 @@ module = "ste_result_stream"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
-module = "ste_sram_64x64"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
 module = "ste_status"
 reason = "unchanged by ECO 2"
 
@@ -172,3 +168,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The 35 nets that the connection table touches, and as many again for the
+# untouched neighbours that the router may move beside them
+[[goal]]
+figure = "nets_rerouted"
+max = 70
