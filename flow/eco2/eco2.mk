@@ -108,13 +108,18 @@ eco2-spare-case: $(call spare_report,$(ECO2_LEVEL))
 	@echo "release 1.5's list fails on the $$(wc -l < $(ECO2_BUILD)/case/spares_table.txt) spare cells of the connection table and on no other name"
 .PHONY: eco2-spare-case
 
-# Picture of the ECO'd top with the used spare cells marked
-runs/$(ECO2_LEVEL)_routed.png: flow/picture.tcl $(ECO2_BUILD)/final.def $(ECO2_TABLE)
+# Pictures of the ECO'd top: the whole routed die, and the column's west
+# strip with the touched nets' wires and the used spare cells marked
+runs/$(ECO2_LEVEL)_routed.png: flow/picture.tcl $(ECO2_BUILD)/final.def
 	@mkdir -p $(ECO2_BUILD)/logs
-	$(ECO2_ENV) FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1100 FLOW_PICTURE_DEF=$(ECO2_BUILD)/final.def \
-	  FLOW_PICTURE_MARK="$$(grep -o '^spare_[0-9]*_[a-z0-9_]*' $(ECO2_TABLE) | sort -u | tr '\n' ' ')" QT_QPA_PLATFORM=offscreen \
+	$(ECO2_ENV) FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1100 FLOW_PICTURE_DEF=$(ECO2_BUILD)/final.def QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(ECO2_BUILD)/logs/picture.log 2>&1 || { tail -20 $(ECO2_BUILD)/logs/picture.log; exit 1; }
-eco2-picture: runs/$(ECO2_LEVEL)_routed.png
+
+runs/$(ECO2_LEVEL)_column.png: flow/eco2/picture.py $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.def $(ECO2_TABLE)
+	$(GDS_TOOL) flow/eco2/picture.py --final $(ECO2_BUILD)/final.def --gds $(ECO2_BUILD)/final.gds \
+	  --touched $(ECO2_BUILD)/reports/touched_nets.txt --table $(ECO2_TABLE) --area 1050 1150 1450 2200 --width 420 --out $@
+
+eco2-picture: runs/$(ECO2_LEVEL)_routed.png runs/$(ECO2_LEVEL)_column.png
 .PHONY: eco2-picture
 
 # The sign-off's own runs read the ECO'd top and its RTL, and add the ECO's
