@@ -390,9 +390,11 @@ writes and answers ``SLVERR``; every other access answers ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53544502
-     - Block identifier and version. From release 1.3, and 0x53544501 in
-       release 1.2.
+     - 0x53544503
+     - Block identifier and version. 0x53544503 in release 1.6 (the
+       eight-lane grade with ECO 2). The base grade (release 1.3) and
+       release 1.5 of the eight-lane grade read 0x53544502, and release 1.2
+       reads 0x53544501.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -417,8 +419,28 @@ writes and answers ``SLVERR``; every other access answers ``OKAY``.
      - [0] ``BUSY``: a frame's first beat has been accepted and its
        ``FRAME_END`` result has not left. [1] ``FORMAT_ERROR``: a beat's tag,
        ``rf_in_first`` or ``rf_in_last`` did not match its position, sticky
-       until the core reset. [31:16] ``FRAMES``: frames completed since the
-       core reset, wrapping.
+       until the core reset.
+
+       [2] ``RESULT_STALL``: a job waited for a result credit alone. It is
+       set at the end of every ``clk_core`` cycle in which the fusion
+       scheduler has a job ready to start and holds it only because no
+       result credit is free, in the scheduler's terms ``group_active &&
+       (!busy || last_cycle) && !credit_free && ready_registered != 0``. It
+       is sticky until the core reset, and the AXI reset alone leaves it as
+       it was. The flag exists from release 1.6 on the eight-lane grade and
+       reads 0 in earlier releases and in the base grade.
+
+       At the ports the flag follows hold-ups of the result stream (section
+       Result stall). The bounds below hold for a hold-up that begins on a
+       result whose predecessor left without waiting. A hold-up of at most 17
+       ``clk_core`` cycles never sets it. With frames back to back and the
+       DMA never idle, a hold-up of 250 cycles or more always sets it,
+       provided that two more results follow the held one. A hold-up of 18
+       to 249 cycles sets it or not depending on where it starts, by the
+       rule in that section.
+
+       [31:16] ``FRAMES``: frames completed since the core reset, wrapping.
+       A write to ``STATUS`` is ignored and answers ``OKAY``.
    * - 0x014
      - ``RESULTS``
      - RO
@@ -439,6 +461,66 @@ address and data have been accepted. If a read and a write of one register are
 accepted in the same ``clk_axi`` cycle, the read returns the value from before
 the write. ``STATUS`` and ``RESULTS`` are sampled from the core domain when the
 read address is accepted.
+
+Result stall
+~~~~~~~~~~~~
+
+A hold-up is a run of consecutive ``clk_core`` cycles in which ``res_valid``
+is high and ``res_ready`` is low. Its length counts every cycle of the run,
+the first and the last included, and the waiting word is taken in the cycle
+after the last. Cycles in which ``res_ready`` is low and no word is waiting do
+not count, and a hold-up may begin on either word of a result. For example, a
+first word that shows in cycle 100, with ``res_ready`` low in cycles 100 to
+117 and high in cycle 118, makes a hold-up of 18 cycles, and the result's
+words are taken in cycles 118 and 119.
+
+The scheduler counts in ``outstanding`` the jobs whose results have not left.
+A job takes one of the two result credits (``CREDITS``) in the cycle in which
+it starts and gives it back in the cycle after its second word is accepted
+(``result_taken``). A job runs for 40 cycles and the next can start in its
+last cycle, so jobs start at least 40 cycles apart. The first word of a job's
+result is on ``res_data`` 61 cycles after the cycle in which the job started,
+and with ``res_ready`` high the second word follows in the next cycle. The
+credit is then free again 63 cycles after the start, and no job waits for
+one.
+
+Take a hold-up of ``N`` cycles that begins on the first word of a result whose
+job started in cycle ``s0``, after the result before it left without waiting,
+and let ``s2`` be the cycle in which the second job after it would start. The
+held words are taken in cycles ``s0 + 61 + N`` and ``s0 + 62 + N``, and the
+credit is free from cycle ``s0 + 63 + N``. Until then the held job and the
+next one hold both credits, so the flag is set, at the end of cycle ``s2``,
+exactly when ``N >= s2 - s0 - 62``. A hold-up that begins on the second word,
+in cycle ``s0 + 62``, frees the credit in the same cycle for the same ``N``
+and follows the same rule. Only once the flag is set do later jobs start late.
+
+Because starts are at least 40 cycles apart, ``s2 - s0`` is never below 80,
+which gives the lower bound in ``STATUS``. The jobs do not start evenly every
+64 cycles, however. Each partition finishes a kernel of its line every 4 x 64
+= 256 cycles, and a job also needs the vectors of the lines beside its own and
+of the next kernel, so the jobs that one kernel step makes ready run back to
+back and then wait for the next step: three in the first group of a frame,
+four in the middle groups and five in the last, since line 3 of every group
+but the last is fused in the next group as its boundary job. In back-to-back
+frames ``s2 - s0`` is therefore 80 for about half of the results. It is
+longest, 312 cycles, on the last result of a frame's first group, whose job is
+followed 56 cycles later by the boundary job of kernel 0 and 256 cycles after
+that by the next boundary job, and this gives the upper bound. An even spacing
+of 64 cycles would have given ``s2 - s0 = 128`` at every result and a single
+bound of 66 cycles.
+
+Simulation of the eight-lane RTL with ECO 2 bears this out. In the workload's
+back-to-back frames of two groups and 16 kernels, a hold-up was begun at each
+of the 8192 core cycles of one frame period, which reach 257 start points on
+the result words. At every start point the shortest hold-up that set the flag
+was ``s2 - s0 - 62`` cycles, so both bounds in ``STATUS`` are exact, the upper
+one on the words of the first group's last result. In back-to-back full frames
+(32 groups of 128 kernels) and in the other test frames, of one to three
+groups and 8 to 16 kernels, every first word came 61 cycles after its job's
+start and ``s2 - s0`` lay between 80 and 312 cycles.
+
+The flag changes nothing else in the block. A host that reads neither ``ID``
+nor ``STATUS[2]`` sees release 1.5's behaviour on every port.
 
 Where requests meet
 -------------------
@@ -467,7 +549,30 @@ Where requests meet
        after every kernel that needs the old one has been fused, and
        ``llr_ready`` of the partition falls instead
    * - Results backpressure (``res_ready`` low)
-     - Nothing is lost; the partitions and then ``rf_in_ready`` stall
+     - Nothing is lost; the partitions and then ``rf_in_ready`` stall. From
+       release 1.6 on the eight-lane grade, a long hold-up also sets
+       ``STATUS.RESULT_STALL``
+   * - ``RESULT_STALL`` set in the ``clk_core`` cycle that ends at the edge
+       accepting a ``STATUS`` read (from release 1.6)
+     - The read returns bit 2 as it was before that edge, and the next read
+       shows the flag
+   * - Core reset alone in mid-traffic, with ``RESULT_STALL`` set
+     - The flag clears with the rest of ``STATUS`` when the reset takes
+       effect, and a read accepted from then on returns 0 in bit 2 until a
+       new stall after the reset sets it again
+   * - AXI reset alone in mid-traffic, with ``RESULT_STALL`` set
+     - The flag is left as it was and the first read after the AXI reset
+       shows it. Frames go on, and a stall while the AXI logic is in reset
+       still sets it
+   * - ``res_ready`` low from the first cycle after the core reset ends
+     - No word is waiting and no job holds a credit then, so nothing happens
+       until the first result of the first frame after the reset shows. The
+       hold-up begins on its first word, 61 cycles after the first job
+       started, and follows the rule of section Result stall. The first
+       three jobs of a frame run back to back, so if ``res_ready`` stays low
+       the flag is set at the end of the cycle in which the third job would
+       start, 80 cycles after the first job started and in the 20th cycle of
+       the hold-up
 
 Partition interface
 -------------------
