@@ -505,3 +505,36 @@ Runs
      - D24
      - Exists. 65 gcell edges by 71 tracks after repair (97 in release 1.4),
        detailed route clean; the padding attempt gave 139
+   * - Assertion of the set rule, bench at both port-level bounds, the
+       workload's final ``STATUS`` read (run record of release 1.6)
+     - D25
+     - Exists. A hold-up of 17 cycles never sets the flag over 256 start
+       points, 249 cycles leaves it 0 and 250 sets it at the last result of
+       a frame's first group; the workload ends with it 0. Dropping the
+       ``group_active`` term is not caught, since the ready flags make it
+       redundant
+   * - Equivalence of the ECO'd top, scan shift simulation and spare report
+       on its netlist (run record of release 1.6)
+     - D26
+     - Exists. ``equiv`` 6 of 6 with the flag paired through its renamed Q
+       net; all 80 top chains shift; the report reads the flag on chain 74
+   * - The ECO's detailed route, nets rerouted and moved, frozen check (run
+       record of release 1.6)
+     - D27
+     - Exists. 0 router violations; 20 touched nets rerouted, 15 new, 23
+       moved; ``frozen`` 12 of 12. The first route found no access to a
+       group 29 output under a held net, which the candidate report now
+       checks
+   * - Sign-off clocks and slack of the ECO'd top (run record of release 1.6)
+     - D28
+     - Exists. ``clocks`` 22 of 22, ``slack`` 36 of 36 (+0.213 / +0.068 ns);
+       the spare flop, 25 ps after the ``clk_core`` mean, is no port register
+   * - Equivalence of ``axi_rdata[2]`` and ``axi_rdata[0]``, bench reads on
+       the ECO'd netlist (run record of release 1.6)
+     - D29
+     - Exists. Both next states proved with the D pins moved onto the new
+       logic; ``gatesim`` 24 of 24
+   * - Bench read of ``ID``, integration notes
+     - D30
+     - Exists. 0x53544503 in every run; the integration notes, section ECO
+       2, say which ``ID`` carries the flag

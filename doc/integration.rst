@@ -587,29 +587,49 @@ levels, and its equivalence maps each new register onto the spare flop it is
 built on. The chip sees no change at the ports from the spares: the views
 carry them as ordinary cells, and they draw leakage and clock-pin power only.
 
+ECO 2 (release 1.6)
+-------------------
+
+Release 1.6 is release 1.5's routed eight-lane top with one functional ECO
+made in metal alone. It adds ``STATUS[2]`` ``RESULT_STALL``, which tells a
+host that the display side has held results back long enough to slow the
+block, and moves ``ID`` to 0x53544503 (interface specification, sections
+Configuration registers and Result stall). A driver tells the releases apart
+by ``ID``: only 0x53544503 carries the flag. Release 1.5 of the eight-lane
+grade and the base grade read 0x53544502 and release 1.2 0x53544501, and all
+of them read ``STATUS[2]`` as 0. A host that reads neither ``ID`` nor
+``STATUS[2]`` sees release 1.5's behaviour on every port.
+
+No port, pin, clock, cell or base layer changes, and the partition is release
+1.5's. The ECO changes the masks of Metal1 to Metal4 and Via1 to Via3 only.
+Every cell, fill included, keeps its release 1.5 master and place, and Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.5's, which the
+sign-off's frozen check proves against release 1.5's routed DEF. The top's LEF
+is unchanged but for its header line. Its Liberty views are written again
+from the ECO'd layout, and their arcs pass the check against flat timing. The top's worst setup and hold
+stay +0.213 and +0.068 ns.
+
 What is signed off
 ------------------
 
-Release 1.5 is the eight-lane grade with its spare cells, and it is signed
-off. Its record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean
-checkout of 67dee8e) and its release run (``SIGNOFF_FLAGS=--release`` on a
-clean checkout of 2963644, the release commit) each ended ``SIGNOFF PASS`` at
-both
-``ste_track_l8`` and ``ste_top_l8`` (setup +0.213 ns and hold +0.068 ns at the
-top, +0.622 and +0.073 ns in the partition, over every mode and corner), with
-the outline goals met, and every one of the project's own checks and the
-full-frame rate passed in the same run. The trunk report is clean at both
-levels, and flat timing of the top with its four partitions passes ``func``
-and ``shift`` at the slow and fast corners. One aim that no check measures is
-still open and is listed with the release's open items (release notes,
-section Release 1.5): the top's global route overflows after repair at 65
-gcell edges by 71 tracks (``signoff/pending``, row
+Release 1.6 is the eight-lane grade with ECO 2, and it is signed off. Its
+record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+277270d) ended ``SIGNOFF PASS`` at both
+``ste_track_l8`` and ``ste_top_l8_eco2`` (setup +0.213 ns and hold +0.068 ns
+at the top, +0.622 and +0.073 ns in the partition, over every mode and
+corner), with the frozen check and the outline goals met, and every one of the
+project's own checks and the full-frame rate passed in the same run. The
+trunk report is clean at both levels, and flat timing of the top with its four
+partitions passes ``func`` and ``shift`` at the slow and fast corners. One aim
+that no check measures is still open and is listed with the release's open
+items (release notes, section Release 1.6): the top's global route overflows
+after repair at 65 gcell edges by 71 tracks (``signoff/pending``, row
 ``l8_top_global_route_overflow``), and its detailed route closes with no
-violation. Release 1.4 (08e841d), the grade without spares, was signed off by
-its own record and release runs in the same way.
+violation. Releases 1.5 (2963644) and 1.4 (08e841d) were signed off by their
+own record and release runs in the same way.
 
 Release 1.3, the base grade, is commit 5f21d57, and ``make signoff`` on the
-release 1.5 commit still ends ``SIGNOFF PASS`` at ``ste_track`` and the ECO'd
+release 1.6 commit still ends ``SIGNOFF PASS`` at ``ste_track`` and the ECO'd
 top ``ste_top_eco1`` (setup +0.378 ns and hold +0.070 ns at the top, +0.658
 and +0.122 ns in the partition), with release 1.3's layouts and views and
 every own check passing, so the base grade is signed off too. Its open aims

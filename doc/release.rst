@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of Meshwork-STE is the eight-lane grade with ECO 2.
+It is release 1.5's routed top with one functional change made in metal
+alone: ``STATUS[2]`` ``RESULT_STALL``, set in any core cycle in which the
+fusion scheduler has a job ready and only the lack of a result credit holds
+it, and sticky until the core reset, and ``ID`` 0x53544503 (interface
+specification, sections Configuration registers and Result stall). Ports,
+clocks, pins, outline, the partition and every cell and its place are release
+1.5's. The release is signed off: its record run on 277270d, ``make
+signoff-l8`` from a clean checkout, gave ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8_eco2``,
+with the frozen check against release 1.5's routed top, the outline goals and
+the kernel period passing, and every one of the project's own checks and the
+full-frame rate passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Change
+   * - ``ste_track_l8``
+     - ``SIGNOFF PASS``
+     - +0.622 / +0.073
+     - none, release 1.5's layout
+   * - ``ste_top_l8_eco2``
+     - ``SIGNOFF PASS``
+     - +0.213 / +0.068
+     - 16 spare cells used, 47 pins moved, one net renamed; Metal1 to Metal4
+       and Via1 to Via3
+
+On the same commit the base grade's ``make signoff`` passes both of its levels
+with release 1.3's layouts and views, and every own check passes with it, so
+the base grade stays signed off (run record *Release 1.6 sign-off: ECO 2*).
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* ECO 2. The RTL, bench and model of the grade stay as they were, and the
+  change is a patch set in ``eco/eco2`` that make applies to the grade's copy
+  (there is no model change, since the model covers the result stream). Its
+  synthesis by the frozen script is the reference of the equivalence check.
+* The layout change is one scripted stage on release 1.5's routed top
+  (``flow/eco2/apply.tcl``), which applies a readable connection table
+  (``eco/eco2/connections.txt``) and routes the 35 nets that it touches, with
+  the clock trunks and the nets of the worst setup and hold paths held. It
+  adds, removes, resizes and moves no cell. The flop is ``spare_13_sdfrbp_1``,
+  whose Q net takes the reference register's name so that equivalence checking
+  pairs them, and which keeps its clock and chain place.
+* Sign-off. ``make signoff-l8`` signs off ``ste_top_l8_eco2``, whose
+  configuration includes the top's locked limits and adds the frozen check
+  (ports, clock tree, base layers, pins, pin order and outline against
+  release 1.5's routed DEF, with Metal5 and the layers above held) and goals
+  of no cell added, removed, resized or moved and at most 70 nets rerouted.
+  The list of unused spare cells of the ECO'd top is regenerated and
+  compared, and release 1.5's list fails on exactly the 16 used cells.
+* Bench. A new run ``result_stall`` and checks of ``STATUS[2]`` in the other
+  runs, from the interface specification, with an assertion of the set rule
+  on the scheduler's terms.
+* Views. The top's hand-off views come from the ECO'd layout. Its LEF is
+  unchanged but for its source line, and its Liberty timing moves with the
+  extraction of the rerouted nets.
+
+Known limits and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's global route overflows after repair at 65 gcell edges by 71
+  tracks, as in release 1.5 (``signoff/pending``, row
+  ``l8_top_global_route_overflow``), with a clean detailed route.
+* The top's worst setup, +0.213 ns, is 117 ps under release 1.4's, and the
+  partition's worst hold, +0.073 ns, 26 ps under, as in release 1.5.
+* Spare flops are held from the clock tree stage on, not before, and release
+  1.4's blockage layout still misses setup on the released flow.
+* The base grade's ``test_mode`` branch driver is not held.
+* The bench does not catch a set rule without its ``group_active`` term,
+  which the registered ready flags make redundant, and two mutants of the
+  changed modules survive within the bars (run record).
+* The frozen check's ``layers`` holds what it names, so it names the layers
+  above the change, and the changed layers are measured by ``make GRADE=l8
+  eco2-changes``.
+* Of the 959 spare cells left, groups 13, 23 and 29 have fewer gates for a
+  next fix near the scheduler and the register file.
+
 Release 1.5
 -----------
 

@@ -1261,7 +1261,7 @@ the core reset's own gate. Nearer nets that simulation matched to the reset
 are the reset gated by a rare event (a group's counters all complete), and
 equivalence checking rejected two of them, so the term finder reports the
 head of each net's buffer chain and a reset copy must share the reset's. Every
-tapped net has at least 1.04 ns of setup slack, and the new logic on the read
+tapped net has at least 1.18 ns of setup slack, and the new logic on the read
 data registers' D pins only adds delay to paths that their hold pads already
 pad.
 

@@ -630,3 +630,43 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_6`
+     - c1f83f4
+     - ste_top_l8_eco2
+     - ECO stage trials: no access at group 29's a21oi output; equivalence failed on two reset copies gated by a rare event; frozen check with the changed layers named; routes on every layer, Metal2 to Metal4 and Metal2 to Metal3
+     - +0.213
+     - 0
+     - +0.068
+     - n/a (ECO route of 35 nets)
+     - 0 (router violations)
+     - n/a
+   * - :doc:`release_1_6`
+     - c1f83f4
+     - both (eight lanes)
+     - make signoff-l8 without the record: PASS at the partition; the top failed on its missing patched copy, and the four-state run on the new assertion's first checked cycle
+     - +0.622 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_6`
+     - 277270d
+     - both (eight lanes)
+     - make signoff-l8 with the record, SIGNOFF PASS at ste_track_l8 and ste_top_l8_eco2 with the frozen check, the ECO's goals and the outline goals; every own check and the frame rate pass
+     - +0.622 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_6`
+     - 277270d
+     - both (base grade)
+     - make signoff, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

@@ -44,6 +44,21 @@ ste_top_l8,setup_slack_ns,0.212755
 ste_top_l8,synth_cells,10443
 ste_top_l8,timed_endpoints,17024
 ste_top_l8,wire_length_um,2.23111e+06
+ste_top_l8_eco2,bench_kernel_cycles,64
+ste_top_l8_eco2,bench_workload_from_ns,73535
+ste_top_l8_eco2,bench_workload_to_ns,278326
+ste_top_l8_eco2,cell_area_um2,367104
+ste_top_l8_eco2,core_area_um2,7.06339e+06
+ste_top_l8_eco2,die_area_um2,7.09078e+06
+ste_top_l8_eco2,excepted_endpoints,0
+ste_top_l8_eco2,exceptions,3
+ste_top_l8_eco2,hold_slack_ns,0.068228
+ste_top_l8_eco2,period_ns,8.333
+ste_top_l8_eco2,power_mw,137.359
+ste_top_l8_eco2,setup_slack_ns,0.212755
+ste_top_l8_eco2,synth_cells,10438
+ste_top_l8_eco2,timed_endpoints,17026
+ste_top_l8_eco2,wire_length_um,2.23351e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
