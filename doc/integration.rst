@@ -614,7 +614,8 @@ What is signed off
 
 Release 1.6 is the eight-lane grade with ECO 2, and it is signed off. Its
 record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean checkout of
-277270d) ended ``SIGNOFF PASS`` at both
+277270d) and its release run (``SIGNOFF_FLAGS=--release`` on a clean checkout
+of b104f56, the release commit) each ended ``SIGNOFF PASS`` at both
 ``ste_track_l8`` and ``ste_top_l8_eco2`` (setup +0.213 ns and hold +0.068 ns
 at the top, +0.622 and +0.073 ns in the partition, over every mode and
 corner), with the frozen check and the outline goals met, and every one of the

@@ -4,15 +4,16 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 of Meshwork-STE is the eight-lane grade with ECO 2.
+Release 1.6 of Meshwork-STE is commit b104f56, the eight-lane grade with ECO 2.
 It is release 1.5's routed top with one functional change made in metal
 alone: ``STATUS[2]`` ``RESULT_STALL``, set in any core cycle in which the
 fusion scheduler has a job ready and only the lack of a result credit holds
 it, and sticky until the core reset, and ``ID`` 0x53544503 (interface
 specification, sections Configuration registers and Result stall). Ports,
 clocks, pins, outline, the partition and every cell and its place are release
-1.5's. The release is signed off: its record run on 277270d, ``make
-signoff-l8`` from a clean checkout, gave ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8_eco2``,
+1.5's. The release is signed off: its record runs on 277270d and b104f56 and
+its release run with the release bars on b104f56, each one ``make signoff-l8``
+from a clean checkout, gave ``SIGNOFF PASS`` at ``ste_track_l8`` and ``ste_top_l8_eco2``,
 with the frozen check against release 1.5's routed top, the outline goals and
 the kernel period passing, and every one of the project's own checks and the
 full-frame rate passed in the same run.

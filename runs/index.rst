@@ -670,3 +670,23 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_6`
+     - b104f56
+     - both (eight lanes)
+     - make signoff-l8 with the record and then with the release bars, SIGNOFF PASS at ste_track_l8 and ste_top_l8_eco2 with the frozen check and the goals; every own check and the frame rate pass; layouts equal the record run's
+     - +0.622 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_6`
+     - b104f56
+     - both (base grade)
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)

@@ -55,6 +55,38 @@ The base grade's ``make signoff`` on 277270d passed ``ste_track`` (31 checks)
 and ``ste_top_eco1`` (33) with every own check, and its three routed DEFs and
 the ECO'd top's and the partition's GDS are byte for byte release 1.3's.
 
+Release runs
+------------
+
+The release commit is b104f56. Against 277270d it adds the documents, the
+interface specification of ECO 2, this record with its pictures, the runs
+table, the rows of ``runs/signoff.csv`` that the record run wrote, the
+pending row's text and the picture targets in ``flow/eco2``. No RTL, bench,
+constraint, layout script or setting changed.
+
+* ``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean checkout of b104f56
+  (50.6 minutes) passed ``ste_track_l8`` (30 checks) and ``ste_top_l8_eco2``
+  (32) with every own check and the frame rate, left ``runs/signoff.csv`` as
+  committed, and built DEFs and GDS byte for byte those of the run on
+  277270d.
+* ``make signoff-l8 SIGNOFF_FLAGS=--release`` on a clean checkout of b104f56
+  (40.2 minutes, beside the other runs) passed ``ste_track_l8`` (31 checks,
+  the record among them) and ``ste_top_l8_eco2`` (33), with every own check,
+  every planted case and the frame rate (1,048,576 cycles a frame). Its DEFs
+  and GDS are byte for byte the record run's, and release 1.5's top, which
+  the ECO starts from, is byte for byte release 1.5's.
+* The base grade's ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  checkout of b104f56 (28.6 minutes) passed ``ste_track`` (31) and
+  ``ste_top_eco1`` (33) with every own check, and its three routed DEFs and
+  the two GDS are byte for byte release 1.3's.
+* The landing check (``.ci/run`` with an empty ``HOME``) passed on b104f56 in
+  12.9 minutes, with ECO 2's lock, design and bench and its early sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS ste_track_l8: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ste_top_l8_eco2: 33 passed; not applicable: faults
+
 Connection table
 ----------------
 
@@ -295,9 +327,12 @@ left four survivors. Two got better tests: a 64-kernel frame in the
 cycle. Two survive, within the bars (29 of 30 and 19 of 20 caught): the reset
 value of ``done[BOUNDARY]`` changed to 8, which the first group overwrites
 before any use, and the register clock's enable stuck at 1, where every
-register on that clock still changes only under its own write term. Ten
-hand-made faults of the ECO's logic with the assertions off were run through
-the whole list, and nine were caught. Dropping the ``group_active`` term of
+register on that clock still changes only under its own write term.
+Hand-made faults of the ECO's logic, with the assertions off, were run
+through the whole list. A flag never set, one not sticky, the credit term
+inverted, the ready term dropped, the busy term dropped, no reset of the
+flag, bit 2 fed from ``BUSY``, the old ``ID`` and a flag set one cycle late
+were each caught by at least one run. Dropping the ``group_active`` term of
 the set rule is not caught, because the registered ready flags are already 0
 whenever no group is active, so the term changes nothing that a port or a
 register can show.
