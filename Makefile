@@ -238,4 +238,5 @@ ifeq ($(GRADE),)
 endif
 ifeq ($(GRADE),l8)
 -include flow/eco2/eco2.mk
+-include flow/eco3/eco3.mk
 endif
