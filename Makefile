@@ -169,7 +169,7 @@ ci-eco1: eco1-source build/eco1/ste_top/synth.v
 # patched synthesis
 CI_L8_FUNCTION ?= lock,design,bench
 ci-l8:
-	$(MAKE) GRADE=l8 ci-grade ci-eco2
+	$(MAKE) GRADE=l8 ci-grade ci-eco2 ci-eco3
 ci-grade: l8-source
 	signoff run signoff/$(TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TRACK)
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TOP)

@@ -19,6 +19,10 @@ TOP_FLOW_SDC   := $(TOP_SDC) flow/top/read_margins.sdc
 TRACK_LEF     := $(BUILD)/$(TRACK)/$(TRACK).lef
 TRACK_LIB     := $(BUILD)/$(TRACK)/$(TRACK)_slow.lib
 TRACK_GDS     := $(BUILD)/$(TRACK)/final.gds
+# The final partition's abstract and slow view, which a grade with an ECO on
+# the routed partition gives; the top's own layout reads the flow's
+FINAL_TRACK_LEF ?= $(TRACK_LEF)
+FINAL_TRACK_LIB ?= $(TRACK_LIB)
 
 # Netlist with stitched scan for equivalence, placed DEFs for the early sign-off
 EQUIV_TRACK_NETLIST := $(BUILD)/$(TRACK)/5_scan_stitch.v

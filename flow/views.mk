@@ -21,7 +21,7 @@ views_netlists_$(TOP)   := $(FINAL_TRACK)/final.v $(FINAL_TOP)/final.v
 views_sdc_$(TRACK)      := $(TRACK_SDC)
 views_sdc_$(TOP)        := $(TOP_SDC)
 views_libs_$(TRACK)     :=
-views_libs_$(TOP)       := $(TRACK_LIB)
+views_libs_$(TOP)       := $(FINAL_TRACK_LIB)
 
 # A level's copies of the layout flow's GDS and netlist, the sign-off's
 # extraction of each corner (from the layout checks' nominal one),
@@ -66,9 +66,10 @@ endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 
 # The partition's abstract is the one the top was built with, written by the
-# layout flow. Its timing views are written again here, and the top's layout
-# keeps reading the flow's own.
-$(VIEWS_DIR)/$(TRACK)/$(TRACK).lef: $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
+# layout flow (after an ECO on the routed partition, from the ECO'd layout).
+# Its timing views are written again here, and the top's layout keeps
+# reading the flow's own.
+$(VIEWS_DIR)/$(TRACK)/$(TRACK).lef: $(FINAL_TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl
 	tclsh flow/views/stamp.tcl $< $@ $(FINAL_TRACK)/final.odb
 
 $(VIEWS_DIR)/$(TOP)/$(TOP).lef: flow/views/abstract_view.tcl flow/views/common.tcl $(FINAL_TOP)/final.odb

@@ -21,7 +21,7 @@ check_level_$(TRACK) := track
 check_level_$(TOP)   := top
 check_sdc_$(TRACK)   := constraints/ste_track.sdc
 check_sdc_$(TOP)     := constraints/ste_top.sdc
-check_lefs_$(TOP)    := $(TRACK_LEF)
+check_lefs_$(TOP)    := $(FINAL_TRACK_LEF)
 check_views_$(TOP)   := $(FINAL_TRACK)/$(TRACK)
 check_env = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_PARTITION=$(TRACK) CHECK_LEVEL=$(check_level_$(1)) CHECK_DEF=$(FINAL_$(1))/final.def \
   CHECK_SDC=$(check_sdc_$(1)) CHECK_LEFS="$(check_lefs_$(1))" CHECK_PARTITION_VIEWS="$(check_views_$(1))"

@@ -50,17 +50,18 @@ spare-pictures: $(foreach level,$(SPARE_LEVELS),$(SPARE_PICTURE_DIR)/$(level)_sp
 # The partition's committed fragment must match its report, and must stop
 # matching once a fix takes spare_03_nand2_1
 SPARE_CASE_DIR := $(CHECK_DIR)/spares_case
-spare-exceptions-case: $(call spare_report,$(TRACK)) $(FINAL_TRACK)/final.odb
+SPARE_TRACK    := $(notdir $(FINAL_TRACK))
+spare-exceptions-case: $(call spare_report,$(SPARE_TRACK)) $(FINAL_TRACK)/final.odb
 	@mkdir -p $(SPARE_CASE_DIR)
-	@$(CHECK_PYTHON) scripts/spare_exceptions.py $< --compare signoff/$(TRACK).spares.toml
-	@CHECK_DB=$(FINAL_TRACK)/final.odb CHECK_LEVEL_NAME=$(TRACK) CHECK_SPARE_REPORT=$(SPARE_CASE_DIR)/spares.txt \
+	@$(CHECK_PYTHON) scripts/spare_exceptions.py $< --compare signoff/$(SPARE_TRACK).spares.toml
+	@CHECK_DB=$(FINAL_TRACK)/final.odb CHECK_LEVEL_NAME=$(SPARE_TRACK) CHECK_SPARE_REPORT=$(SPARE_CASE_DIR)/spares.txt \
 	  CHECK_EDIT=tests/cases/spare_cell_used.tcl $(PNR) -exit scripts/report_spares.tcl \
 	  > $(SPARE_CASE_DIR)/report.log 2>&1 || { tail -5 $(SPARE_CASE_DIR)/report.log; exit 1; }
-	@if $(CHECK_PYTHON) scripts/spare_exceptions.py $(SPARE_CASE_DIR)/spares.txt --compare signoff/$(TRACK).spares.toml \
+	@if $(CHECK_PYTHON) scripts/spare_exceptions.py $(SPARE_CASE_DIR)/spares.txt --compare signoff/$(SPARE_TRACK).spares.toml \
 	    > $(SPARE_CASE_DIR)/compare.log 2>&1; then \
 	  echo "the committed exceptions still matched a report with spare_03_nand2_1 used"; exit 1; fi
 	@grep -E "^(differs|FAIL) " $(SPARE_CASE_DIR)/compare.log
-	@grep -q "^differs unused spare_cells: spare_03_nand2_1 is listed in signoff/$(TRACK).spares.toml but used in $(TRACK)$$" \
+	@grep -q "^differs unused spare_cells: spare_03_nand2_1 is listed in signoff/$(SPARE_TRACK).spares.toml but used in $(SPARE_TRACK)$$" \
 	  $(SPARE_CASE_DIR)/compare.log
 	@test $$(grep -c "^differs " $(SPARE_CASE_DIR)/compare.log) -eq 1
 
@@ -73,7 +74,7 @@ check-spares: $(foreach level,$(SPARE_LEVELS),$(CHECK_DIR)/$(level)/spares.log)
 # far corner: every register that it served must fail, and nothing else
 check-spares-case: $(FINAL_TRACK)/final.odb
 	@mkdir -p $(CHECK_DIR)
-	@if CHECK_DB=$< CHECK_SPARE_CLOCKS="$(SPARE_CLOCKS_$(TRACK))" CHECK_EDIT=tests/cases/spare_group_far.tcl \
+	@if CHECK_DB=$< CHECK_SPARE_CLOCKS="$(SPARE_CLOCKS_$(SPARE_TRACK))" CHECK_EDIT=tests/cases/spare_group_far.tcl \
 	    $(PNR) -exit scripts/check_spares.tcl > $(CHECK_DIR)/spares_case.log 2>&1; then \
 	  echo "the spread check passed a spare group moved away from its registers"; exit 1; fi
 	@grep -E "^(spare group|FAIL spares)" $(CHECK_DIR)/spares_case.log

@@ -103,3 +103,130 @@ $(ECO3_TOP_BUILD)/final.gds: flow/gds.py $(ECO3_TOP_BUILD)/final.def $(ECO3_TRAC
 eco3-views-track: $(ECO3_TRACK_LEF) $(ECO3_TRACK_LIBS) $(ECO3_TRACK_GDS)
 eco3-gds: $(ECO3_TRACK_GDS) $(ECO3_TOP_BUILD)/final.gds
 .PHONY: eco3-views-track eco3-gds
+
+# Spare pictures and reports of the ECO'd levels take their own environments
+$(ECO3_TRACK)_ENV = $(ECO3_TRACK_ENV)
+$(ECO3_TOP)_ENV   = $(ECO3_TOP_ENV)
+
+# Candidate spare groups, read in each level's start before its table is
+# written: distance, clock arrival, gate output access, the tapped nets'
+# layers and slack, and setup and hold at the endpoints that the change
+# enters (the partition's new path into the zero flag)
+$(ECO3_TRACK_BUILD)/reports/eco3_candidates.txt: flow/eco3/candidates.tcl flow/eco3/settings.tcl flow/eco2/hold.tcl $(ECO3_TRACK_START) \
+    flow/common.tcl flow/corners.tcl flow/clock_trunks.tcl flow/trunk_access.tcl $(TRACK_SDC)
+	@mkdir -p $(ECO3_TRACK_BUILD)/logs
+	$(ECO3_TRACK_ENV) $(PNR) -exit flow/eco3/candidates.tcl > $(ECO3_TRACK_BUILD)/logs/candidates.log 2>&1 || { tail -20 $(ECO3_TRACK_BUILD)/logs/candidates.log; exit 1; }
+
+$(ECO3_TOP_BUILD)/reports/eco3_candidates.txt: flow/eco3/candidates.tcl flow/eco3/settings.tcl flow/eco2/hold.tcl $(ECO3_TOP_START) \
+    $(ECO3_TRACK_LIBS) flow/common.tcl flow/corners.tcl flow/clock_trunks.tcl flow/trunk_access.tcl $(TOP_FLOW_SDC)
+	@mkdir -p $(ECO3_TOP_BUILD)/logs
+	$(ECO3_TOP_ENV) $(PNR) -exit flow/eco3/candidates.tcl > $(ECO3_TOP_BUILD)/logs/candidates.log 2>&1 || { tail -20 $(ECO3_TOP_BUILD)/logs/candidates.log; exit 1; }
+
+eco3-candidates: $(ECO3_TRACK_BUILD)/reports/eco3_candidates.txt $(ECO3_TOP_BUILD)/reports/eco3_candidates.txt
+	@cat $^
+.PHONY: eco3-candidates
+
+# What the ECO changed at each level against its start: no cell, the nets
+# kept, cut and routed, and the layers, with their union over both levels
+ECO3_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+$(ECO3_TRACK_BUILD)/reports/changes.txt: flow/eco2/report_changes.py $(ECO3_TRACK_BUILD)/final.def $(BUILD)/$(TRACK)/final.def $(ECO3_TRACK_TABLE)
+	python3 flow/eco2/report_changes.py --start $(BUILD)/$(TRACK)/final.def --final $(ECO3_TRACK_BUILD)/final.def \
+	  --touched $(ECO3_TRACK_BUILD)/reports/touched_nets.txt --table $(ECO3_TRACK_TABLE) --lef $(ECO3_TECH_LEF) --out $@
+
+$(ECO3_TOP_BUILD)/reports/changes.txt: flow/eco2/report_changes.py $(ECO3_TOP_BUILD)/final.def $(ECO2_BUILD)/final.def $(ECO3_TOP_TABLE)
+	python3 flow/eco2/report_changes.py --start $(ECO2_BUILD)/final.def --final $(ECO3_TOP_BUILD)/final.def \
+	  --touched $(ECO3_TOP_BUILD)/reports/touched_nets.txt --table $(ECO3_TOP_TABLE) --lef $(ECO3_TECH_LEF) --out $@
+
+$(ECO3_DIR)/changes.txt: flow/eco3/report_levels.py $(ECO3_TRACK_BUILD)/reports/changes.txt $(ECO3_TOP_BUILD)/reports/changes.txt
+	python3 flow/eco3/report_levels.py --lef $(ECO3_TECH_LEF) --out $@ \
+	  --level $(ECO3_TRACK) $(BUILD)/$(TRACK)/final.def $(ECO3_TRACK_BUILD)/final.def $(ECO3_TRACK_BUILD)/reports/cuts.txt $(ECO3_TRACK_BUILD)/reports/changes.txt \
+	  --level $(ECO3_TOP) $(ECO2_BUILD)/final.def $(ECO3_TOP_BUILD)/final.def $(ECO3_TOP_BUILD)/reports/cuts.txt $(ECO3_TOP_BUILD)/reports/changes.txt
+
+eco3-changes: $(ECO3_DIR)/changes.txt
+.PHONY: eco3-changes
+
+# The level summary must fail on a cut list that is missing
+eco3-changes-case: $(ECO3_TRACK_BUILD)/reports/changes.txt
+	@mkdir -p $(ECO3_DIR)/case
+	@: > $(ECO3_DIR)/case/cuts_empty.txt
+	@if python3 flow/eco3/report_levels.py --lef $(ECO3_TECH_LEF) --out $(ECO3_DIR)/case/changes.txt \
+	    --level $(ECO3_TRACK) $(BUILD)/$(TRACK)/final.def $(ECO3_TRACK_BUILD)/final.def $(ECO3_DIR)/case/cuts_empty.txt \
+	    $(ECO3_TRACK_BUILD)/reports/changes.txt > $(ECO3_DIR)/case/changes.log 2>&1; then \
+	  echo "the level summary passed an empty cut list"; exit 1; fi
+	@grep "^FAIL" $(ECO3_DIR)/case/changes.log
+.PHONY: eco3-changes-case
+
+# The ECO'd partition's abstract against release 1.5's, stamped as release
+# 1.5's hand-off view was, and a planted pin move that the comparison must
+# catch
+ECO3_RELEASED_LEF := $(ECO3_DIR)/released/$(TRACK).lef
+$(ECO3_RELEASED_LEF): $(TRACK_LEF) flow/views/stamp.tcl flow/views/common.tcl $(BUILD)/$(TRACK)/final.odb
+	tclsh flow/views/stamp.tcl $(TRACK_LEF) $@ $(BUILD)/$(TRACK)/final.odb
+
+eco3-lef: flow/eco3/compare_lef.py $(ECO3_RELEASED_LEF) $(VIEWS_DIR)/$(TRACK)/$(TRACK).lef
+	python3 flow/eco3/compare_lef.py $(ECO3_RELEASED_LEF) $(VIEWS_DIR)/$(TRACK)/$(TRACK).lef
+
+eco3-lef-case: flow/eco3/compare_lef.py $(ECO3_RELEASED_LEF) $(VIEWS_DIR)/$(TRACK)/$(TRACK).lef
+	@mkdir -p $(ECO3_DIR)/case
+	@awk '!done && /^ *RECT / { sub(/RECT +[0-9.]+/, "RECT  0.0"); done = 1 } { print }' $(VIEWS_DIR)/$(TRACK)/$(TRACK).lef > $(ECO3_DIR)/case/moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/$(TRACK)/$(TRACK).lef $(ECO3_DIR)/case/moved_pin.lef; then echo "the case's edit changed nothing"; exit 1; fi
+	@if python3 flow/eco3/compare_lef.py $(ECO3_RELEASED_LEF) $(ECO3_DIR)/case/moved_pin.lef > $(ECO3_DIR)/case/lef.log 2>&1; then \
+	  echo "the abstract comparison passed a moved pin"; exit 1; fi
+	@grep "^FAIL" $(ECO3_DIR)/case/lef.log
+.PHONY: eco3-lef eco3-lef-case
+
+# The released lists of unused spares against the ECO'd levels: release
+# 1.5's partition list and release 1.6's top list must each fail on exactly
+# the spare cells that the level's connection table newly uses
+define eco3_spare_case
+eco3-spare-case-$(1): $(call spare_report,$(2))
+	@mkdir -p $(ECO3_DIR)/case
+	@if $$(CHECK_PYTHON) scripts/spare_exceptions.py $$< --compare $(3) > $(ECO3_DIR)/case/spares_$(1).log 2>&1; then \
+	  echo "the released list $(3) passed $(2)"; exit 1; fi
+	@grep "^FAIL" $(ECO3_DIR)/case/spares_$(1).log
+	@sed -n 's/^differs unused spare_cells: \(spare_[0-9]*_[a-z0-9_]*\) is listed in .* but used in $(2)$$$$/\1/p' \
+	  $(ECO3_DIR)/case/spares_$(1).log | sort > $(ECO3_DIR)/case/spares_$(1)_differ.txt
+	@grep -o "^spare_[0-9]*_[a-z0-9_]*" $(4) | sort -u > $(ECO3_DIR)/case/spares_$(1)_table.txt
+	@{ grep -o "spare_[0-9]*_[a-z0-9_]*" $(5) || true; } | sort -u > $(ECO3_DIR)/case/spares_$(1)_earlier.txt
+	@comm -23 $(ECO3_DIR)/case/spares_$(1)_table.txt $(ECO3_DIR)/case/spares_$(1)_earlier.txt > $(ECO3_DIR)/case/spares_$(1)_new.txt
+	@test $$$$(grep -c "^differs " $(ECO3_DIR)/case/spares_$(1).log) -eq $$$$(wc -l < $(ECO3_DIR)/case/spares_$(1)_new.txt)
+	@cmp $(ECO3_DIR)/case/spares_$(1)_differ.txt $(ECO3_DIR)/case/spares_$(1)_new.txt
+	@echo "$(3) fails on the $$$$(wc -l < $(ECO3_DIR)/case/spares_$(1)_new.txt) spare cells that $(4) newly uses and on no other name"
+.PHONY: eco3-spare-case-$(1)
+endef
+$(eval $(call eco3_spare_case,track,$(ECO3_TRACK),signoff/$(TRACK).spares.toml,$(ECO3_TRACK_TABLE),/dev/null))
+$(eval $(call eco3_spare_case,top,$(ECO3_TOP),signoff/$(ECO2_LEVEL).spares.toml,$(ECO3_TOP_TABLE),$(ECO2_TABLE)))
+eco3-spare-case: eco3-spare-case-track eco3-spare-case-top
+.PHONY: eco3-spare-case
+
+# Pictures: the partition's touched region with the touched nets' wires and
+# the used spare cells marked, and the whole ECO'd top
+runs/$(ECO3_TRACK)_region.png: flow/eco2/picture.py $(ECO3_TRACK_GDS) $(ECO3_TRACK_BUILD)/final.def $(ECO3_TRACK_TABLE)
+	$(GDS_TOOL) flow/eco2/picture.py --final $(ECO3_TRACK_BUILD)/final.def --gds $(ECO3_TRACK_GDS) \
+	  --touched $(ECO3_TRACK_BUILD)/reports/touched_nets.txt --table $(ECO3_TRACK_TABLE) --area 690 480 820 620 --width 420 --out $@
+
+runs/$(ECO3_TOP)_region.png: flow/eco2/picture.py $(ECO3_TOP_BUILD)/final.gds $(ECO3_TOP_BUILD)/final.def $(ECO3_TOP_TABLE)
+	$(GDS_TOOL) flow/eco2/picture.py --final $(ECO3_TOP_BUILD)/final.def --gds $(ECO3_TOP_BUILD)/final.gds \
+	  --touched $(ECO3_TOP_BUILD)/reports/touched_nets.txt --table $(ECO3_TOP_TABLE) --area 1200 2060 1340 2170 --width 420 --out $@
+
+eco3-picture: runs/$(ECO3_TRACK)_region.png runs/$(ECO3_TOP)_region.png
+.PHONY: eco3-picture
+
+# The sign-off reads both patched levels: the patched copy, both reference
+# syntheses and the ECO'd partition's views, which the top's configuration
+# names. Its own runs take the ECO'd levels and ECO 3's RTL, and ECO 3's
+# checks replace ECO 2's.
+SIGNOFF_INPUTS     += $(ECO3_SRC)/applied.txt $(ECO3_DIR)/$(TRACK)/synth.v $(ECO3_DIR)/$(TOP)/synth.v $(ECO3_TRACK_LIBS) $(ECO3_TRACK_LEF)
+XPROP_CASE_FILE    := $(ECO3_SRC)/rtl/ste_axi_registers.sv
+SIGNOFF_XPROP_TOP   = XPROP_TOP_NETLIST=$(FINAL_TOP)/final.v XPROP_RTL="$(ECO3_TOP_RTL)" XPROP_CASE_FILE=$(XPROP_CASE_FILE)
+SIGNOFF_GRADE_RUNS := $(filter-out eco2-%,$(SIGNOFF_GRADE_RUNS)) eco3-candidates eco3-changes eco3-changes-case \
+  eco3-lef eco3-lef-case eco3-spare-case
+
+# Landing check of ECO 3: function of the patched copy at both levels and
+# the early sign-off of both syntheses
+ci-eco3: eco3-source $(ECO3_DIR)/$(TRACK)/synth.v $(ECO3_DIR)/$(TOP)/synth.v
+	signoff run signoff/$(ECO3_TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(ECO3_TRACK)
+	signoff run signoff/$(ECO3_TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(ECO3_TOP)
+	signoff run signoff/$(ECO3_TRACK).toml -j $(TOOL_THREADS) --early $(ECO3_DIR)/$(TRACK)/synth.v --out build/signoff-early-$(ECO3_TRACK)
+	signoff run signoff/$(ECO3_TOP).toml -j $(TOOL_THREADS) --early $(ECO3_DIR)/$(TOP)/synth.v --out build/signoff-early-$(ECO3_TOP)
+.PHONY: ci-eco3

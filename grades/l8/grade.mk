@@ -25,22 +25,34 @@ COLUMN_PICTURE_AREA := 1000 1000 1700 1700
 # The four-state run reads the grade's copy of the register file
 XPROP_CASE_FILE := $(L8_SRC)/rtl/ste_axi_registers.sv
 
-# Release 1.6's top is release 1.5's routed top after ECO 2 (flow/eco2).
-# FINAL_ste_top_l8=build/l8/ste_top_l8 SIGNOFF_ste_top_l8=ste_top_l8 gives
-# release 1.5's own.
-FINAL_$(TOP)        = $(BUILD)/$(TOP)_eco2
-SIGNOFF_$(TOP)      = $(TOP)_eco2
-FINAL_$(TOP)_eco2  := $(BUILD)/$(TOP)_eco2
+# Release 1.7 is ECO 3 at both levels (flow/eco3): release 1.5's routed
+# partition and release 1.6's ECO'd top (release 1.5's routed top after ECO
+# 2, flow/eco2), each changed in metal. The top's layout and the partition's
+# hand-off views read the ECO'd partition's abstract and timing views.
+# FINAL_ste_track_l8=build/l8/ste_track_l8 SIGNOFF_ste_track_l8=ste_track_l8
+# FINAL_ste_top_l8=build/l8/ste_top_l8_eco2 SIGNOFF_ste_top_l8=ste_top_l8_eco2
+# gives release 1.6's own.
+FINAL_$(TRACK)       = $(BUILD)/$(TRACK)_eco3
+SIGNOFF_$(TRACK)     = $(TRACK)_eco3
+FINAL_$(TOP)         = $(BUILD)/$(TOP)_eco3
+SIGNOFF_$(TOP)       = $(TOP)_eco3
+FINAL_$(TRACK)_eco3 := $(BUILD)/$(TRACK)_eco3
+FINAL_$(TOP)_eco2   := $(BUILD)/$(TOP)_eco2
+FINAL_$(TOP)_eco3   := $(BUILD)/$(TOP)_eco3
+FINAL_TRACK_LEF      = $(FINAL_$(TRACK))/$(TRACK).lef
+FINAL_TRACK_LIB      = $(FINAL_$(TRACK))/$(TRACK)_slow.lib
 
 # Spare groups for metal-only fixes on both levels (specification, section
 # Spare cells), each serving the registers of the clocks named here. The
-# pass-through bus's two stages on clk_rfbus get none. The top's report and
-# list of unused cells are those of its final layout, after ECO 2.
-SPARE_LEVELS          := $(TRACK) $(notdir $(FINAL_$(TOP)))
+# pass-through bus's two stages on clk_rfbus get none. The reports and lists
+# of unused cells are those of the final layouts, after ECO 3.
+SPARE_LEVELS          := $(notdir $(FINAL_$(TRACK))) $(notdir $(FINAL_$(TOP)))
 SPARE_CLOCKS_$(TRACK) := clk_core
 SPARE_CLOCKS_$(TOP)   := clk_core clk_axi
-SPARE_CLOCKS_$(TOP)_eco2 := clk_core clk_axi
-spare_picture_width_$(TOP)_eco2 := 2200
+SPARE_CLOCKS_$(TRACK)_eco3 := clk_core
+SPARE_CLOCKS_$(TOP)_eco3   := clk_core clk_axi
+spare_picture_width_$(TRACK)_eco3 := 1000
+spare_picture_width_$(TOP)_eco3   := 2200
 
 # The lists of unused spare cells, which the sign-off compares with the
 # committed ones
@@ -58,7 +70,7 @@ build/eco1/src/applied.txt: FORCE
 
 # The scan shift simulation reads copies of the routed netlists without the
 # spare buffers and inverters, whose outputs are open
-SIGNOFF_SCAN_TRACK := $(BUILD)/scan/$(TRACK)_final.v
+SIGNOFF_SCAN_TRACK := $(BUILD)/scan/$(notdir $(FINAL_$(TRACK)))_final.v
 SIGNOFF_SCAN_TOP   := $(BUILD)/scan/$(notdir $(FINAL_$(TOP)))_final.v
 $(BUILD)/scan/%_final.v: scripts/scan_netlist.py $(BUILD)/%/final.v
 	$(or $(PYTHON_EXE),python3) scripts/scan_netlist.py $(BUILD)/$*/final.v $@
