@@ -27,7 +27,7 @@ if {$::env(FLOW_LEVEL) eq "track"} {
   }
   set eco_endpoints {{u_normalizer.zero1$_DFF_P_/D}}
 } else {
-  set eco_clocks {clk_axi}
+  set eco_clocks {clk_core clk_axi}
   set eco_anchors {
     registers {{u_registers.axi_rdata[0]$_SDFF_PP0_} {u_registers.axi_rdata[1]$_SDFF_PP0_} {u_registers.axi_rdata[2]$_SDFF_PP0_}}
   }
