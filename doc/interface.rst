@@ -262,8 +262,8 @@ and then an 8-bit log-likelihood ``llr``. All divisions below truncate, and
    same for all 64 lags of a kernel.
 2. ``er = Er >> h`` (at most 15 bits), ``es = min(Es >> h, 65535)``,
    ``c = C >> h`` clamped to -32768 and 32767.
-3. If ``c <= 0`` or ``er * es = 0``, then ``p = 0``. Otherwise
-   ``p = min(255, (256 c^2) / (er es))``.
+3. If ``c <= 0``, ``er * es = 0`` or ``Er < 1024``, then ``p = 0``.
+   Otherwise ``p = min(255, (256 c^2) / (er es))``.
 4. ``u = 256 - p`` (1 to 256), ``e = floor(log2 u)`` (0 to 8),
    ``f = ((u - 2^e) * 32) >> e`` (0 to 31) and
    ``llr = min(255, 32 (8 - e) - f)``.
@@ -271,6 +271,18 @@ and then an 8-bit log-likelihood ``llr``. All divisions below truncate, and
 Step 4 is Mitchell's approximation of ``-32 log2(1 - p/256)``. It is monotonic
 in ``p``, gives 0 for ``p = 0`` and 255 for ``p = 255``. Examples: ``p = 128``
 gives 32, ``p = 192`` gives 64 and ``p = 254`` gives 224.
+
+The term ``Er < 1024`` in step 3 is the reference-energy floor. It exists from
+release 1.7 on the eight-lane grade. The base grade and every release up to
+1.6 have no floor, and their step 3 reads ``If c <= 0 or er * es = 0``.
+A reference energy below 1024 is an RMS under about 5.7 LSB of the 12-bit
+sample, about 51 dB under full scale, where the reference window holds little
+beyond the receive chain's noise and its correlation with any search window is
+noise as well. Such a kernel gives ``p = 0``, and so ``llr = 0``, at all 64
+lags, and it adds nothing to its own fused vector or to its neighbours'.
+Because ``er >= 16384`` whenever ``h > 0``, ``Er < 1024`` holds exactly when
+``er < 1024``, that is when bits [14:10] of ``er`` are all 0, and the block
+tests it in that form.
 
 Fusion
 ------
@@ -303,6 +315,15 @@ The divisor is at least 1 because ``Fm < Fb`` and ``Fp <= Fb``, and ``frac``
 lies between -64 and 64. The axial displacement in 1/128 of a sample is
 ``d = 128 a + frac`` (-2112 to 1984).
 
+A kernel whose vector is all 0 fuses like any other. Where a kernel and all
+four of its neighbours lie below the reference-energy floor (section
+Normalization and log-likelihood), every ``F[q]`` is 0. The tie then gives
+``b = 0``, the first lag of its row, so ``EDGE`` is set, ``frac = 0`` and
+``d = -2048``, and the peak score ``F[b]`` is 0. Such a result carries
+``LOW_SCORE`` whenever ``MINIMUM_SCORE`` is above 0. It is the normal result
+inside any shadow three lines wide and three kernels deep, and it measures no
+displacement.
+
 Strain
 ------
 
@@ -315,6 +336,14 @@ The slope of ``d`` against the kernel index is ``S / 84``, and the strain in
 samples per sample is ``S / 172032`` (``84 x 16 x 128``), because kernels are 16
 samples apart and ``d`` is in 1/128 of a sample. For ``k < 7`` the strain is 0 and
 ``STRAIN_VALID`` is clear.
+
+``STRAIN_VALID`` depends on ``k`` alone. A strain whose eight-kernel window
+(kernels ``k - 7`` to ``k`` of the line) holds a result with ``F[b] = 0``
+carries no meaning, although ``STRAIN_VALID`` is set, because the ``d`` of
+that result is the first lag's offset and not a measured displacement. From
+release 1.7 such results occur inside every shadow of the size given in
+section Peak search and subsample fit, and each of them leaves the strains
+of its own kernel and of the next seven on its line with no meaning.
 
 Result stream
 -------------
@@ -370,7 +399,9 @@ high and the DMA never idle.
 
 At its reset value of 0, ``MINIMUM_SCORE`` is above no score and
 ``LOW_SCORE`` stays 0. A host that never writes ``SCORE_THRESHOLD`` therefore
-receives the result stream of release 1.2 bit for bit.
+receives the result stream of release 1.2 bit for bit, up to release 1.6.
+From release 1.7 the reference-energy floor changes the results of kernels
+near weak reference windows.
 
 Configuration registers
 -----------------------
@@ -390,11 +421,15 @@ writes and answers ``SLVERR``; every other access answers ``OKAY``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53544503
-     - Block identifier and version. 0x53544503 in release 1.6 (the
-       eight-lane grade with ECO 2). The base grade (release 1.3) and
-       release 1.5 of the eight-lane grade read 0x53544502, and release 1.2
-       reads 0x53544501.
+     - 0x53544504
+     - Block identifier and version, by release:
+
+       * 0x53544504: release 1.7 (the eight-lane grade with ECO 3, which
+         adds the reference-energy floor)
+       * 0x53544503: release 1.6 (the eight-lane grade with ECO 2)
+       * 0x53544502: the base grade (release 1.3) and releases 1.4 and 1.5
+         of the eight-lane grade
+       * 0x53544501: release 1.2
    * - 0x004
      - ``CONTROL``
      - RW
@@ -519,8 +554,8 @@ one on the words of the first group's last result. In back-to-back full frames
 groups and 8 to 16 kernels, every first word came 61 cycles after its job's
 start and ``s2 - s0`` lay between 80 and 312 cycles.
 
-The flag changes nothing else in the block. A host that reads neither ``ID``
-nor ``STATUS[2]`` sees release 1.5's behaviour on every port.
+The flag changes nothing else in the block. In release 1.6 a host that reads
+neither ``ID`` nor ``STATUS[2]`` sees release 1.5's behaviour on every port.
 
 Where requests meet
 -------------------
