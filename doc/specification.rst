@@ -1277,3 +1277,322 @@ other nets near the touched ones. The stage checks that no cell was added,
 removed, resized or moved and that the chains keep their flops and order,
 extracts, and writes DEF, GDS and netlist. The run record gives the nets
 rerouted and moved and the layers changed.
+
+ECO 3: reference-energy floor (release 1.7)
+-------------------------------------------
+
+Release 1.7 is release 1.6 with one more functional change, made in metal
+alone at both levels of the eight-lane grade. In the partition, a kernel whose
+reference window holds too little energy contributes no log-likelihood. At
+the top, ``ID`` becomes 0x53544504 so that a host can tell the releases
+apart. No port, clock, register, pipeline stage or base layer changes at
+either level, and releases 1.6 and earlier build as they were. The interface
+specification gives the floor and the results it leads to (sections
+Normalization and log-likelihood, Peak search and subsample fit, and Strain).
+
+In an anechoic or shadowed region the reference window holds little beyond
+the receive chain's noise, so its normalized correlation with any search
+window is noise as well. Without a floor such a kernel's vector still has a
+random peak of up to 255. The peak wins the kernel's own peak search and
+enters the fused vectors of its four neighbours with the weights ``wa`` and
+``wl``, and the result cannot be told from a good one at the host. With the
+floor the kernel's own vector is 0, its result comes from its neighbours
+alone, and it no longer pulls theirs.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+A kernel whose reference energy ``Er`` is below 1024 gives ``p = 0``, and so
+``llr = 0``, at all 64 lags. That is an RMS under about 5.7 LSB of the 12-bit
+sample, about 51 dB under full scale. Because ``er`` is at least 16384
+whenever ``h > 0``, the test is ``er < 1024``, which reads only the top five
+bits of ``er``. A kernel with a zero vector fuses like any other, and the
+fusion, peak search and strain are unchanged.
+
+The normalizer already has a zero flag (``zero1``), which forces ``p = 0``
+when ``c <= 0`` or when ``er`` or ``es`` is 0. The flag is loaded in the
+stage that holds the lag's copy of ``er`` (``scaled0``), and the floor is one
+more term of it, ``below_floor = scaled0[14:10] == 0``. At the top the
+change is the ``ID`` constant. ECO 3 is a patch set of its own in
+``eco/eco3``, covering the RTL, the model and the bench, applied after ECO
+2's. The patched RTL's synthesis by the frozen script is the reference of
+each level's equivalence check.
+
+The floor changes results in existing cases, since the quiet frame has
+kernels with ``Er`` of a few thousand and below. The patched model's expected
+results therefore go into a cases folder of ECO 3's own, ``tests/cases/eco3``,
+with its own check, and only ECO 3's levels read it. The folders that the base
+grade, ECO 1 and release 1.6 read stay as they are.
+
+The floor is a constant. Pins and their order are frozen at both levels, so
+no port can be added or given a new use, and a programmable floor needs a
+base-layer revision.
+
+The floor's cost
+~~~~~~~~~~~~~~~~
+
+A weak but coherent echo below the floor loses its own vector too, and its
+result then comes from its neighbours alone. This is why the floor is set
+low, at 1024.
+
+Where a kernel and all four of its neighbours are below the floor, its fused
+vector is all 0, and its result has a peak score of 0 and measures no
+displacement (interface specification, section Peak search and subsample
+fit). That is the normal result inside any shadow three lines wide and three
+kernels deep. ``STRAIN_VALID`` depends only on ``k``, so it is still set on
+the strains whose eight-kernel window holds such a result, although those
+strains carry no meaning. The interface specification states both, and the
+integration notes tell the host to discard those strains and to set
+``MINIMUM_SCORE`` to at least 1, which gives such results ``LOW_SCORE``.
+Clearing ``STRAIN_VALID`` in logic is left to a base-layer revision.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition the floor term is built in group 23, a ``clk_core`` group
+44.4 um from the normalizer's zero-flag logic, from nets that the routed
+partition already has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Nets read
+   * - ``er[11]`` and ``er[10]`` both clear (``eco3_er_bits_11_10_clear``)
+     - Group 23: ``nor2_0``
+     - ``u_normalizer.scaled0[10]``, ``u_normalizer.scaled0[11]``
+   * - ``er == 0`` (``eco3_er_zero``)
+     - Group 23: ``inv_0``
+     - ``_15574_`` (``er`` not zero)
+   * - ``er`` at or above the floor (``eco3_er_above_floor``), the
+       complement of ``er < 1024`` or ``er == 0``
+     - Group 23: ``a21oi_0``
+     - ``_15573_`` (``er[14:12]`` clear) on ``A1``, the NOR2 on ``A2``,
+       ``er == 0`` on ``B1``
+   * - Zero flag with the floor
+     - None. Input ``C`` of the flag's last gate ``_30991_`` (NAND4) moves
+       from ``_15574_`` to ``eco3_er_above_floor``
+     - ``eco3_er_above_floor``
+
+Since ``er == 0`` implies ``er < 1024``, the new term is the complement of
+``er < 1024`` alone, and it still covers the test of ``er == 0`` that the
+input carried before. The plan had the
+flag register's D pin move onto the new gate's output. The term enters one
+input of the flag's last gate instead, and the D pin does not move, because
+the flag's D net ``_15575_`` is routed on Metal3 and Metal4, so a cut in it
+would change Metal4 and Via3, while ``_15574_`` has Metal2 and Metal3 only.
+Three spare cells and no flop are used, and 567 of the partition's 570 spare
+cells stay unused.
+
+At the top, bits [2:0] of ``ID`` go from 011 to 100 in the read data cones of
+``axi_rdata[2:0]``, beside ECO 2's terms. The read multiplexer has no net that
+selects ``ID``, since ECO 2 formed its term inside ``spare_23_a21oi_0``, so
+the select is rebuilt from ECO 2's address terms: ``eco2_id_mapped`` (NOR of
+``_06130_``, address not mapped, and ``_06141_``, address bit 4) and
+``eco2_index_even_low`` (NOR of address bits 3 and 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Nets read
+   * - ``ID`` select, low at address 0x000 (``eco3_id_selected_n``)
+     - Group 23: ``nand2_0`` (new)
+     - ``eco2_id_mapped``, ``eco2_index_even_low``
+   * - ``ID[0]`` to 0: ``axi_rdata[0]``'s D returns to its old D net
+     - None, and ``eco2_read_data0`` and ``eco2_read_data0_n`` are removed
+     - ``net7295``
+   * - ``ID[1]`` to 0: ``axi_rdata[1]``'s old D net unless selected,
+       ``NOT(select OR NOT net7268)``
+     - Group 23: ``inv_0`` and ``a21oi_0``, ECO 2's ``ID[0]`` cells, the
+       inverter now on ``net7268``
+     - ``net7268`` (the old D net), with ``eco2_id_mapped`` and
+       ``eco2_index_even_low`` left on ``A1`` and ``A2`` as in ECO 2
+   * - ``ID[2]`` to 1: ``B1`` of ECO 2's ``spare_29_o21ai_0``, whose output
+       is ``axi_rdata[2]``'s D, takes 0 under the select
+     - Group 29: ``mux2_0`` (new), passing ``eco2_read_data2_n`` when the
+       select is off and ``A0``, left on the group's low tie, when it is on
+     - ``eco2_read_data2_n`` (ECO 2's complement of the old D net),
+       ``eco3_id_selected_n``
+
+Two new spare cells are used at the top, 18 in all, and 957 of 975 stay
+unused.
+
+The connection tables ``eco/eco3/connections_track.txt`` (10 rows) and
+``eco/eco3/connections_top.txt`` (13 rows) list every moved pin. The change
+report (``make GRADE=l8 eco3-changes``) gives what the layout stage did with
+each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - ``ste_track_l8_eco3``
+     - ``ste_top_l8_eco3``
+   * - Kept, with a new branch routed
+     - ``_15573_``, ``u_normalizer.scaled0[10]`` and ``[11]``
+     - ``eco2_id_mapped``, ``eco2_index_even_low``
+   * - Cut back to nothing, having lost their only load, then routed to
+       their new one
+     - ``_15574_``
+     - ``net7268``, ``net7295``, ``eco2_read_data2_n``
+   * - Tie nets routed again whole
+     - ``spare_23_lo``, ``spare_23_hi``
+     - ``spare_23_lo``, ``spare_23_hi``, ``spare_29_lo``, ``spare_29_hi``
+   * - New
+     - ``eco3_er_bits_11_10_clear``, ``eco3_er_zero``,
+       ``eco3_er_above_floor``
+     - ``eco3_id_selected_n``, ``eco3_read_data1``,
+       ``eco3_read_data1_old_n``, ``eco3_read_data2_n``
+   * - Removed
+     - None
+     - ``eco2_read_data0``, ``eco2_read_data0_n``
+   * - Untouched and moved by the router
+     - None
+     - None
+   * - With changed wiring, in all
+     - 9
+     - 15
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+The candidate reports (``make GRADE=l8 eco3-candidates``) are read in each
+level's start before its table is written: release 1.5's routed partition and
+release 1.6's ECO'd top. They rank the groups by distance from the cells that
+the change enters, with each spare flop's clock arrival, the gate outputs
+without pin access, and the layers and slack of every net to be tapped.
+
+In the partition, group 23 is the nearest to the zero-flag logic and every
+output has access. The tapped nets ``scaled0[10]``, ``scaled0[11]``,
+``_15573_`` and ``_15574_`` have no wire above Metal3, and the setup slack
+through them is about 6.7 ns. Hold on the new path was read in release 1.5's
+database before the table was written. The flag's D has a hold slack of
++0.119 ns at the fast corner on a path of two gates (``cross0[28]`` through
+``_27291_`` into ``_30991_``). The new path from ``scaled0[10]`` and ``[11]``
+passes three gates (the NOR2, the A21OI and the NAND4), and the hold slack
+through those two nets is +0.126 and +0.125 ns there.
+
+At the top, groups 29 and 23 are the two ``clk_axi`` groups, the clock of
+the read data registers, and the nearest to those registers, 55.2 and
+68.8 um from them. ``spare_29_a21oi_0``'s output still has no pin access, so
+group 29 gives its multiplexer and group 23 the NAND2 of the select.
+
+Layout
+~~~~~~
+
+Each level is changed by one scripted stage (``flow/eco3/apply.tcl``) on its
+start, which make first rebuilds byte for byte. The start is release 1.5's
+routed partition for ``ste_track_l8_eco3`` and release 1.6's ECO'd top for
+``ste_top_l8_eco3``. The pin moves go in after the incremental global route
+has started. A net that only gains pins keeps its wires, and only the new
+branch is routed. A net that loses a pin is cut back from it to the nearest
+junction or remaining pin (``flow/eco3/branches.tcl``). Tie nets that lose
+pins are routed again whole, and nets left with no pin are removed. Touched
+nets route on Metal2 and Metal3.
+
+The router holds these nets as fixed metal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held nets
+     - Partition
+     - Top
+   * - Clock trunks
+     - 287
+     - 347
+   * - Nets of the 20 worst setup and hold paths
+     - 97
+     - 301
+   * - Untouched nets with a wire on Metal4 or above within 20 um of a
+       touched net's cells
+     - 150
+     - 159
+
+Both routes end with no router violation and no antenna violation, and no
+cell is added, removed, resized or moved. No untouched net moved at either
+level. A kept net does not keep every start shape, however. Where the new
+branch joins, the router redrew a few of them, all on Metal2 and Metal3:
+6 of 28 on ``scaled0[10]``, 1 of 28 on ``scaled0[11]`` and 1 of 24 on
+``eco2_index_even_low``, and none on the other kept nets. This is a partial
+departure from the rule that such a net keeps its wires, and the change
+report counts it for every net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Changed
+     - Why
+   * - Metal1, Via1
+     - At both levels
+     - Where the touched nets reach the cells' pins
+   * - Metal2, Via2, Metal3
+     - At both levels
+     - The touched nets, which route on Metal2 and Metal3
+   * - Via3 and above
+     - At neither level
+     - Touched nets stay below Metal4, tapped nets have no wire above Metal3
+       where a choice exists, and untouched nets with Metal4 wires near the
+       change are held
+
+The union over both levels is Metal1, Via1, Metal2, Via2 and Metal3, so the
+aim is met with no layer beyond it. The figures in this section are those of
+the ECO 3 layout runs and their change report (``make GRADE=l8
+eco3-changes``).
+
+Hierarchy
+~~~~~~~~~
+
+The partition is one master placed four times, so the ECO'd partition is
+used in all four places. Its LEF abstract equals release 1.5's but for its
+source line, which ``make GRADE=l8 eco3-lef`` checks, with a planted pin move
+in ``eco3-lef-case``. Its Liberty views are rebuilt from the ECO'd layout,
+one corner a session, and in the ECO 3 layout runs their slow-corner arcs
+moved by fractions of a picosecond against release 1.5's. Its GDS is the one
+merged into the top's. The top signs off with the ECO'd partition's views,
+its levels check reads the ECO'd partition's own sign-off run, and flat
+timing runs with the ECO'd partition's netlist and parasitics in all four
+places.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configurations ``ste_track_l8_eco3`` and ``ste_top_l8_eco3``
+include the locked ``ste_track_l8.limits.toml`` and
+``ste_top_l8.limits.toml``. Each level's equivalence check compares the
+routed netlist with the synthesis of that level's patched RTL. The frozen
+check starts from the level's previous routed DEF, release 1.5's partition
+and release 1.6's ECO'd top, and keeps ports, clock tree, base layers, pins,
+pin order and outline. It holds every layer from Via3 up as released and has
+no exception. Its goals allow no cell to be added, removed, resized or
+moved. Each level's list of unused spare cells is regenerated from the ECO'd
+layout, and a planted case holds the released list against it, which must
+fail on the newly used cells (3 in the partition, 2 at the top). The mutants
+of the partition's sign-off are drawn from ``ste_normalizer``, and the
+partition's bench also runs frames with ``Er`` at 1023, 1024, 32767 and
+32768, a shadow and a frame wholly below the floor. These drive the floor
+term both ways, so that a mutant that drops it can be caught, which the
+workload alone cannot do (its smallest ``Er`` is 683,714).
+
+Partial sign-off runs of both levels have passed these checks so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checks passed
+   * - ``ste_track_l8_eco3``
+     - ``equiv`` 6 of 6, ``frozen`` 12 of 12, ``slack`` 30 of 30 (setup
+       +0.620 ns and hold +0.0727 ns, against +0.6215 and +0.0727 ns in
+       release 1.5), ``electrical`` 19 of 19, ``clocks`` 10 of 10
+   * - ``ste_top_l8_eco3``
+     - ``equiv``, ``frozen`` 14 of 14, ``slack`` 36 of 36, ``electrical``
+       19 of 19
+
+The bench, the mutants, LVS, DRC and the top's levels check have not run on
+the ECO'd levels yet. The record run of release 1.7 runs them and gives the
+top's timing figures.
