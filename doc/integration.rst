@@ -609,6 +609,67 @@ is unchanged but for its header line. Its Liberty views are written again
 from the ECO'd layout, and their arcs pass the check against flat timing. The top's worst setup and hold
 stay +0.213 and +0.068 ns.
 
+ECO 3 (release 1.7)
+-------------------
+
+Release 1.7 is release 1.6 with one more functional ECO, made in metal alone
+at both levels of the eight-lane grade. A kernel whose reference energy is
+below a fixed floor contributes no log-likelihood, so a kernel in an anechoic
+or shadowed region no longer gives a random peak or pulls its neighbours'
+results. ``ID`` reads 0x53544504 (interface specification, sections
+Normalization and log-likelihood and Configuration registers). A driver tells
+the releases apart by ``ID``, and only 0x53544504 carries the floor. Release
+1.6 reads 0x53544503 and has the stall flag without the floor, and the base
+grade and releases 1.4 and 1.5 of the eight-lane grade read 0x53544502.
+
+The floor is a constant, and no register sets or disables it. A programmable
+floor needs a base-layer revision, because the pins and their order are
+frozen at both levels.
+
+At the centre of a shadow three lines wide and three kernels deep, a kernel
+and all four of its neighbours lie below the floor. Its result has a peak
+score ``F[b]`` of 0, with ``EDGE`` set and a displacement that measures
+nothing (interface specification, section Peak search and subsample fit). ``STRAIN_VALID``
+depends on the kernel index alone, so it is still set on the strains whose
+eight-kernel window holds such a result, although those strains carry no
+meaning. A host must therefore:
+
+* set ``MINIMUM_SCORE`` to at least 1, so that every result with
+  ``F[b] = 0`` carries ``LOW_SCORE``
+* discard the strain of every kernel whose window, the kernel itself and the
+  seven before it on its line, holds a result with ``F[b] = 0``
+
+The displacement of such a result measures nothing either. Clearing
+``STRAIN_VALID`` in logic is left to a base-layer revision. A weak but
+coherent echo below the floor loses its own vector as well, and its result
+then comes from its neighbours alone.
+
+No port, pin, clock, register, cell or base layer changes. Release 1.7
+changes five masks against release 1.6, the union of the layers changed at
+the two levels: Metal1, Via1, Metal2, Via2 and Metal3. Release 1.6 changed
+Metal1 to Metal4 and Via1 to Via3 against release 1.5. Every cell, fill
+included, keeps its master and place, and Via3 and every layer above it are
+release 1.6's, which the sign-off's frozen check proves at each level against
+the level's previous routed DEF. The partition's LEF is release 1.5's but for
+its source line, and its Liberty views are written again from the ECO'd
+layout.
+
+The grade's make now builds release 1.7. ``make signoff-l8`` signs off
+``ste_track_l8_eco3`` and ``ste_top_l8_eco3``, and the top reads the ECO'd
+partition's abstract, timing views and GDS. The make variables choose
+release 1.6's own layouts and sign-off configurations instead:
+
+.. code-block:: sh
+
+   make signoff-l8 FINAL_ste_track_l8=build/l8/ste_track_l8 \
+       SIGNOFF_ste_track_l8=ste_track_l8 \
+       FINAL_ste_top_l8=build/l8/ste_top_l8_eco2 \
+       SIGNOFF_ste_top_l8=ste_top_l8_eco2
+
+Release 1.7 is not yet signed off, and release 1.6 stays the grade's signed-off
+release until the record run of release 1.7 passes. The run record of release
+1.7 will give its figures.
+
 What is signed off
 ------------------
 
