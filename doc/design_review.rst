@@ -416,6 +416,108 @@ The review found the faults below.
        ``ID`` carries the flag.
      - Bench read of ``ID``; integration notes
 
+Review of ECO 3
+---------------
+
+The plan's change for release 1.7, a reference-energy floor in the partition
+and a new ``ID`` at the top, made in metal alone at both levels of the
+eight-lane grade (specification, section ECO 3), was reviewed against release
+1.6 as released, with its model, bench cases and layout flows. The review
+found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D31
+     - serious
+     - In a shadow (samples 112 to 207 of every line replaced by noise of
+       5 LSB, G = 1, K = 16), every kernel whose four neighbours are also
+       below the floor gets a fused vector of zeros, and so ``b = 0``,
+       ``EDGE`` and ``d = -2048``. The strains of kernels 10 to 15, whose
+       windows hold these results, come out between -5477 and 7797 against
+       a true -430 (kernel 14 has ``S`` = 31,190, a strain of about 18%),
+       and ``STRAIN_VALID`` is still set on them.
+     - The interface specification states the all-zero result and that a
+       strain whose window holds it carries no meaning. The integration
+       notes tell the host to discard such strains and to set
+       ``MINIMUM_SCORE`` to at least 1. Clearing ``STRAIN_VALID`` in logic
+       waits for a base-layer revision.
+     - The bench's floor runs on the patched model's shadow case, the
+       interface specification and the integration notes
+   * - D32
+     - serious
+     - The frames and stalls runs of every release read one cases folder,
+       which its check holds to one model. The quiet frame has kernels with
+       ``Er`` of 2,624 and 3,154, and a floor at 4096 changes 17 of its 64
+       results. Whichever expected results are committed, either release
+       1.7's bench fails or those of the base grade and release 1.6 do.
+     - ECO 3 has a cases folder of its own (``tests/cases/eco3``) with its
+       own check, read only by ECO 3's levels. The floor is 1024, and the
+       plan states what it costs.
+     - The cases check of each folder, with the base grade's and release
+       1.6's benches unchanged in the same make run
+   * - D33
+     - serious
+     - Only the partition level mutates ``ste_normalizer``, and its bench
+       ran the workload alone. The workload's smallest ``Er`` is 683,714
+       (``h = 5``), so ``er[14]`` is 1 at every lag and the new term is
+       always 0. A mutant that drops the term survives.
+     - The partition's ECO level also runs frames with ``Er`` at 1023,
+       1024, 32767 and 32768, a shadow and a frame wholly below the floor.
+     - Partition sign-off bench and mutants of ``ste_normalizer`` on
+       ``ste_track_l8_eco3``
+   * - D34
+     - serious
+     - The rule that a net keeps its existing wires shorts every net that
+       loses a pin, since the old wire still reaches a pin that now belongs
+       to another net.
+     - A net that loses a pin is cut back from it to the nearest junction
+       or remaining pin, tie nets are routed again whole, and the change
+       report counts the cuts.
+     - The ECO's detailed route with no violation, LVS and DRC of both
+       levels, the change report's cut counts
+   * - D35
+     - serious
+     - Keeping the tapped nets' wires removes only one of the two causes of
+       ECO 2's change to Metal4 and Via3. The route window still lets the
+       router move untouched nets with Metal4 wiring, and it moved five of
+       them in ECO 2.
+     - Touched nets route on Metal2 and Metal3, tapped nets have no wire
+       above Metal3 where a choice exists, and untouched nets in the window
+       with wires on Metal4 or above are held.
+     - The change report's layers at both levels, the frozen check with
+       Via3 and above held
+   * - D36
+     - minor
+     - The plan gave "the partition has no configuration port" as the reason
+       for a constant floor, which is false (``cfg_kernels_m1``).
+     - The reason given is that pins and their order are frozen at both
+       levels.
+     - None needed
+   * - D37
+     - minor
+     - The plan took ``ID`` from "the existing select nets", which do not
+       exist. ECO 2 formed its select term inside a spare gate, and
+       ``spare_29_a21oi_0``'s output has no pin access.
+     - The select is rebuilt from ECO 2's address terms with gates of the
+       nearest ``clk_axi`` groups, and the specification names the cells.
+     - Equivalence of ``axi_rdata[2:0]`` at the top, bench read of ``ID``
+   * - D38
+     - minor
+     - The partition level is named ``ste_track_l8_eco3`` while the top's
+       macro stays ``ste_track_l8``, so the top's levels check can look up
+       the sign-off run of the wrong level.
+     - The top's levels check reads the ECO'd partition's own run, through
+       the macro's report setting, and the macro's views come from the ECO'd
+       build.
+     - The top's levels check on the ECO'd partition's run
+
 Runs
 ----
 
@@ -538,3 +640,43 @@ Runs
      - D30
      - Exists. 0x53544503 in every run; the integration notes, section ECO
        2, say which ``ID`` carries the flag
+   * - The bench's floor runs on the patched model's shadow case
+     - D31
+     - Not run yet. The record run of release 1.7 runs them. The interface
+       specification (sections Peak search and subsample fit, and Strain)
+       and the integration notes (section ECO 3) state the all-zero result
+       and the host's handling
+   * - The cases check of ``tests/cases`` and of ``tests/cases/eco3``, with
+       the benches of the base grade and release 1.6 in the same make run
+     - D32
+     - Not run yet. The record run of release 1.7 runs them
+   * - Sign-off bench and mutants of ``ste_normalizer`` on
+       ``ste_track_l8_eco3``
+     - D33
+     - Not run yet. The record run of release 1.7 runs them
+   * - The ECO 3 layout runs at both levels and their change report
+       (``make GRADE=l8 eco3-changes``)
+     - D34, D35
+     - Exists. 0 router and 0 antenna violations at both levels. The
+       partition has 1 net cut back to nothing and 2 tie nets routed whole,
+       and the top has 3 nets cut back to nothing, 4 tie nets routed whole
+       and 2 nets removed. Layers changed are Metal1,
+       Metal2, Metal3, Via1 and Via2 at both levels, and no untouched net
+       moved
+   * - LVS and DRC of ``ste_track_l8_eco3`` and ``ste_top_l8_eco3``
+     - D34
+     - Not run yet. The record run of release 1.7 runs them
+   * - Frozen check with Via3 and above held, in the partial sign-off runs
+       of both levels
+     - D35
+     - Exists. ``frozen`` 12 of 12 in the partition and 14 of 14 at the top
+   * - Equivalence of the top, ``axi_rdata[2:0]`` included, in the partial
+       sign-off run of ``ste_top_l8_eco3``
+     - D37
+     - Exists. ``equiv`` passes
+   * - Bench read of ``ID`` on the ECO'd top
+     - D37
+     - Not run yet. The record run of release 1.7 runs it
+   * - The top's levels check on the ECO'd partition's own sign-off run
+     - D38
+     - Not run yet. The record run of release 1.7 runs it
