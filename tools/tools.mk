@@ -14,5 +14,9 @@ SIM := poppy sim --threads $(TOOL_THREADS)
 # Equivalence: $(EQUIV) LEVEL NETLIST HINTS_DIR WORK_DIR RTL_FILE...
 EQUIV := EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh
 
+# Equivalence from the reset of two versions of one module's RTL:
+# $(EQUIV_RESET) MODULE CLOCK RESET WORK_DIR GOLDEN_RTL... -- CANDIDATE_RTL...
+EQUIV_RESET := EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck_reset.sh
+
 # Versions, for tools/README.rst
 TOOL_VERSIONS := gatesyn --version; laypnr --version; poppy --version; eqcheck --version
