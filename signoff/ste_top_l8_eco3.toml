@@ -75,8 +75,11 @@ names = ["rf_in_data[12]", "rf_in_data[13]", "rf_in_data[14]",
 reason = "bits [16n+15:16n+12] of rf_in_data are ignored"
 
 # Mutants are drawn from the module that ECO 3 changes at this level, the
-# register file. The others are release 1.6's RTL unchanged, whose mutants
-# that release's sign-off drew. The partition is a macro at this level.
+# register file, and from the level's own top module, which cannot be kept.
+# The others are release 1.6's RTL unchanged, whose mutants that release's
+# sign-off drew. The partition is a macro at this level, and the fusion,
+# peak search, strain and result stream lie inside the estimator, which is
+# kept whole.
 [[mutants.keep]]
 module = "ste_bus_stage"
 reason = "unchanged by ECO 3"
@@ -94,27 +97,7 @@ module = "ste_estimator"
 reason = "unchanged by ECO 3"
 
 [[mutants.keep]]
-module = "ste_fit_divider"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_fusion"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_fusion_scheduler"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_peak_search"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
 module = "ste_reset_sync"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_result_stream"
 reason = "unchanged by ECO 3"
 
 [[mutants.keep]]
@@ -122,19 +105,7 @@ module = "ste_status"
 reason = "unchanged by ECO 3"
 
 [[mutants.keep]]
-module = "ste_strain"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_top"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
 module = "ste_track_l8"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_volume_store"
 reason = "unchanged by ECO 3"
 
 # Power over the workload's steady state, between the first and last frame ends

@@ -87,9 +87,11 @@ built = "build/l8/views/ste_track_l8/ste_track_l8.lef"
 committed = "views/l8/ste_track_l8_*.lib"
 built = "build/l8/views/ste_track_l8/ste_track_l8_*.lib"
 
-# Mutants are drawn from the module that ECO 3 changes, the normalizer. The
-# others are release 1.5's RTL unchanged, whose mutants that release's
-# sign-off drew.
+# Mutants are drawn from the module that ECO 3 changes, the normalizer, and
+# from the level's own top module, which cannot be kept. The others are
+# release 1.5's RTL unchanged, whose mutants that release's sign-off drew.
+# The reference store, the sample queues and the tile memories lie inside
+# the lane feed and the tile buffer, which are kept whole.
 [[mutants.keep]]
 module = "ste_clock_gate"
 reason = "unchanged by ECO 3"
@@ -115,27 +117,11 @@ module = "ste_llr_map"
 reason = "unchanged by ECO 3"
 
 [[mutants.keep]]
-module = "ste_reference"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
 module = "ste_reset_sync"
 reason = "unchanged by ECO 3"
 
 [[mutants.keep]]
-module = "ste_sample_queue"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_sram_512x64"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
 module = "ste_tile_buffer"
-reason = "unchanged by ECO 3"
-
-[[mutants.keep]]
-module = "ste_track_l8"
 reason = "unchanged by ECO 3"
 
 # The spare cells that ECO 3 leaves unused, listed from the ECO'd level's
