@@ -1,7 +1,15 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -327,6 +327,146 @@
+@@ -3,6 +3,7 @@
+ 
+ import argparse
+ import filecmp
++import itertools
+ import math
+ import os
+ import random
+@@ -327,6 +328,245 @@
      return speckle_frame(rng, 1, 8, {})
  
  
@@ -121,6 +129,105 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return pre, post
 +
 +
++def faint_frame(rng, reference_gain, search_top, search_fall):
++    """Frame of G = 1, K = 16 whose post lines are scaled down along the line,
++    from 1/search_top at its top by a factor of search_fall to its bottom.
++    With loud references, h > 0 and es = Es >> h runs down to 0, where the
++    cross sum can still leave c > 0 and p must be 0. With references at
++    1/16, h = 0 and es is small, so that the low bits of er es decide the
++    last quotient bit."""
++    kernels = 16
++    length = model.line_length(kernels)
++    tissue = Speckle(rng, length)
++
++    def displacement(depth):
++        return 1.4 + 0.008 * depth
++
++    def scale(depth):
++        return reference_gain / (search_top * search_fall ** (depth / length))
++
++    pre = {line: quantize([value * reference_gain
++                           for value in tissue.beam(line)])
++           for line in range(4)}
++    post = {}
++    for line in range(-1, 5):
++        values = tissue.beam(line, displacement)
++        post[line] = quantize([value * scale(n) for n, value in
++                               enumerate(values)])
++    return pre, post
++
++
++def short_of_step(cross, energy_ref, energy_search):
++    """True where p would be one step higher, with a new llr, if er es were
++    smaller by 4, and bit 2 of er es is set, so that the quotient turns on
++    the low bits of the divisor."""
++    shift = model.shift_count(energy_ref)
++    er = energy_ref >> shift
++    es = min(energy_search >> shift, 65535)
++    c = min(max(cross >> shift, -32768), 32767)
++    divisor = er * es
++    if c <= 0 or divisor <= 4 or not divisor & 4:
++        return False
++    p = model.normalize(cross, energy_ref, energy_search, shift)
++    closer = min(255, (256 * c * c) // (divisor - 4))
++    return (closer > p and model.log_likelihood(closer)
++            != model.log_likelihood(p))
++
++
++def nudges_to_step(reference, search):
++    """Moves of one or two samples of search, by up to 8 each, that leave the
++    lag of reference and search short of a step, smallest first."""
++    energy_ref = sum(value * value for value in reference)
++    cross = sum(r * v for r, v in zip(reference, search))
++    energy_search = sum(value * value for value in search)
++    moves = [((j, sign * size),) for j in range(len(search))
++             for size in range(1, 9) for sign in (1, -1)]
++    moves += [pair for pair in itertools.combinations(
++        [move for (move,) in moves], 2) if pair[0][0] != pair[1][0]]
++    found = []
++    for chosen in moves:
++        new_cross = cross + sum(step * reference[j] for j, step in chosen)
++        new_energy = energy_search + sum(2 * step * search[j] + step * step
++                                         for j, step in chosen)
++        if short_of_step(new_cross, energy_ref, new_energy):
++            found.append((sum(abs(step) for _, step in chosen), chosen))
++    return [chosen for _, chosen in sorted(found)]
++
++
++def dim_frame(rng):
++    """The faint frame with references at 1/16. At the peak lag of one kernel
++    on each line, the first from kernel 4 on where it works, one or two
++    search samples are moved by a few steps so that the lag is short of a
++    step of p by less than er es less 4 would reach, and the peak stays."""
++    pre, post = faint_frame(rng, 1.0 / 16.0, 4.0, 10.0)
++    results = model.frame_results(1, 16, 2, 1, pre, post)
++    for line in range(4):
++        done = False
++        for kernel in range(4, 16):
++            index = 16 * line + kernel
++            lag = results[index]["lag"]
++            _, axial, lateral = model.lag_info(lag)
++            base = model.STEP * (kernel + 1)
++            reference = pre[line][base:base + model.KERNEL]
++            search = post[line + lateral]
++            start = base + axial
++            window = search[start:start + model.KERNEL]
++            for moves in nudges_to_step(reference, window)[:8]:
++                for j, step in moves:
++                    search[start + j] += step
++                if (model.frame_results(1, 16, 2, 1, pre, post)[index]["lag"]
++                        == lag):
++                    done = True
++                    break
++                for j, step in moves:
++                    search[start + j] -= step
++            if done:
++                break
++        if not done:
++            raise ValueError("no lag short of a step on line %d" % line)
++    return pre, post
++
++
 +def silent_frame(rng):
 +    """Frame of G = 1, K = 16 of echoes so weak that every kernel's Er lies
 +    below the floor, whose search lines still follow the tissue."""
@@ -148,13 +255,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # Cases
  
  CASES = [
-@@ -345,13 +485,19 @@
+@@ -345,13 +585,20 @@
                           (2, 16, 2, 1, "speckle", 0x1F4),
                           (1, 16, 2, 1, "offset", 0x8F7),
                           (1, 8, 2, 1, "speckle", 0)]),
 +    ("floor", 1010, [(1, 16, 2, 1, "floor")]),
 +    ("shadow", 1011, [(1, 16, 2, 1, "shadow", 0x1FE)]),
 +    ("silent", 1012, [(1, 16, 2, 1, "silent", 0x001)]),
++    ("faint", 1013, [(1, 16, 2, 1, "faint"), (1, 16, 2, 1, "dim")]),
  ]
  
  
@@ -169,7 +277,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      if minimum_score and not (min(scores) < minimum_score <= max(scores)
                                and minimum_score in scores):
          raise ValueError("threshold %d does not split scores %d to %d at one "
-@@ -373,6 +519,12 @@
+@@ -373,6 +620,16 @@
              pre, post = quiet_frame(rng)
          elif kind == "offset":
              pre, post = offset_frame(rng)
@@ -179,6 +287,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            pre, post = shadow_frame(rng)
 +        elif kind == "silent":
 +            pre, post = silent_frame(rng)
++        elif kind == "faint":
++            pre, post = faint_frame(rng, 1.0, 12.0, 50.0)
++        elif kind == "dim":
++            pre, post = dim_frame(rng)
          else:
              shifts = {}
              if groups > 1:
