@@ -73,7 +73,7 @@
       "build/l8/eco3/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/eco3"
     ],
     "seconds": 40,
     "plusargs": [

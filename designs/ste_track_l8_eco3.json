@@ -51,11 +51,14 @@
       "build/l8/eco3/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/eco3"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +lanes=8"
+      "+test=workload +lanes=8",
+      "+test=floor +lanes=8",
+      "+test=stalls +seed=1 +lanes=8",
+      "+test=backlog +lanes=8"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_track0"
