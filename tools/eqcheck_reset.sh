@@ -1,9 +1,11 @@
 #!/bin/sh
-# Proves one version of a module's RTL equal at its ports, from the reset on,
-# to a gate netlist that gatesyn makes of another version, with eqcheck
+# Proves with eqcheck that whatever a gate netlist of one version of a
+# module's RTL does at its ports from the reset on, another version does too
+# from some power-up. Run it both ways to prove two versions alike.
 # Usage: tools/eqcheck_reset.sh MODULE CLOCK RESET WORK_DIR GOLDEN_RTL... -- CANDIDATE_RTL...
-#   RESET is held low for four cycles of CLOCK on both sides, and test_enable
-#   is held at 0. Exit 0 equal, 1 not equal, anything else no answer.
+#   The candidate is mapped to the kit's cells. RESET is held low for four
+#   cycles of CLOCK, and test_enable is held at 0. Exit 0 proved, 1 a
+#   difference found, anything else no answer.
 #   Environment: PDK_ROOT, EQUIV_THREADS.
 set -eu
 
@@ -54,7 +56,7 @@ input_paths:
 verilog_design1_top: '$module'
 verilog_design2_top: '$module'
 liberty_files: ['$lib']
-mode: reset
+mode: replace
 reset: {$reset: 0}
 reset_cycles: 4
 golden_x: $golden_x
