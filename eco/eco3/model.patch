@@ -71,7 +71,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def floor_gains(line):
 +    """Amplitude of each 16-sample step of a line, from the Er wanted of the
-+    kernel that reads it; the other steps take a middle level."""
++    kernel that reads it. The other steps take a middle level."""
 +    gains = {}
 +    for kernel, target in FLOOR_TARGETS[line]:
 +        for step in (kernel + 1, kernel + 2):

@@ -36,7 +36,7 @@ diff -ruN a/tb/ste_tb_cases.svh b/tb/ste_tb_cases.svh
 diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 --- a/tb/ste_tb_checks.sv
 +++ b/tb/ste_tb_checks.sv
-@@ -0,0 +1,146 @@
+@@ -0,0 +1,152 @@
 +`timescale 1ns/1ps
 +
 +// Checkers bound into the RTL by module, compiled beside the bench for runs
@@ -44,10 +44,13 @@ diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 +// built without them.
 +
 +// Reference-energy floor: every lag of a kernel whose Er, rebuilt from h and
-+// er as taken with its lag 0, lies below 1024 leaves with llr = 0
++// er as taken with its lag 0, lies below 1024 leaves with llr = 0. The test
++// enable opens every clock gate, so the check rests from then until the next
++// reset.
 +module ste_tb_floor_check (
 +  input logic        clk,
 +  input logic        reset_n,
++  input logic        test_enable,
 +  input logic        admit,
 +  input logic [5:0]  lag,
 +  input logic [3:0]  energy_shift,
@@ -70,9 +73,11 @@ diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 +
 +  always @(posedge clk) begin
 +    if (!reset_n) begin
-+      checking <= 1'b1;
++      checking <= !test_enable;
 +      lag_below <= '0;
 +    end else begin
++      if (test_enable)
++        checking <= 1'b0;
 +      lag_below <= {lag_below[14:1], admit && below};
 +      if (admit && lag == 6'd0)
 +        kernel_below <= below;
@@ -91,6 +96,7 @@ diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 +bind ste_normalizer ste_tb_floor_check u_floor_check (
 +  .clk           (clk),
 +  .reset_n       (reset_n),
++  .test_enable   (test_enable),
 +  .admit         (admit),
 +  .lag           (lag),
 +  .energy_shift  (energy_shift),
