@@ -230,3 +230,4 @@ ci-eco3: eco3-source $(ECO3_DIR)/$(TRACK)/synth.v $(ECO3_DIR)/$(TOP)/synth.v
 	signoff run signoff/$(ECO3_TRACK).toml -j $(TOOL_THREADS) --early $(ECO3_DIR)/$(TRACK)/synth.v --out build/signoff-early-$(ECO3_TRACK)
 	signoff run signoff/$(ECO3_TOP).toml -j $(TOOL_THREADS) --early $(ECO3_DIR)/$(TOP)/synth.v --out build/signoff-early-$(ECO3_TOP)
 .PHONY: ci-eco3
+-include flow/eco3/function.mk
