@@ -108,7 +108,9 @@ strain over a window that holds an all-zero result carries no meaning,
 although ``STRAIN_VALID`` is set, and is checked bit for bit all the same. The
 run fails if the frames give no all-zero result, none with ``LOW_SCORE`` or
 no strain over a window that holds one. The partition level runs it beside
-the workload, whose smallest ``Er`` never reaches the floor. The top level
+the workload, whose smallest ``Er`` never reaches the floor, and beside
+``stalls`` and ``backlog``, whose held result stream stops the normalizer
+while a pass waits at its end. The top level
 has twelve runs already, the most a bench may have, and plays the same
 frames at the end of its ``frames`` run.
 
@@ -175,5 +177,6 @@ at its module's ports from the reset, both ways.
 
 Dropping ``group_active`` from the set term of ``RESULT_STALL`` changes
 nothing at the ports either, since the registered ready flags are 0 whenever
-no group is active. No run was found that tells it apart, but the proof finds
-no relation between the registers within its budget, and it stays unproved.
+no group is active. The proof at the scheduler's ports finds no run that
+tells the two apart, but no relation between their registers either, so it
+stays unproved and has no make target.
