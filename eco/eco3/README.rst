@@ -31,8 +31,12 @@ grade's patches and ECO 2's:
      - ECO 3's cases folder, the expected ``ID``, the run ``floor``, the
        floor's frames at the end of the ``frames`` run, and checkers of the
        normalizer and of the register clock gate for runs on the RTL alone
-
-Connection tables of both levels are to follow.
+   * - ``connections_track.txt``
+     - The connection table that the layout stage applies to release 1.5's
+       routed partition
+   * - ``connections_top.txt``
+     - The connection table that the layout stage applies to release 1.6's
+       ECO'd top
 
 .. code-block:: sh
 
@@ -44,6 +48,13 @@ Connection tables of both levels are to follow.
    make GRADE=l8 eco3-floor-case    # the floor run must fail on release 1.6's RTL
    make GRADE=l8 eco2-survivors     # ECO 2's surviving mutants, killed or proved alike
    make GRADE=l8 eco3-survivors     # ECO 3's surviving mutants, killed or proved alike
+   make GRADE=l8 eco3-candidates    # candidate spare groups in both levels' starts
+   make GRADE=l8 eco3-route-track   # the ECO on release 1.5's routed partition
+   make GRADE=l8 eco3-route-top     # the ECO on release 1.6's ECO'd top
+   make GRADE=l8 eco3-gds           # the GDS of both ECO'd levels
+   make GRADE=l8 eco3-changes       # nets kept, cut and routed, layers changed at both levels
+   make GRADE=l8 eco3-lef           # the ECO'd partition's abstract against release 1.5's
+   make signoff-l8                  # sign-off of ste_track_l8_eco3 and ste_top_l8_eco3
 
 To change a patch, edit the patched copy and write the patch again with
 ``diff -ruN`` against a copy with only the earlier patches applied, with
@@ -180,3 +191,16 @@ nothing at the ports either, since the registered ready flags are 0 whenever
 no group is active. The proof at the scheduler's ports finds no run that
 tells the two apart, but no relation between their registers either, so it
 stays unproved and has no make target.
+
+Connection tables
+-----------------
+
+Each row of a table moves one instance pin from its old net to a new one
+(``-`` for an open output), as in ECO 2's. The layout stage applies the rows
+after its incremental global route has started, so that a net that only
+gains pins keeps its wires and gets a new branch. A net that loses a pin is
+cut back from it to the nearest junction or remaining pin, a tie net that
+loses pins is routed again whole, and a net left with no pin is removed. The
+stage stops if a pin is not on the old net that its row names, if a net ends
+with two drivers or none, or if any cell was added, removed, resized or
+moved.

@@ -220,11 +220,12 @@ SIGNOFF_INPUTS     += $(ECO3_SRC)/applied.txt $(ECO3_DIR)/$(TRACK)/synth.v $(ECO
 XPROP_CASE_FILE    := $(ECO3_SRC)/rtl/ste_axi_registers.sv
 SIGNOFF_XPROP_TOP   = XPROP_TOP_NETLIST=$(FINAL_TOP)/final.v XPROP_RTL="$(ECO3_TOP_RTL)" XPROP_CASE_FILE=$(XPROP_CASE_FILE)
 SIGNOFF_GRADE_RUNS := $(filter-out eco2-%,$(SIGNOFF_GRADE_RUNS)) eco3-candidates eco3-changes eco3-changes-case \
-  eco3-lef eco3-lef-case eco3-spare-case
+  eco3-lef eco3-lef-case eco3-spare-case eco3-cases-check eco3-model-diff eco3-rtl-checks eco3-floor-case \
+  eco2-survivors eco3-survivors
 
 # Landing check of ECO 3: function of the patched copy at both levels and
 # the early sign-off of both syntheses
-ci-eco3: eco3-source $(ECO3_DIR)/$(TRACK)/synth.v $(ECO3_DIR)/$(TOP)/synth.v
+ci-eco3: eco3-source eco3-cases-check $(ECO3_DIR)/$(TRACK)/synth.v $(ECO3_DIR)/$(TOP)/synth.v
 	signoff run signoff/$(ECO3_TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(ECO3_TRACK)
 	signoff run signoff/$(ECO3_TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(ECO3_TOP)
 	signoff run signoff/$(ECO3_TRACK).toml -j $(TOOL_THREADS) --early $(ECO3_DIR)/$(TRACK)/synth.v --out build/signoff-early-$(ECO3_TRACK)
