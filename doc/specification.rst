@@ -1318,11 +1318,16 @@ change is the ``ID`` constant. ECO 3 is a patch set of its own in
 2's. The patched RTL's synthesis by the frozen script is the reference of
 each level's equivalence check.
 
-The floor changes results in existing cases, since the quiet frame has
-kernels with ``Er`` of a few thousand and below. The patched model's expected
-results therefore go into a cases folder of ECO 3's own, ``tests/cases/eco3``,
-with its own check, and only ECO 3's levels read it. The folders that the base
-grade, ECO 1 and release 1.6 read stay as they are.
+The patched model's expected results go into a cases folder of ECO 3's own,
+``tests/cases/eco3``, with its own check, and only ECO 3's levels read it.
+The folders that the base grade, ECO 1 and release 1.6 read stay as they
+are. A floor of 4096 would have changed 17 of the quiet frame's 64 results,
+whose kernels reach down to an ``Er`` of 2,624. At 1024 the earlier cases
+come out of the patched generator byte for byte as before, and the new cases
+``floor``, ``shadow`` and ``silent`` differ from release 1.6's model in 163
+of ECO 3's 1,788 results (``make GRADE=l8 eco3-model-diff``). A single folder
+could still not serve both models, because the new cases' results belong to
+ECO 3's model alone.
 
 The floor is a constant. Pins and their order are frozen at both levels, so
 no port can be added or given a new use, and a programmable floor needs a
