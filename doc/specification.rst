@@ -1322,7 +1322,8 @@ The patched model's expected results go into a cases folder of ECO 3's own,
 ``tests/cases/eco3``, with its own check, and only ECO 3's levels read it.
 The folders that the base grade, ECO 1 and release 1.6 read stay as they
 are. A floor of 4096 would have changed 17 of the quiet frame's 64 results,
-whose kernels reach down to an ``Er`` of 2,624. At 1024 the earlier cases
+whose kernels reach down to an ``Er`` of 2,624 (design review, finding D32).
+At 1024 the earlier cases
 come out of the patched generator byte for byte as before, and the new cases
 ``floor``, ``shadow`` and ``silent`` differ from release 1.6's model in 163
 of ECO 3's 1,788 results (``make GRADE=l8 eco3-model-diff``). A single folder
