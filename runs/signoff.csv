@@ -59,6 +59,21 @@ ste_top_l8_eco2,setup_slack_ns,0.212755
 ste_top_l8_eco2,synth_cells,10438
 ste_top_l8_eco2,timed_endpoints,17026
 ste_top_l8_eco2,wire_length_um,2.23351e+06
+ste_top_l8_eco3,bench_kernel_cycles,64
+ste_top_l8_eco3,bench_workload_from_ns,73535
+ste_top_l8_eco3,bench_workload_to_ns,278326
+ste_top_l8_eco3,cell_area_um2,367104
+ste_top_l8_eco3,core_area_um2,7.06339e+06
+ste_top_l8_eco3,die_area_um2,7.09078e+06
+ste_top_l8_eco3,excepted_endpoints,0
+ste_top_l8_eco3,exceptions,3
+ste_top_l8_eco3,hold_slack_ns,0.068228
+ste_top_l8_eco3,period_ns,8.333
+ste_top_l8_eco3,power_mw,137.359
+ste_top_l8_eco3,setup_slack_ns,0.212755
+ste_top_l8_eco3,synth_cells,10463
+ste_top_l8_eco3,timed_endpoints,17026
+ste_top_l8_eco3,wire_length_um,2.23371e+06
 ste_track,bench_kernel_cycles,88
 ste_track,bench_workload_from_ns,99067
 ste_track,bench_workload_to_ns,380656
@@ -89,3 +104,18 @@ ste_track_l8,setup_slack_ns,0.621496
 ste_track_l8,synth_cells,18940
 ste_track_l8,timed_endpoints,17979
 ste_track_l8,wire_length_um,993041
+ste_track_l8_eco3,bench_kernel_cycles,64
+ste_track_l8_eco3,bench_workload_from_ns,73535
+ste_track_l8_eco3,bench_workload_to_ns,278326
+ste_track_l8_eco3,cell_area_um2,414734
+ste_track_l8_eco3,core_area_um2,1.08723e+06
+ste_track_l8_eco3,die_area_um2,1.09514e+06
+ste_track_l8_eco3,excepted_endpoints,0
+ste_track_l8_eco3,exceptions,3
+ste_track_l8_eco3,hold_slack_ns,0.072693
+ste_track_l8_eco3,period_ns,8.333
+ste_track_l8_eco3,power_mw,29.6599
+ste_track_l8_eco3,setup_slack_ns,0.620179
+ste_track_l8_eco3,synth_cells,18894
+ste_track_l8_eco3,timed_endpoints,17979
+ste_track_l8_eco3,wire_length_um,993179

@@ -209,7 +209,12 @@ runs/$(ECO3_TOP)_region.png: flow/eco2/picture.py $(ECO3_TOP_BUILD)/final.gds $(
 	$(GDS_TOOL) flow/eco2/picture.py --final $(ECO3_TOP_BUILD)/final.def --gds $(ECO3_TOP_BUILD)/final.gds \
 	  --touched $(ECO3_TOP_BUILD)/reports/touched_nets.txt --table $(ECO3_TOP_TABLE) --area 1200 2060 1340 2170 --width 420 --out $@
 
-eco3-picture: runs/$(ECO3_TRACK)_region.png runs/$(ECO3_TOP)_region.png
+runs/$(ECO3_TOP)_routed.png: flow/picture.tcl $(ECO3_TOP_BUILD)/final.def
+	@mkdir -p $(ECO3_TOP_BUILD)/logs
+	$(ECO3_TOP_ENV) FLOW_PICTURE=$@ FLOW_PICTURE_WIDTH=1100 FLOW_PICTURE_DEF=$(ECO3_TOP_BUILD)/final.def QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(ECO3_TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(ECO3_TOP_BUILD)/logs/picture.log; exit 1; }
+
+eco3-picture: runs/$(ECO3_TRACK)_region.png runs/$(ECO3_TOP)_region.png runs/$(ECO3_TOP)_routed.png
 .PHONY: eco3-picture
 
 # The sign-off reads both patched levels: the patched copy, both reference
