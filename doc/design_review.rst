@@ -640,43 +640,48 @@ Runs
      - D30
      - Exists. 0x53544503 in every run; the integration notes, section ECO
        2, say which ``ID`` carries the flag
-   * - The bench's floor runs on the patched model's shadow case
+   * - The ``floor`` run on the patched model's ``shadow`` case at both
+       levels, on RTL and on the ECO'd netlists (run record of release 1.7)
      - D31
-     - Not run yet. The record run of release 1.7 runs them. The interface
-       specification (sections Peak search and subsample fit, and Strain)
-       and the integration notes (section ECO 3) state the all-zero result
-       and the host's handling
-   * - The cases check of ``tests/cases`` and of ``tests/cases/eco3``, with
-       the benches of the base grade and release 1.6 in the same make run
+     - Exists. Every result and strain as the patched model gives; the
+       all-zero results carry ``b = 0``, ``EDGE``, ``d = -2048``, a score of
+       0 and ``LOW_SCORE``. The interface specification and the integration
+       notes state the result and the host's handling
+   * - ``make GRADE=l8 eco3-cases-check``: the check of ``tests/cases`` and
+       of ``tests/cases/eco3``, with a planted changed result; the base
+       grade's ``make signoff`` on the release commit
      - D32
-     - Not run yet. The record run of release 1.7 runs them
-   * - Sign-off bench and mutants of ``ste_normalizer`` on
-       ``ste_track_l8_eco3``
+     - Exists. Both folders match their models, the changed result is
+       refused, and the base grade's benches pass on ``tests/cases``
+       unchanged. At a floor of 1024 the earlier cases do not change
+   * - Sign-off ``bench`` and ``mutants`` of ``ste_normalizer`` on
+       ``ste_track_l8_eco3``; the floor's assertion in ``make GRADE=l8
+       eco3-rtl-checks``
      - D33
-     - Not run yet. The record run of release 1.7 runs them
+     - Exists. 29 of 30 mutants and 19 of 20 in control logic caught; the
+       assertion holds in all 13 runs and fires on release 1.6's RTL
    * - The ECO 3 layout runs at both levels and their change report
        (``make GRADE=l8 eco3-changes``)
      - D34, D35
      - Exists. 0 router and 0 antenna violations at both levels. The
        partition has 1 net cut back to nothing and 2 tie nets routed whole,
        and the top has 3 nets cut back to nothing, 4 tie nets routed whole
-       and 2 nets removed. Layers changed are Metal1,
-       Metal2, Metal3, Via1 and Via2 at both levels, and no untouched net
-       moved
-   * - LVS and DRC of ``ste_track_l8_eco3`` and ``ste_top_l8_eco3``
+       and 2 nets removed. Layers changed are Metal1, Metal2, Metal3, Via1
+       and Via2 at both levels, and no untouched net moved
+   * - LVS and DRC of ``ste_track_l8_eco3`` and ``ste_top_l8_eco3`` (record
+       run of release 1.7)
      - D34
-     - Not run yet. The record run of release 1.7 runs them
-   * - Frozen check with Via3 and above held, in the partial sign-off runs
-       of both levels
+     - Exists. ``lvs`` 10 of 10 and 12 of 12, ``drc`` 3 of 3 at both
+   * - Frozen check with Via3 and above held (record run of release 1.7)
      - D35
      - Exists. ``frozen`` 12 of 12 in the partition and 14 of 14 at the top
-   * - Equivalence of the top, ``axi_rdata[2:0]`` included, in the partial
-       sign-off run of ``ste_top_l8_eco3``
+   * - Equivalence of the top, ``axi_rdata[2:0]`` included, and the bench's
+       read of ``ID`` (record run of release 1.7)
      - D37
-     - Exists. ``equiv`` passes
-   * - Bench read of ``ID`` on the ECO'd top
-     - D37
-     - Not run yet. The record run of release 1.7 runs it
-   * - The top's levels check on the ECO'd partition's own sign-off run
+     - Exists. ``equiv`` 6 of 6; ``ID`` reads 0x53544504 in every run on the
+       RTL and on both netlists
+   * - The top's ``levels`` check on the ECO'd partition's own sign-off run
+       (record run of release 1.7)
      - D38
-     - Not run yet. The record run of release 1.7 runs it
+     - Exists. It reads ``build/signoff/ste_track_l8_eco3/report.json`` and
+       passes

@@ -666,12 +666,21 @@ release 1.6's own layouts and sign-off configurations instead:
        FINAL_ste_top_l8=build/l8/ste_top_l8_eco2 \
        SIGNOFF_ste_top_l8=ste_top_l8_eco2
 
-Release 1.7 is not yet signed off, and release 1.6 stays the grade's signed-off
-release until the record run of release 1.7 passes. The run record of release
-1.7 will give its figures.
+Release 1.7 is signed off by its record run on 95a24b7 and its release run
+on the release commit (run record of release 1.7).
 
 What is signed off
 ------------------
+
+Release 1.7 is the eight-lane grade with ECO 3, and it is signed off. Its
+record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+95a24b7) and its release run (``SIGNOFF_FLAGS=--release`` on a clean checkout
+of the release commit) each ended ``SIGNOFF PASS`` at both
+``ste_track_l8_eco3`` and ``ste_top_l8_eco3`` (setup +0.620 ns and hold +0.073
+ns in the partition, +0.213 and +0.068 ns at the top), with the frozen checks
+and the outline goals met, and every one of the project's own checks and the
+full-frame rate passed in the same run. The open aims are release 1.6's,
+listed below and in the release notes, section Release 1.7.
 
 Release 1.6 is the eight-lane grade with ECO 2, and it is signed off. Its
 record run (``make signoff-l8 SIGNOFF_FLAGS=--record`` on a clean checkout of

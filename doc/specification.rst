@@ -1584,21 +1584,24 @@ partition's bench also runs frames with ``Er`` at 1023, 1024, 32767 and
 term both ways, so that a mutant that drops it can be caught, which the
 workload alone cannot do (its smallest ``Er`` is 683,714).
 
-Partial sign-off runs of both levels have passed these checks so far:
+The record run of release 1.7 (``make signoff-l8 SIGNOFF_FLAGS=--record`` on
+a clean checkout of 95a24b7) gave ``SIGNOFF PASS`` at both levels:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Checks passed
+     - Checks
+     - Setup / hold (ns)
    * - ``ste_track_l8_eco3``
-     - ``equiv`` 6 of 6, ``frozen`` 12 of 12, ``slack`` 30 of 30 (setup
-       +0.620 ns and hold +0.0727 ns, against +0.6215 and +0.0727 ns in
-       release 1.5), ``electrical`` 19 of 19, ``clocks`` 10 of 10
+     - 31 passed, ``frozen`` 12 of 12, 9 nets rerouted, mutants 29 of 30
+       and 19 of 20 in control logic
+     - +0.620179 / +0.072693 (release 1.5: +0.621496 / +0.072703)
    * - ``ste_top_l8_eco3``
-     - ``equiv``, ``frozen`` 14 of 14, ``slack`` 36 of 36, ``electrical``
-       19 of 19
+     - 32 passed, ``frozen`` 14 of 14, 15 nets rerouted, mutants 30 of 30
+       and 19 of 20, ``levels`` on the ECO'd partition's run
+     - +0.212755 / +0.068228 (release 1.6: the same)
 
-The bench, the mutants, LVS, DRC and the top's levels check have not run on
-the ECO'd levels yet. The record run of release 1.7 runs them and gives the
-top's timing figures.
+Every one of the project's own checks passed in the same run, the flat
+timing of the top with the four ECO'd partitions among them (run record of
+release 1.7).

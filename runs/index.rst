@@ -690,3 +690,33 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_7`
+     - a2b25e2
+     - both (eight lanes)
+     - ECO 3 stages at both levels: routes clean, Metal1 to Metal3 and Via1 to Via2 changed, no untouched net moved; partial sign-off equiv, frozen, slack, electrical and clocks pass at both
+     - +0.620 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - n/a (ECO routes of 9 and 15 nets)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_7`
+     - 0617864
+     - both (eight lanes)
+     - make signoff-l8 without the record: layouts, equiv, frozen, slack, LVS and DRC pass at both; bench, coverage, gatesim, power and ir failed on the new ID without the bench patch, mutants on a keep entry for the level's top, rebuilt on release 1.6's views
+     - +0.620 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_7`
+     - 95a24b7
+     - both (eight lanes)
+     - make signoff-l8 with the record, SIGNOFF PASS at ste_track_l8_eco3 and ste_top_l8_eco3 with the frozen checks and the goals; every own check, planted case and the frame rate pass
+     - +0.620 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
