@@ -30,7 +30,8 @@ grade's patches and ECO 2's:
    * - ``tb.patch``
      - ECO 3's cases folder, the expected ``ID``, the run ``floor``, the
        floor's frames at the end of the ``frames`` run, and checkers of the
-       normalizer and of the register clock gate for runs on the RTL alone
+       normalizer, of its ``llr`` clock gate and of the register clock gate
+       for runs on the RTL alone
    * - ``connections_track.txt``
      - The connection table that the layout stage applies to release 1.5's
        routed partition
@@ -125,7 +126,7 @@ while a pass waits at its end. The top level
 has twelve runs already, the most a bench may have, and plays the same
 frames at the end of its ``frames`` run.
 
-``tb/ste_tb_checks.sv`` binds two checkers into the RTL. The sign-off's bench
+``tb/ste_tb_checks.sv`` binds three checkers into the RTL. The sign-off's bench
 may not reach into the design, so the designs leave the file out, and make
 compiles it beside the bench for runs on the RTL alone.
 
@@ -139,6 +140,10 @@ compiles it beside the bench for runs on the RTL alone.
      - ``ste_normalizer``
      - Every lag of a kernel whose ``Er``, rebuilt as ``er << h`` from the
        values taken with its lag 0, lies below 1024 leaves with ``llr = 0``
+   * - ``llr_clock_on_age_14``
+     - ``ste_normalizer``
+     - The ``llr`` register's clock pulses at an edge of ``clk``, outside
+       reset, once when ``age[14]`` is set there and never otherwise
    * - ``register_clock_on_writes``
      - ``ste_axi_registers``
      - The register clock pulses at an edge of ``clk_axi``, outside reset,
@@ -155,9 +160,9 @@ level from ``ste_axi_registers`` and ``ste_top``. With the runs above, the
 partition level catches 29 of 30 and 19 of 20 in control logic, and the top
 level 30 of 30 and 19 of 20. The survivors change no port. Each has a patch
 in ``tests/cases`` and is answered by a make target that applies it to a copy
-of ECO 3's RTL, but for one. The register clock's enable stuck at 1 fails a
-checker of the RTL bench, and a change that no input can show is proved alike
-at its module's ports from the reset, both ways.
+of ECO 3's RTL. The register clock's enable and the ``llr`` register's clock
+enable stuck at 1 fail checkers of the RTL bench, and a change that no input
+can show is proved alike at its module's ports from the reset, both ways.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +175,13 @@ at its module's ports from the reset, both ways.
      - ``register_clock_on_writes`` fails in the ``axi`` run
    * - Enable of the ``llr`` register's clock stuck at 1
      - ``ste_normalizer``, ECO 3's partition
-     - None. Out of reset the register's input changes only one edge after
-       ``u`` loads, an edge that the gated clock takes anyway. A lag that a
-       core reset drops between the two loads leaves a new ``llr`` with
-       ``llr_valid`` low, which the output queue never takes, so no port of
-       the partition shows it, while the normalizer's own ``llr`` port does
-       and the proof at its ports fails.
+     - ``llr_clock_on_age_14`` fails in the ``workload`` run. Out of reset
+       the register's input changes only one edge after ``u`` loads, an edge
+       that the gated clock takes anyway. A lag that a core reset drops
+       between the two loads leaves a new ``llr`` with ``llr_valid`` low,
+       which the output queue never takes, so no port of the partition shows
+       it, while the normalizer's own ``llr`` port does and the proof at its
+       ports fails.
    * - Bit 3 of the lag count's increment inverted
      - ``ste_normalizer``, ECO 3's partition
      - Proved alike: the count still comes back to 0 every 64 lags, and it

@@ -36,7 +36,7 @@ diff -ruN a/tb/ste_tb_cases.svh b/tb/ste_tb_cases.svh
 diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 --- a/tb/ste_tb_checks.sv
 +++ b/tb/ste_tb_checks.sv
-@@ -0,0 +1,152 @@
+@@ -0,0 +1,202 @@
 +`timescale 1ns/1ps
 +
 +// Checkers bound into the RTL by module, compiled beside the bench for runs
@@ -103,6 +103,56 @@ diff -ruN a/tb/ste_tb_checks.sv b/tb/ste_tb_checks.sv
 +  .energy_scaled (energy_scaled),
 +  .llr_valid     (llr_valid),
 +  .llr           (llr)
++);
++
++// llr clock gate: the normalizer's llr register clock pulses at an edge of clk
++// outside reset once when a lag is at age 14 and never otherwise. Extra loads
++// land while llr_valid is low, so no port shows them.
++module ste_tb_llr_clock_check (
++  input logic clk,
++  input logic reset_n,
++  input logic test_enable,
++  input logic llr_clk,
++  input logic age_14
++);
++
++  bit checking = 1'b0;
++  bit pulse_expected = 1'b0;
++  bit edge_checked = 1'b0;
++  int pulses = 0;
++  int pulses_before = 0;
++
++  always @(posedge llr_clk)
++    pulses++;
++
++  // As for the register clock, the edge's expectation is taken from the
++  // values before it and its pulses are counted between falling edges.
++  always @(posedge clk) begin
++    edge_checked = checking && reset_n && !test_enable;
++    pulse_expected = age_14;
++    if (!reset_n)
++      checking <= !test_enable;
++    else if (test_enable)
++      checking <= 1'b0;
++  end
++
++  always @(negedge clk) begin
++    if (edge_checked) begin
++      llr_clock_on_age_14: assert ((pulses - pulses_before) == int'(pulse_expected))
++        else $error("%m: %0d llr clock pulses at an edge %s a lag at age 14",
++                    pulses - pulses_before, pulse_expected ? "with" : "without");
++    end
++    pulses_before = pulses;
++  end
++
++endmodule
++
++bind ste_normalizer ste_tb_llr_clock_check u_llr_clock_check (
++  .clk         (clk),
++  .reset_n     (reset_n),
++  .test_enable (test_enable),
++  .llr_clk     (llr_clk),
++  .age_14      (age[14])
 +);
 +
 +// Register clock gate: the register file's gated clock pulses at an edge of

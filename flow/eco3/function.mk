@@ -63,9 +63,9 @@ eco3-floor-case: $(ECO2_SRC)/applied.txt $(ECO3_SRC)/applied.txt
 .PHONY: eco3-floor-case
 
 # Survivors as patches to ECO 3's RTL
-# The register clock's enable stuck at 1 changes no port, and a checker of
-# the RTL bench kills it. A change that no input can show is proved alike at
-# its module's ports from the reset, both ways.
+# The register clock's enable and the llr clock's enable stuck at 1 change no
+# port, and checkers of the RTL bench kill them. A change that no input can
+# show is proved alike at its module's ports from the reset, both ways.
 ECO3_SURVIVORS := $(ECO3_FUNCTION)/survivors
 
 # $(call eco3_mutant,NAME,PATCH)
@@ -114,8 +114,9 @@ eco2-survivors: $(ECO3_FUNCTION)/rtl/passed.txt tests/cases/eco2_register_gate_s
 # With bit 3 of its increment inverted, the lag count still comes back to 0
 # every 64 lags, and 0 is the only value that is read.
 eco3-survivors: $(ECO3_FUNCTION)/rtl/passed.txt tests/cases/eco3_register_gate_term.patch \
-    tests/cases/eco3_lag_count_bit3.patch
+    tests/cases/eco3_llr_gate_stuck.patch tests/cases/eco3_lag_count_bit3.patch
 	$(call eco3_killed,register_gate_term,tests/cases/eco3_register_gate_term.patch,axi,register clock pulses at an edge without a register write)
+	$(call eco3_killed,llr_gate,tests/cases/eco3_llr_gate_stuck.patch,workload,llr clock pulses at an edge without a lag at age 14)
 	$(call eco3_mutant,lag_count,tests/cases/eco3_lag_count_bit3.patch)
 	$(call eco3_proof,lag_count,ste_normalizer,clk,$(NORMALIZER_FILES))
 .PHONY: eco3-survivors
