@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of Meshwork-STE is commit 786fd1f, the eight-lane grade with
+ECO 3. It is release 1.6 with one more functional change, made in metal alone
+at both levels: a kernel whose reference energy ``Er`` lies below 1024 gives
+``llr = 0`` at all 64 lags, and ``ID`` reads 0x53544504 (interface
+specification, sections Normalization and log-likelihood, Peak search and subsample fit, Strain
+and Configuration registers). Ports, clocks, pins, outlines, clock trunks and
+every cell and its place at both levels are release 1.6's. The
+release is signed off: its record run on 95a24b7 and its release run with
+the release bars on 786fd1f, each one ``make signoff-l8`` from a clean
+checkout, gave ``SIGNOFF PASS`` at ``ste_track_l8_eco3`` and
+``ste_top_l8_eco3``, with the frozen checks against release 1.5's partition
+and release 1.6's top, the outline goals and the kernel period passing, and
+every one of the project's own checks and the full-frame rate passed in the
+same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup / hold WNS (ns)
+     - Change
+   * - ``ste_track_l8_eco3``
+     - ``SIGNOFF PASS``
+     - +0.620 / +0.073
+     - 3 spare cells used, 10 pins moved; Metal1 to Metal3 and Via1 to Via2
+   * - ``ste_top_l8_eco3``
+     - ``SIGNOFF PASS``
+     - +0.213 / +0.068
+     - 2 more spare cells used, 13 pins moved, 2 nets removed; Metal1 to
+       Metal3 and Via1 to Via2
+
+On the same commit the base grade's ``make signoff`` passes both of its levels
+with release 1.3's layouts and views, and every own check passes with it, so
+the base grade stays signed off (run record *Release 1.7 sign-off: ECO 3*).
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+* ECO 3. The RTL, bench and model of the grade and ECO 2's patches stay as
+  they were, and the change is a patch set in ``eco/eco3`` that make applies
+  after ECO 2's. Its model writes the expected results to a cases folder of
+  its own, ``tests/cases/eco3``, which only ECO 3's levels read, and its
+  synthesis by the frozen script is the reference of each level's
+  equivalence check.
+* The layout change is one scripted stage at each level
+  (``flow/eco3/apply.tcl``), on release 1.5's routed partition and on release
+  1.6's ECO'd top, each applying a readable connection table
+  (``eco/eco3/connections_track.txt``, ``eco/eco3/connections_top.txt``).
+  Nets that only gain pins keep their wires, nets that lose a pin are cut
+  back from it, touched nets route on Metal2 and Metal3, and untouched nets
+  with wires on Metal4 or above near them are held. No cell is added,
+  removed, resized or moved.
+* The partition is one master placed four times, so the one change serves
+  every instance. Its abstract equals release 1.5's but for its source line,
+  its Liberty views are written again from the ECO'd layout, and its GDS is
+  the one merged into the top's.
+* Sign-off. ``make signoff-l8`` signs off ``ste_track_l8_eco3`` and
+  ``ste_top_l8_eco3``, whose configurations include the levels' locked
+  limits and add the frozen check against each level's start (Via3 and the
+  layers above held) and goals of no cell added, removed, resized or moved.
+  The top's ``levels`` check reads the ECO'd partition's own run.
+* Hand-off views of both levels come from the ECO'd layouts.
+
 Release 1.6
 -----------
 

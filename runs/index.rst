@@ -720,3 +720,23 @@ of the level's own logic.
      - 65 gcell edges over after repair (release 1.5's top)
      - 0 (router violations)
      - 414,734 / 367,104
+   * - :doc:`release_1_7`
+     - 786fd1f
+     - both (eight lanes)
+     - make signoff-l8 with the release bars, SIGNOFF PASS at ste_track_l8_eco3 and ste_top_l8_eco3 with the frozen checks, the goals and the record; every own check, planted case and the frame rate pass; layouts equal the record run's
+     - +0.620 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_7`
+     - 786fd1f
+     - both (base grade)
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.3's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)
