@@ -70,10 +70,10 @@ names = ["rf_wr_data[12]", "rf_wr_data[13]", "rf_wr_data[14]", "rf_wr_data[15]",
 reason = "the upper four bits of each 16-bit sample lane carry no sample bits and are ignored"
 
 # Synthesis joins the output queue's last flags with its word count, which is
-# equal from reset on; the equivalence checker proves the routed netlist equal
-# to the RTL from reset (make equiv-track)
+# equal from reset on. make equiv-track proves the partition's netlist equal to
+# the RTL from reset, these flags included.
 [[retimed]]
-registers = ["u_llr_fifo.*"]
+registers = ["u_llr_fifo.entry_last*"]
 reason = "the last flags of the output queue are merged with equal registers that hold the same values from reset on"
 
 # Hand-off views of the partition, which make views-update commits from the

@@ -72,9 +72,9 @@ names = ["rf_wr_data[12]", "rf_wr_data[13]", "rf_wr_data[14]", "rf_wr_data[15]",
 reason = "the upper four bits of each 16-bit sample lane carry no sample bits and are ignored"
 
 # Synthesis joins the output queue's last flags with its word count, which is
-# equal from reset on, as in the base grade
+# equal from reset on. ECO 3 leaves the queue as it is in ste_track_l8.
 [[retimed]]
-registers = ["u_llr_fifo.*"]
+registers = ["u_llr_fifo.entry_last*"]
 reason = "the last flags of the output queue are merged with equal registers that hold the same values from reset on"
 
 # Hand-off views of the partition, which make GRADE=l8 views-update commits
