@@ -1,17 +1,20 @@
 #!/bin/sh
 # Proves a netlist of one level equal to its RTL with eqcheck
-# Usage: tools/eqcheck.sh LEVEL NETLIST HINTS_DIR WORK_DIR RTL_FILE...
-#   Both sides start from a reset of the specification's minimum length (four
-#   cycles of each clock). Scan is held off (scan_en = 0) and scan_out is taken
-#   off both sides. ste_top keeps ste_track as a black box.
+# Usage: tools/eqcheck.sh ROLE MODULE PARTITION NETLIST HINTS_DIR WORK_DIR RTL_FILE...
+#   ROLE is ste_track or ste_top, MODULE the level's module and PARTITION the
+#   partition's module, which the top keeps as a black box. Both sides start
+#   from a reset of the specification's minimum length (four cycles of each
+#   clock). Scan is held off (scan_en = 0) and scan_out is taken off both sides.
 #   Environment: PDK_ROOT, EQUIV_THREADS.
 set -eu
 
-level=$1
-netlist=$2
-hints=$3
-work=$4
-shift 4
+role=$1
+level=$2
+partition=$3
+netlist=$4
+hints=$5
+work=$6
+shift 6
 threads=${EQUIV_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -20,20 +23,20 @@ for sram in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     libs="$libs $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib"
 done
 
-case $level in
+case $role in
     ste_track)
         boxes=""
         clocks="['clk_core']"
         resets="{rst_core_n: 0}"
         rules="" ;;
     ste_top)
-        boxes="--blackbox ste_track"
+        boxes="--blackbox $partition"
         clocks="['clk_core', 'clk_axi', 'clk_rfbus']"
         resets="{rst_core_n: 0, axi_aresetn: 0, rst_rfbus_n: 0}"
         # Three clocks: glitches and crossings are left to the crossing check
         rules="control_rule: off" ;;
     *)
-        echo "tools/eqcheck.sh: unknown level $level" >&2
+        echo "tools/eqcheck.sh: unknown role $role" >&2
         exit 2 ;;
 esac
 

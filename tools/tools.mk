@@ -11,7 +11,7 @@ PNR := laypnr -threads $(TOOL_THREADS) -no_splash
 # Simulation: $(SIM) -f FILES.f --top BENCH
 SIM := poppy sim --threads $(TOOL_THREADS)
 
-# Equivalence: $(EQUIV) LEVEL NETLIST HINTS_DIR WORK_DIR RTL_FILE...
+# Equivalence: $(EQUIV) ROLE MODULE PARTITION NETLIST HINTS_DIR WORK_DIR RTL_FILE...
 EQUIV := EQUIV_THREADS=$(TOOL_THREADS) tools/eqcheck.sh
 
 # Equivalence from the reset of two versions of one module's RTL:
