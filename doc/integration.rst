@@ -1,8 +1,11 @@
 Integration notes
 =================
 
-Meshwork-STE is delivered as one hard macro, ``ste_top``, 3,158.88 x 2,106.30 um,
-with its four ``ste_track`` partitions and sixteen SRAMs inside. These notes say
+Meshwork-STE is delivered as one hard macro, ``ste_top``, with four partitions
+and sixteen SRAMs inside. Release 1.7 is the eight-lane grade, 3,261.12 x
+2,174.34 um, whose partitions are ``ste_track_l8`` (section Eight-lane grade).
+The base grade of release 1.3 measures 3,158.88 x 2,106.30 um with four
+``ste_track`` partitions. These notes say
 what the chip must provide around it and what comes with it. Ports, registers
 and reset behaviour are defined in the interface specification, and the design
 itself in the specification.
@@ -36,11 +39,12 @@ the chip must balance its divider and both clock routes to it. The block gets
 ``clk_axi`` itself, as the divided clock at the boundary, never an enable on
 ``clk_core``. No data crosses between ``clk_rfbus`` and the other two clocks.
 
-Inside the block the clock trees start at the ports. Their mean insertion
-delay to the registers is 2.6 ns for ``clk_core`` and 2.8 ns for ``clk_axi`` at
-the slow corner, and 1.2 ns for both at the fast corner (run record *Top clock
-trees, routing and GDS*, after the tree). The Liberty views carry it in their
-arcs.
+Inside the block the clock trees start at the ports. In the base grade
+(release 1.3) their mean insertion delay to the registers is 2.6 ns for
+``clk_core`` and 2.8 ns for ``clk_axi`` at the slow corner, and 1.2 ns for
+both at the fast corner (run record *Top clock trees, routing and GDS*, after
+the tree). For the eight-lane grade of release 1.7 the Liberty views carry the
+insertion delay in their arcs.
 
 In ``shift`` mode every clock port runs at 40 ns (25 MHz), and the tester
 drives ``clk_axi`` directly instead of the divider (section Scan and test

@@ -40,7 +40,8 @@ All three resets are active low. Each is re-timed inside the block by two flops
 of its own clock without an asynchronous clear, and every register behind them
 is reset synchronously. A reset therefore takes effect two cycles after the
 port is sampled low and ends two cycles after it is sampled high. The clocks
-must run while a reset is asserted.
+must run while a reset is asserted. ``clk_core`` and ``clk_axi`` work whether
+or not ``clk_rfbus`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,8 @@ must run while a reset is asserted.
        pass-through bus
    * - ``axi_aresetn``
      - 4 ``clk_axi`` cycles
-     - AXI registers to their reset values, AXI handshakes (no response is
-       given for a request accepted before the reset)
+     - AXI registers to their reset values, AXI handshakes (a request that has
+       no response when the reset takes effect never gets one)
      - A frame in progress, which keeps the configuration it started with. The
        next frame waits for ``CONTROL.ENABLE``.
    * - ``rst_rfbus_n``
@@ -128,7 +129,10 @@ Ports
      - 1
      - out, in
      - core
-     - Valid/ready handshake of the result stream
+     - Valid/ready handshake of the result stream. A word moves when both are
+       high. ``res_valid``, ``res_data`` and ``res_last`` hold until it moves,
+       and the second word of a result is valid in the cycle after the first
+       moves.
    * - ``res_data``
      - 32
      - out
@@ -407,8 +411,9 @@ Configuration registers
 -----------------------
 
 Registers are 32 bits at word addresses. Bytes with ``wstrb`` low are left
-unchanged. Reserved bits read 0. An address not in the table reads 0, ignores
-writes and answers ``SLVERR``; every other access answers ``OKAY``.
+unchanged. Reserved bits read 0. An address not in the table, or not a
+multiple of 4, reads 0, ignores writes and answers ``SLVERR``. Every other
+access answers ``OKAY``.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +500,10 @@ The AXI port takes one write and one read at a time. ``awready`` and
 address and data have been accepted. If a read and a write of one register are
 accepted in the same ``clk_axi`` cycle, the read returns the value from before
 the write. ``STATUS`` and ``RESULTS`` are sampled from the core domain when the
-read address is accepted.
+read address is accepted. A result leaves when its second word is taken, and
+``BUSY``, ``FRAMES`` and ``RESULTS`` show it to a read accepted from the second
+``clk_core`` edge after that. ``BUSY`` and ``FORMAT_ERROR`` show an accepted
+beat from the next edge.
 
 Result stall
 ~~~~~~~~~~~~
