@@ -1,7 +1,8 @@
 # Meshwork-STE build
 #   make longlife        long-life timing set-up from the installed kit
 #   make synth           synthesis of ste_track and ste_top
-#   make equiv-track   equivalence of ste_track's last CI netlist with its RTL
+#   make equiv-track     equivalence of the partition's last CI netlist with its RTL
+#   make equiv-top       the same for the top
 #   make early           early sign-off of each level's constraints
 #   make ci              the landing check that .ci/run calls
 #   make signoff         both levels of the base grade to GDS, and their sign-off
@@ -70,9 +71,10 @@ MODULE_$(TOP)   := $(TOP_MODULE)
 -include scripts/spares.mk
 -include flow/views.mk
 
-# The last netlist of the CI flow (ste_track placed, with scan swapped and
-# stitched), or the synthesized netlist while there is no layout flow
+# The last netlist of each level's CI flow, or the synthesized netlist while
+# there is no layout flow
 EQUIV_TRACK_NETLIST ?= $(BUILD)/$(TRACK)/synth.v
+EQUIV_TOP_NETLIST ?= $(BUILD)/$(TOP)/synth.v
 
 # Early sign-off on the synthesized netlist, unless the flow names a placed DEF
 EARLY_TRACK ?= $(BUILD)/$(TRACK)/synth.v
@@ -129,12 +131,12 @@ $(BUILD)/$(TOP)/synth.v: $(STAMPS)/synth-$(TOP).sha256
 	$(SYNTH_LEVEL) ste_top $(BUILD)/$(TOP) $(TOP_RTL) 2> $(BUILD)/$(TOP).synth.log || { tail -20 $(BUILD)/$(TOP).synth.log; exit 1; }
 	@grep -E "FLOW-040|Warning" $(BUILD)/$(TOP).synth.log || true
 
-# Equivalence with the RTL; scan is held off and its outputs left out
-equiv-track: build/ste_track/synth.v $(EQUIV_TRACK_NETLIST)
-	$(EQUIV) ste_track $(EQUIV_TRACK_NETLIST) build/ste_track/hints build/ste_track/equiv $(TRACK_RTL)
+# Equivalence with the grade's RTL; scan is held off and its outputs left out
+equiv-track: $(BUILD)/$(TRACK)/synth.v $(EQUIV_TRACK_NETLIST)
+	$(EQUIV) ste_track $(TRACK) $(TRACK) $(EQUIV_TRACK_NETLIST) $(BUILD)/$(TRACK)/hints $(BUILD)/$(TRACK)/equiv $(TRACK_RTL)
 
-equiv-top: build/ste_top/synth.v
-	$(EQUIV) ste_top build/ste_top/synth.v build/ste_top/hints build/ste_top/equiv $(TOP_RTL)
+equiv-top: $(BUILD)/$(TOP)/synth.v $(EQUIV_TOP_NETLIST)
+	$(EQUIV) ste_top $(TOP_MODULE) $(TRACK) $(EQUIV_TOP_NETLIST) $(BUILD)/$(TOP)/hints $(BUILD)/$(TOP)/equiv $(TOP_RTL)
 
 # Early sign-off: constraints of every mode and corner, before routing
 early: early-track early-top
@@ -143,10 +145,11 @@ early-track: $(EARLY_TRACK)
 early-top: $(EARLY_TOP)
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --early $(EARLY_TOP) --out build/signoff-early-$(TOP)
 
-# Landing check: function at both levels, the partition's layout to placement
-# and its equivalence, early sign-off of both levels, and the floorplan checks
+# Landing check: function at both levels, the partition's layout to GDS and
+# the top's to placement with the equivalence of each level's last netlist,
+# early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place equiv-track early check-floorplan check-floorplan-case ci-l8
+ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place early equiv-track equiv-top check-floorplan check-floorplan-case ci-l8
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --out tests/cases --check
@@ -173,7 +176,7 @@ ci-l8:
 ci-grade: l8-source
 	signoff run signoff/$(TRACK).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TRACK)
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) --only $(CI_L8_FUNCTION) --out build/signoff-ci-$(TOP)
-	$(MAKE) $(TRACK)-place early check-floorplan
+	$(MAKE) $(TRACK)-place early equiv-track equiv-top check-floorplan
 .PHONY: ci-l8 ci-grade
 
 clean::

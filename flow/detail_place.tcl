@@ -127,3 +127,4 @@ optimize_mirroring
 check_placement -verbose
 
 save_stage 6_detail_place
+write_verilog $build_dir/6_detail_place.v

@@ -24,8 +24,11 @@ TRACK_GDS     := $(BUILD)/$(TRACK)/final.gds
 FINAL_TRACK_LEF ?= $(TRACK_LEF)
 FINAL_TRACK_LIB ?= $(TRACK_LIB)
 
-# Netlist with stitched scan for equivalence, placed DEFs for the early sign-off
-EQUIV_TRACK_NETLIST := $(BUILD)/$(TRACK)/5_scan_stitch.v
+# The last netlists that CI builds, for equivalence: the partition is routed,
+# since the top's placement reads its views, and the top is placed. Placed
+# DEFs for the early sign-off.
+EQUIV_TRACK_NETLIST := $(BUILD)/$(TRACK)/final.v
+EQUIV_TOP_NETLIST     := $(BUILD)/$(TOP)/6_detail_place.v
 EARLY_TRACK           := $(BUILD)/$(TRACK)/6_detail_place.def
 EARLY_TOP             := $(BUILD)/$(TOP)/6_detail_place.def
 
@@ -74,7 +77,7 @@ $(BUILD)/$(1)/reports/placed_timing.txt: flow/report_placed.tcl $(BUILD)/$(1)/6_
 	$$($(1)_ENV) $$(PNR) -exit flow/report_placed.tcl > $(BUILD)/$(1)/logs/7_report.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/7_report.log; exit 1; }
 
 $(BUILD)/$(1)/5_scan_stitch.v: $(BUILD)/$(1)/5_scan_stitch.odb ;
-$(BUILD)/$(1)/6_detail_place.def: $(BUILD)/$(1)/6_detail_place.odb ;
+$(BUILD)/$(1)/6_detail_place.def $(BUILD)/$(1)/6_detail_place.v: $(BUILD)/$(1)/6_detail_place.odb ;
 
 runs/$(1)_placed.png: flow/picture.tcl $(BUILD)/$(1)/6_detail_place.odb
 	@mkdir -p runs
