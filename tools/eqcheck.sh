@@ -102,4 +102,12 @@ $rules
 EOF
 
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+    0) verdict="equal" ;;
+    1) verdict="different" ;;
+    *) verdict="no answer" ;;
+esac
+echo "equivalence of $level: $verdict (exit $status)"
+exit $status
