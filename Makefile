@@ -138,6 +138,19 @@ equiv-track: $(BUILD)/$(TRACK)/synth.v $(EQUIV_TRACK_NETLIST)
 equiv-top: $(BUILD)/$(TOP)/synth.v $(EQUIV_TOP_NETLIST)
 	$(EQUIV) ste_top $(TOP_MODULE) $(TRACK) $(EQUIV_TOP_NETLIST) $(BUILD)/$(TOP)/hints $(BUILD)/$(TOP)/equiv $(TOP_RTL)
 
+# The proof must find the difference in a copy of the partition's netlist with
+# one NAND that feeds a register turned into a NOR: this target passes only if
+# it does
+equiv-track-case: $(BUILD)/$(TRACK)/synth.v $(EQUIV_TRACK_NETLIST)
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/plant_gate_fault.py $(EQUIV_TRACK_NETLIST) $(BUILD)/checks/equiv_planted.v
+	@if $(EQUIV) ste_track $(TRACK) $(TRACK) $(BUILD)/checks/equiv_planted.v $(BUILD)/$(TRACK)/hints $(BUILD)/$(TRACK)/equiv_case $(TRACK_RTL) \
+	    > $(BUILD)/checks/equiv_planted.log 2>&1; then \
+	  echo "the equivalence check passed a changed gate"; exit 1; fi
+	@grep "^equivalence of" $(BUILD)/checks/equiv_planted.log
+	@grep -q "^equivalence of $(TRACK): different" $(BUILD)/checks/equiv_planted.log
+.PHONY: equiv-track-case
+
 # Early sign-off: constraints of every mode and corner, before routing
 early: early-track early-top
 early-track: $(EARLY_TRACK)
@@ -149,7 +162,7 @@ early-top: $(EARLY_TOP)
 # the top's to placement with the equivalence of each level's last netlist,
 # early sign-off of both levels, and the floorplan checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place early equiv-track equiv-top check-floorplan check-floorplan-case ci-l8
+ci: ci-model ci-function ci-eco1 ste_track-placed-check ste_track-placed-check-case ste_track-place early equiv-track equiv-track-case equiv-top check-floorplan check-floorplan-case ci-l8
 ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --out tests/cases --check
