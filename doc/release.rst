@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 of Meshwork-STE is commit 67a41e7. Its RTL, constraints and
+layouts are release 1.7's, byte for byte, and two checks are stronger:
+
+* The ``[[retimed]]`` entry of the partition levels (``ste_track``,
+  ``ste_track_l8``, ``ste_track_l8_eco3``) names the output queue's two
+  last flags, ``u_llr_fifo.entry_last*``, which synthesis merges with the
+  word count, instead of the whole queue. The sign-off's ``rtl`` check then
+  proves every other register of the queue against the RTL.
+* The landing check proves the last netlist of every level that it lays out
+  equal to the grade's RTL, at both grades: the partition's routed netlist
+  and the top's placed one (``make equiv-track``, ``make equiv-top``, with
+  ``GRADE=l8`` for the eight-lane grade). ``make equiv-track-case`` shows
+  that the proof finds one changed gate.
+
+The interface specification states five rules that the block already kept
+(unaligned AXI addresses, the result stream's handshake, when ``STATUS`` and
+``RESULTS`` show a result, ``clk_rfbus`` stopped, responses around the AXI
+reset), and the integration notes give each outline and insertion delay with
+its grade.
+
+The release run with the release bars, ``make signoff-l8`` on a clean
+checkout of 67a41e7, gave ``SIGNOFF PASS`` at ``ste_track_l8_eco3`` and
+``ste_top_l8_eco3`` with every own check, and the base grade's ``make
+signoff`` passed ``ste_track`` and ``ste_top_eco1`` with release 1.3's
+layouts (run record *Release 1.8 sign-off: the output queue's
+retimed entry and CI equivalence*).
+
 Release 1.7
 -----------
 

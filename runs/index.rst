@@ -740,3 +740,43 @@ of the level's own logic.
      - 163 gcell edges over, fresh global route (top)
      - 0 (router violations)
      - 337,393 (top)
+   * - :doc:`release_1_8`
+     - e579450
+     - ste_track, ste_track_l8, ste_track_l8_eco3
+     - rtl and equiv with the narrow retimed entry: PASS at all three, no queue register undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`release_1_8`
+     - 67a41e7
+     - both (eight lanes)
+     - make signoff-l8 with the release bars, SIGNOFF PASS at ste_track_l8_eco3 and ste_top_l8_eco3 with the frozen checks, the goals and the record; every own check, planted case and the frame rate pass; layouts equal release 1.7's
+     - +0.620 / +0.213
+     - 0
+     - +0.073 / +0.068
+     - 65 gcell edges over after repair (release 1.5's top)
+     - 0 (router violations)
+     - 414,734 / 367,104
+   * - :doc:`release_1_8`
+     - 67a41e7
+     - ste_track_l8
+     - function and logic groups only: 10 checks pass, rtl among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`release_1_8`
+     - 67a41e7
+     - both (base grade)
+     - make signoff with the release bars, SIGNOFF PASS at ste_track and the ECO'd top; every own check passes; DEFs and GDS equal release 1.7's
+     - +0.378 (top)
+     - 0
+     - +0.070 (top)
+     - 163 gcell edges over, fresh global route (top)
+     - 0 (router violations)
+     - 337,393 (top)
