@@ -89,14 +89,14 @@ the level's role, module and partition module, and ends with a verdict line.
 
 A planted case, ``make equiv-track-case``, proves a copy of the partition's
 routed netlist with one gate changed: the first NAND, by instance name, that
-feeds a register's D pin becomes a NOR. The checker finds the difference
-(43 s on the base partition):
+feeds a register's D pin becomes a NOR. On the base partition that gate
+drives ``u_normalizer.llr[2]``, and the checker gives a counterexample at
+``llr_data[10]`` and names that register as the place of the difference
+(43 s):
 
 .. code-block:: text
 
    planted _15093_: sg13g2_nand2_1 -> sg13g2_nor2_1, driving D of \u_normalizer.llr[2]$_DFF_P_
-   Found difference for PO: llr_data[10] (index 0)
-   suspect: u_normalizer.llr[2]$_DFF_P_ (sg13g2_sdfrbpq_1) net at its data
    equivalence of ste_track: different (exit 1)
 
 .. list-table:: Landing check (``.ci/run``, empty ``HOME``)
